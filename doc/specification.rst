@@ -1,0 +1,469 @@
+Yildun-BTT specification
+========================
+
+Yildun-BTT is the beam-track time-tagger of the kaon beam-line trigger
+processor. It takes timestamped hits from three hybrid-pixel stations, forms
+triplets around each station-2 hit, fits them in two lanes and matches the
+accepted tracks in time against candidates from the downstream concentrator.
+The chip carries four instances, and each one sees a quarter of the beam in
+time-interleaved frames.
+
+The block is one flat hard macro, ``yildun_btt``, on IHP SG13G2. The core clock
+``clk`` runs at 140 MHz (7.142 ns) and the configuration clock ``cfg_clk`` at
+40 MHz, asynchronous to it. This document is the reference for the RTL, the
+reference model (``model/btt_model.py``) and the testbench. The port-level view
+is in the interface document (*Yildun-BTT interface*), and the hand-off view in
+the integration notes (*Yildun-BTT integration notes*).
+
+Data formats
+------------
+
+Times are 16-bit counts of 100 ps. Every time comparison takes the difference
+modulo 2\ :sup:`16` as a signed 16-bit value, written ``diff(a, b)`` below, so
+it is unique only within 2\ :sup:`15` LSB (3.28 us).
+
+.. list-table:: Words
+   :header-rows: 1
+
+   * - word
+     - bits
+     - fields
+   * - hit
+     - 32
+     - time ``[31:16]``, column ``[15:8]``, row ``[7:0]``, unsigned
+   * - candidate
+     - 64
+     - time ``[63:48]``, passed through ``[47:0]``
+   * - track
+     - 32
+     - track time ``[31:16]``, momentum byte ``[15:8]``, corrected y slope ``[7:0]`` (two's complement, saturated)
+   * - coefficient
+     - 32
+     - momentum ``[31:16]`` unsigned, slope correction ``[15:0]`` two's complement
+   * - record
+     - 96
+     - candidate ``[95:32]``, track ``[31:0]``
+
+Operating conditions
+--------------------
+
+The results below hold when the inputs keep to these rules, and the testbench
+keeps to them.
+
+* The hits of each station arrive in time order, so ``diff(next, previous) >= 0``.
+* Within a spill, two consecutive hits of one station are at most 8192 LSB
+  (819.2 ns) apart, and hits that reach the block within 64 cycles of each other
+  lie within 8192 LSB of each other.
+* Candidates arrive in time order, and within 8192 LSB of the tracks that they
+  are meant to meet.
+* A spill ends with a flush (CTRL.FLUSH). The next spill may start at any time
+  value, so the time may wrap between spills and within one.
+* Configuration registers other than TABLE_ADDR and TABLE_DATA are written only
+  while the block is idle, between a completed flush and the next spill.
+
+Track finding
+-------------
+
+Windows and seeds
+~~~~~~~~~~~~~~~~~
+
+Each station-2 hit is a seed, taken in arrival order. Station 1 and station 3
+are the outer stations. For a seed ``s`` and an outer station, a hit ``h`` is
+*later* than the seed when ``diff(t_h, t_s) > T_HALF``.
+
+The outer hits that can pair with seed ``s`` are the ``WINDOW_DEPTH`` newest
+hits of that station that are not later than ``s``, counting only hits that
+arrived since the last flush. Because the hits are in time order, this set
+depends only on the three hit sequences, never on back-pressure, stalls or
+arrival cycles.
+
+An outer hit ``h`` matches seed ``s`` when all of these hold:
+
+* ``-T_HALF <= diff(t_h, t_s) <= T_HALF``
+* ``|col_h - col_s| <= COL_HALF``
+* ``|row_h - row_s| <= ROW_HALF``
+
+The absolute differences are taken on the unsigned 8-bit fields. ``T_HALF``,
+``COL_HALF`` and ``ROW_HALF`` come from the COINC register.
+
+Triplets and their order
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Let ``M1`` and ``M3`` be the matching station-1 and station-3 hits of a seed,
+each oldest first. The seed has ``|M1| * |M3|`` combinations, and each one is a
+triplet ``(a, s, b)``. The triplets are taken station-1 entry first, in the
+order
+
+.. code-block:: text
+
+   for a in M1 (oldest first):
+       for b in M3 (oldest first):
+           triplet (a, s, b)
+
+Triplets are issued two per cycle, the first of a pair to lane 0 and the second
+to lane 1. A seed with an odd count leaves lane 1 idle in its last cycle, and a
+seed with no combination issues nothing. Every triplet of a seed is issued
+before any triplet of the next seed.
+
+Fit
+~~~
+
+Each lane computes, for the triplet of hits ``h1``, ``h2`` (the seed) and
+``h3``, with all arithmetic exact in two's complement:
+
+.. list-table:: Lane arithmetic
+   :header-rows: 1
+
+   * - quantity
+     - definition
+     - range
+   * - x slope ``sx``
+     - ``col3 - col1``
+     - -255 to 255
+   * - y slope ``sy``
+     - ``row3 - row1``
+     - -255 to 255
+   * - vertical displacement ``v``
+     - ``2 * row2 - row1 - row3``
+     - -510 to 510
+   * - table index
+     - ``clamp(v + 128, 0, 255)``
+     - 0 to 255
+   * - momentum ``p``
+     - ``word[31:16]`` of the lane's table at the index
+     - 0 to 65535
+   * - correction ``k``
+     - ``word[15:0]`` as a signed value
+     - -32768 to 32767
+   * - corrected y slope ``ay``
+     - ``sy + k``
+     - 17 bits signed
+   * - time offsets ``d1``, ``d3``
+     - ``diff(t1, t2)``, ``diff(t3, t2)``
+     - 16 bits signed
+   * - sum ``q``
+     - ``d1 + d3``
+     - 17 bits signed
+   * - average offset ``avg``
+     - ``floor((q * 0x5555 + 0x8000) / 65536)``
+     - 17 bits signed
+   * - track time
+     - ``(t2 + avg) mod 65536``
+     - 16 bits
+   * - spread
+     - ``max(d1, 0, d3) - min(d1, 0, d3)``
+     - 0 to 131070
+
+The average is taken relative to the station-2 time with 1/3 as 0x5555 in
+0.16 format, rounded half up, so it stays correct across the time wrap. For
+example ``q = 3`` gives ``floor((65535 + 32768) / 65536) = 1``, and ``q = -3``
+gives ``floor((-65535 + 32768) / 65536) = -1``.
+
+The track is accepted when all three windows pass:
+
+* momentum: ``MOM_MIN <= p <= MOM_MAX``
+* angle: ``|sx| <= ANGLE_X_MAX`` and ``|ay| <= ANGLE_Y_MAX``
+* time spread: ``spread <= SPREAD_MAX``
+
+The accepted track word is ``{track_time, p[15:8], sat8(ay)}``, where ``sat8``
+clamps to -128 to 127 and keeps the low eight bits.
+
+Both lanes hold identical tables. A lane uses its own copy, so lane 0 and
+lane 1 give the same track for the same triplet.
+
+Track store and matcher
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The track store keeps the last 12 accepted tracks in the order of acceptance.
+Of two tracks accepted in one cycle, lane 0's counts as the older. A new track
+replaces the oldest once the store is full.
+
+For a candidate with time ``tc``, a stored track with time ``tt`` is in range
+when ``|diff(tt, tc)| <= MATCH_HALF`` (MATCH register). Of the tracks in range,
+the one with the smallest ``|diff(tt, tc)|`` is chosen, and of equal distances
+the one accepted last. The record is ``{candidate, track}``. A candidate with no
+track in range is counted in UNMATCHED and dropped.
+
+A candidate meets the store as it stands in the cycle of its compare. Tracks
+keep arriving while a candidate waits in the candidate buffer or between its
+compare and its select, so the set of tracks that a candidate meets depends on
+when it arrives. The guarantees are stated in the interface document.
+
+Retiring old entries
+~~~~~~~~~~~~~~~~~~~~
+
+Time differences alias beyond 2\ :sup:`15` LSB. To keep a stale entry from
+matching across the wrap, an entry is retired (marked empty) by the compare
+that finds it too old:
+
+* a window entry, when a seed is compared with ``diff(t_entry, t_seed) < -4096``;
+* a stored track, when a candidate is compared with ``diff(t_track, tc) < -4096``.
+
+A retired entry can no longer match anything, and within the operating
+conditions it could not have matched anyway, because every window is narrower
+than 4096 LSB. Retiring therefore changes no result of a conforming input, and
+it depends only on the compared times, never on stall timing. With seeds at
+most 8192 LSB apart, an entry is retired before its difference can reach
+-32768. A flush empties the windows and the track store as well.
+
+Flush
+~~~~~
+
+A flush ends a spill. Software sets CTRL.FLUSH, and the block then:
+
+1. drops ``st1_ready``, ``st2_ready``, ``st3_ready`` and ``cand_ready``;
+2. compares every remaining seed, taking an outer station as complete once its
+   ring is empty;
+3. waits until ring 2, the seed and compare stages, the selector, both lanes,
+   the candidate buffer and the matcher's candidate stages are empty;
+4. in one cycle, discards every hit left in rings 1 and 3 (prefetched ones
+   too), empties both windows and the track store;
+5. clears CTRL.FLUSH, after which the ready outputs follow the fill levels
+   again.
+
+Records already in the output buffer are delivered as usual. Step 4 keeps
+station-1 and station-3 hits that are later than the last seed from blocking
+the next spill, whose times can lie anywhere on the wrap.
+
+Microarchitecture
+-----------------
+
+Units
+~~~~~
+
+.. list-table:: Modules
+   :header-rows: 1
+
+   * - module
+     - instances
+     - contents
+   * - ``btt_ring``
+     - 4
+     - input register, ring buffer in two-port SRAM, read capture, prefetch and head register; three for the stations (32 bits) and one for the candidates (64 bits over two SRAMs)
+   * - ``btt_window``
+     - 1
+     - station-1 and station-3 windows, seed register, coincidence compare, combination test, compare register
+   * - ``btt_select``
+     - 1
+     - triplet order, two issues per cycle, the combination-stall request
+   * - ``btt_lane``
+     - 2
+     - slopes, table index, lookup in the lane's coefficient table, time average, windows, accepted track
+   * - ``btt_match``
+     - 1
+     - track store, candidate compare and select, output buffer
+   * - ``btt_stall``
+     - 1
+     - the three stall-cause registers and the hold signals
+   * - ``btt_cfg``
+     - 1
+     - register file and port on ``cfg_clk``, crossings to ``clk``, table writes, flush control, counters
+   * - ``btt_sram_2p``, ``btt_sram_1p``
+     - 5, 2
+     - SRAM wrappers: ``u_ring1`` to ``u_ring3``, ``u_cand_lo``, ``u_cand_hi``; ``u_coef0``, ``u_coef1``
+   * - ``btt_clock_gate``
+     - many
+     - ``sg13g2_slgcp_1`` with its test enable on ``scan_en``
+   * - ``btt_sync``, ``btt_reset_sync``
+     - several, 2
+     - two-flop synchronizer; reset synchronizer with the scan bypass
+
+Window depth
+~~~~~~~~~~~~
+
+``WINDOW_DEPTH`` (``D``, 8 to 16, 12 as built) sets how many outer hits a seed
+can pair with. Each window holds ``N = D + A + 1`` entries, where
+``A = WINDOW_AHEAD = 4``:
+
+* ``D`` entries for the hits that the seed can pair with;
+* up to ``A`` entries of hits later than the current seed, so that an outer
+  station can deliver two hits for one seed and none for the next without
+  losing a cycle;
+* one entry so that the hit overwritten while the selector works on the
+  previous seed is never one that the selector still needs.
+
+Each window is a shift register, position 0 newest. An outer hit moves from
+its ring's head into its window, at most one per cycle, when all of these hold:
+the seed register is full, the upstream hold is low, and either the hit is not
+later than the seed, or fewer than ``A`` entries are later than the seed. With
+``later[i]`` the later flag of position ``i``, only the ``D`` newest entries
+that are not later take part in the compare, which reduces to
+
+.. code-block:: text
+
+   eligible[i] = valid[i] and not later[i] and (i < D or later[i - D])
+
+so an entry beyond them, including the spare one, never matches.
+
+A seed is compared in the first cycle in which both outer stations are
+complete. An outer station is complete when its head hit is later than the
+seed, or when a flush is running and its ring is empty.
+
+Pipeline
+~~~~~~~~
+
+Cycle 0 is the cycle in which a seed is compared. Without stalls its track
+reaches the matcher in cycle 6, within the limit of 10 cycles.
+
+.. list-table:: Seed to track
+   :header-rows: 1
+
+   * - cycle
+     - unit
+     - work
+   * - before 0
+     - ``btt_window``
+     - the seed register loads ring 2's head
+   * - 0
+     - ``btt_window``
+     - coincidence compare of the seed against both windows, combination test, retiring; the compare register loads
+   * - 1
+     - ``btt_select``
+     - first pair chosen and read from the windows; the lane input registers load
+   * - 2
+     - ``btt_lane``
+     - slopes, offsets and sum registered; table index presented to the SRAM
+   * - 3
+     - ``btt_lane``
+     - table read; product ``q * 0x5555``, spread and the data pins' register
+   * - 4
+     - ``btt_lane``
+     - correction, track time, window tests
+   * - 5
+     - ``btt_lane``
+     - accepted track registered, written into the track store at the end of the cycle
+   * - 6
+     - ``btt_match``
+     - the track is in the store for the candidate compare
+
+The compare register stores the match masks aligned to the window positions
+as they stand after the cycle-0 update. The selector therefore reads the window
+at the masks' positions directly, and the shift of at most one position is
+covered by the spare entry.
+
+On the candidate side, a candidate goes from its ring head to the compare
+stage (distance to every stored track, range test, retiring, a copy of the
+store) and then to the select stage (nearest track, record), and from there
+into a two-entry output buffer that drives ``match_valid`` and ``match_data``.
+The compare stage copies the twelve tracks, so the select stage carries the
+chosen track's data forward and never a slot index.
+
+Stall
+~~~~~
+
+One stall register keeps a bit for each cause. Each is computed in one cycle
+and holds the block in the next.
+
+.. list-table:: Stall causes
+   :header-rows: 1
+
+   * - cause
+     - set for the next cycle when
+     - holds
+   * - combination
+     - the seed entering the compare register has more than two combinations, or the selector will still have more than two triplets left after this cycle
+     - the upstream side: ring reads, windows, seed register, compare register, candidate ring reads and the matcher's candidate stages
+   * - output
+     - after this cycle the output buffer would hold at least one record (at most one free entry) and ``match_ready`` is low
+     - everything: the upstream side, the selector's progress, both lanes and their table reads, track-store writes and the output push
+   * - table
+     - a table write from the configuration port is pending and was not done in this cycle
+     - everything, as for the output cause; both table copies are written in the stalled cycle
+
+During a combination stall alone the selector, the lanes and the track-store
+writes keep running, or the extra triplets and the tracks already in the
+lanes would be lost. An output stall holds the selector too, so a pair is never
+issued into lanes that hold. Ring and candidate-buffer writes are never held,
+and the input ports apply back-pressure only from the buffers' fill levels.
+
+A stalled SRAM read is not issued. The register at the SRAM's data pins is
+held too, and loads the SRAM output in the next unstalled cycle, which the
+SRAM keeps because no other read or write has reached that port meanwhile.
+
+The stall register drives the enables of the stage clock gates and the SRAM
+read enables through a buffer tree, not thousands of flop enables. The
+combination test that sets it is computed from the compare in the same cycle,
+so the path from the window entries through the compare to the stall register
+is the first candidate for a critical path.
+
+Rings
+~~~~~
+
+A ring holds up to 256 words in its two-port SRAM, written on port A from the
+input register and read on port B into a register at the data pins. Two more
+registers hold prefetched words, so the ring shows its head in every cycle and
+can give up one word per cycle. A word is read no earlier than the cycle after
+it was written, so the two ports never meet on one address.
+
+``stN_ready`` and ``cand_ready`` are registered. Each is low when 252 or more
+words are held, counting the input register and the prefetched words, during a
+flush, and while the core is in reset.
+
+Configuration
+~~~~~~~~~~~~~
+
+The register file sits on ``cfg_clk``. The window registers reach the core as
+static signals, since they are written only while the block is idle. Counter
+reads and table writes go to the core through a four-phase handshake with
+two-flop synchronizers in both directions, and their data through holding
+registers that stay stable while the handshake runs. The flush request and its
+completion use a four-phase handshake of their own. The register map is in the
+interface document.
+
+Resets
+~~~~~~
+
+``rst_n`` and ``cfg_rst_n`` are active low. Each is synchronized to its clock
+for both assertion and release, two cycles each way, so an internal reset
+never changes a register, and never reaches an SRAM pin, between clock edges.
+Both clocks must therefore run while their reset is asserted.
+
+.. list-table:: Reset of one domain
+   :header-rows: 1
+
+   * - reset
+     - what it clears
+     - what it keeps
+   * - ``rst_n``
+     - rings, windows, seed, compare and selector state, lanes, track store, candidate buffer, output buffer, stall register, counters
+     - the configuration registers, the table contents, a pending configuration transfer (completed once the core leaves reset)
+   * - ``cfg_rst_n``
+     - configuration registers to their reset values, TABLE_ADDR, CTRL.FLUSH, a transfer in progress (it is dropped without ``cfg_ack``)
+     - all core state; the core keeps running with the reset values of the configuration
+
+No port accepts a transfer while the logic behind it is in reset. The station
+and candidate ready outputs and ``match_valid`` are low while the core is in
+reset. ``cfg_ack`` is low while the configuration domain is in reset, and an
+access to a core-side register (TABLE_DATA, the counters) is not acknowledged
+until the core has left reset.
+
+Clocks, gating and scan
+-----------------------
+
+``clk`` enters at the middle of the south edge. Each unit has a coarse clock
+gate at the root of its subtree and a fine gate for each register bank, enabled
+by that bank's load. A coarse gate is enabled when its unit holds valid data or
+valid data waits at its input (the upstream stage's registered valid), so a
+unit wakes for the first hit after reset or a flush. In an idle block only the
+ring input registers and write pointers, the stall and flush logic, the
+synchronizers and the configuration domain keep a running clock.
+
+Registers that are never gated still sit behind a clock gate whose enable is
+tied high, one for each clock at the root. Every register then has the same
+cell type in its clock path, which keeps the skew between gated and free
+branches small across corners, and every register sees its clock edge in the
+same evaluation step in cycle-based simulation.
+
+The SRAM clock pins are on gated clocks of their own units, and are balanced
+with their capture registers. Insertion delay stays within 2.7 ns at the slow
+corner with the gates in the path, and leaves have at most eight loads.
+
+Every register is scanned. Chains 0 to 6 run on ``clk`` and chain 7 on
+``cfg_clk``, and no chain mixes clocks or ends on the first stage of a
+synchronizer. In ``shift`` mode ``scan_en`` and ``scan_mode`` are 1, every
+clock gate is open through its test enable, and both clocks run at 40 ns. In
+``func`` mode both are 0. Behind each reset synchronizer a ``scan_mode``
+multiplexer selects the reset port directly, so that the synchronizer flops can
+sit on a chain without clearing their domain during shift, and the tester holds
+both reset ports inactive in ``shift``. The scan ports are declared in the RTL,
+with ``scan_out`` tied low until the flow stitches the chains.

@@ -1,0 +1,29 @@
+# Yildun-BTT sign-off configuration
+include = "signoff/yildun_btt.limits.toml"
+design = "designs/yildun_btt.json"
+patience = 3
+
+[files]
+synth = "build/synth/yildun_btt.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/yildun_btt_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/yildun_btt_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "workload_begin_ns"
+to_ns = "workload_end_ns"
