@@ -142,7 +142,7 @@ the start.
      - latency
    * - configuration-side (ID to TABLE_ADDR, unmapped addresses)
      - 1
-   * - core-side (TABLE_DATA, counters), core running and out of reset
+   * - core-side (TABLE_DATA and the counters, reads and writes), core running and out of reset
      - at most 12
    * - core-side, core in reset
      - waits until the core has left reset, then as above
@@ -227,7 +227,7 @@ are acknowledged like configuration-side registers.
      - TABLE_DATA
      - W
      - core
-     - a write stores the word in both coefficient tables at TABLE_ADDR and then increments TABLE_ADDR (modulo 256); reads return 0 without a core access
+     - a write stores the word in both coefficient tables at TABLE_ADDR and then increments TABLE_ADDR (modulo 256); a read returns 0
      -
    * - 0x10 to 0x12
      - HITS1 to HITS3
@@ -306,7 +306,7 @@ Where requests meet
    * - a flush and traffic
      - The ready outputs fall in the cycle after the flush request reaches the core. Words transferred before that belong to the ending spill and are processed. Station-1 and station-3 hits still in their rings when the pipeline has drained are discarded, because no seed of this spill can pair with them.
    * - a configuration access and a core reset
-     - Configuration-side registers answer as usual. A core-side access is not acknowledged while the core is in reset and completes after it. A table write that meets the start of a core reset may be carried out twice, which leaves the same contents. A counter read then returns the count since the reset.
+     - Configuration-side registers answer as usual. A core-side access that the core has not yet served when its reset starts is not acknowledged until the reset has ended. One that the core served just before its reset may be acknowledged during it, with the value from before the reset. A table write that meets the start of a core reset may be carried out twice, which leaves the same contents. A counter read served after the reset returns the count since the reset.
    * - a configuration access and a configuration reset
      - A transfer in progress is dropped without ``cfg_ack``, and the port accepts nothing until the reset ends. A core-side access that the core has already seen still completes in the core, so a table write may take effect.
    * - a core reset and traffic

@@ -51,10 +51,12 @@ The results below hold when the inputs keep to these rules, and the testbench
 keeps to them.
 
 * The hits of each station arrive in time order, so ``diff(next, previous) >= 0``.
-* Within a spill, two consecutive hits of one station are at most 8192 LSB
-  (819.2 ns) apart, and hits that reach the block within 64 cycles of each other
-  lie within 8192 LSB of each other.
-* Candidates arrive in time order, and within 8192 LSB of the tracks that they
+* Within a spill, two consecutive hits of one station are at most 8000 LSB
+  (800 ns) apart, and hits that reach the block within 64 cycles of each other
+  lie within 8000 LSB of each other. With four look-ahead entries, a window
+  entry then never lies more than ``4 * 8000 + T_HALF`` LSB ahead of its seed,
+  which is less than 32768.
+* Candidates arrive in time order, and within 8000 LSB of the tracks that they
   are meant to meet.
 * A spill ends with a flush (CTRL.FLUSH). The next spill may start at any time
   value, so the time may wrap between spills and within one.
@@ -146,13 +148,13 @@ Each lane computes, for the triplet of hits ``h1``, ``h2`` (the seed) and
      - 17 bits signed
    * - average offset ``avg``
      - ``floor((q * 0x5555 + 0x8000) / 65536)``
-     - 17 bits signed
+     - -21845 to 21845
    * - track time
      - ``(t2 + avg) mod 65536``
      - 16 bits
    * - spread
      - ``max(d1, 0, d3) - min(d1, 0, d3)``
-     - 0 to 131070
+     - 0 to 65535
 
 The average is taken relative to the station-2 time with 1/3 as 0x5555 in
 0.16 format, rounded half up, so it stays correct across the time wrap. For
@@ -175,8 +177,9 @@ Track store and matcher
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The track store keeps the last 12 accepted tracks in the order of acceptance.
-Of two tracks accepted in one cycle, lane 0's counts as the older. A new track
-replaces the oldest once the store is full.
+Of two tracks accepted in one cycle, lane 0's counts as the older. Each new
+track pushes the oldest of the twelve out, whether or not some of them have
+been retired.
 
 For a candidate with time ``tc``, a stored track with time ``tt`` is in range
 when ``|diff(tt, tc)| <= MATCH_HALF`` (MATCH register). Of the tracks in range,
@@ -203,7 +206,7 @@ A retired entry can no longer match anything, and within the operating
 conditions it could not have matched anyway, because every window is narrower
 than 4096 LSB. Retiring therefore changes no result of a conforming input, and
 it depends only on the compared times, never on stall timing. With seeds at
-most 8192 LSB apart, an entry is retired before its difference can reach
+most 8000 LSB apart, an entry is retired before its difference can reach
 -32768. A flush empties the windows and the track store as well.
 
 Flush
@@ -285,9 +288,10 @@ can pair with. Each window holds ``N = D + A + 1`` entries, where
 Each window is a shift register, position 0 newest. An outer hit moves from
 its ring's head into its window, at most one per cycle, when all of these hold:
 the seed register is full, the upstream hold is low, and either the hit is not
-later than the seed, or fewer than ``A`` entries are later than the seed. With
-``later[i]`` the later flag of position ``i``, only the ``D`` newest entries
-that are not later take part in the compare, which reduces to
+later than the seed, or fewer than ``A`` valid entries are later than the seed. With
+``later[i]`` the later flag of position ``i``, which is 0 for an empty or
+retired entry, only the ``D`` newest entries that are not later take part in the
+compare, which reduces to
 
 .. code-block:: text
 
@@ -296,8 +300,11 @@ that are not later take part in the compare, which reduces to
 so an entry beyond them, including the spare one, never matches.
 
 A seed is compared in the first cycle in which both outer stations are
-complete. An outer station is complete when its head hit is later than the
-seed, or when a flush is running and its ring is empty.
+complete. An outer station is complete when its window holds a hit later than
+the seed, when its head hit is later than the seed, or when a flush is running
+and its ring is empty. The first condition matters for a sparse station whose
+later hit has already moved into the window as a look-ahead entry, leaving
+its ring empty.
 
 Pipeline
 ~~~~~~~~
@@ -377,8 +384,9 @@ issued into lanes that hold. Ring and candidate-buffer writes are never held,
 and the input ports apply back-pressure only from the buffers' fill levels.
 
 A stalled SRAM read is not issued. The register at the SRAM's data pins is
-held too, and loads the SRAM output in the next unstalled cycle, which the
-SRAM keeps because no other read or write has reached that port meanwhile.
+held too, and loads the SRAM output in the next unstalled cycle. The SRAM keeps its output because no
+other read has reached that port meanwhile. A table write may reach the port
+in between, and a write without a read leaves the output unchanged.
 
 The stall register drives the enables of the stage clock gates and the SRAM
 read enables through a buffer tree, not thousands of flop enables. The
@@ -467,3 +475,84 @@ multiplexer selects the reset port directly, so that the synchronizer flops can
 sit on a chain without clearing their domain during shift, and the tester holds
 both reset ports inactive in ``shift``. The scan ports are declared in the RTL,
 with ``scan_out`` tied low until the flow stitches the chains.
+
+Floorplan
+---------
+
+The outline is a landscape rectangle of about 1.6:1, with the data flowing from
+west to east. The seven SRAMs take 580,310 um\ :sup:`2` (five two-port macros of
+702.83 x 136.97 um and two single-port macros of 416.64 x 118.78 um). The core
+is sized from 53% starting utilization, counting the macros and the
+synthesized standard cells, and the outline is fixed at RTL freeze.
+
+.. list-table:: Regions
+   :header-rows: 1
+
+   * - region
+     - contents
+   * - west column, from the top
+     - ``u_ring1`` (pins down) and ``u_ring2`` (flipped, pins up) sharing one channel with the station-1 and station-2 input logic, then ``u_ring3`` (pins down) over its own channel with the station-3 logic
+   * - north-east column
+     - ``u_cand_hi`` on the north edge (pins down) and ``u_cand_lo`` (flipped, pins up), sharing a channel that holds the candidate input register; the candidate pins on the north edge just west of this column
+   * - centre
+     - windows, seed, compare and selector, kept compact because the seed goes to every window entry
+   * - east, under the candidate column
+     - matcher, track store and output buffer, facing the ``match_*`` pins
+   * - south, centre to east
+     - ``u_coef0`` and ``u_coef1`` flipped (pins up), each under its lane
+   * - south-west, under the ring column
+     - configuration registers and crossings, facing the ``cfg_*`` and ``scan_*`` pins
+
+All pins of each SRAM lie on one long edge, so every macro faces its logic.
+Channels between facing macros are at least 100 um wide, and every macro has a
+20 um halo. The stall register sits at the centroid of its loads.
+
+Power grid
+----------
+
+Standard cells get Metal1 followpin rails. Metal5 carries horizontal straps and
+TopMetal1 vertical straps, which are the block's supply pins. Metal5 straps
+cross every SRAM's Metal4 supply pins, and ``VDDARRAY`` joins ``VDD``. Nothing is
+drawn on TopMetal2, which belongs to the chip. Signals use Metal1 to Metal5.
+The static IR drop must stay within 3% of the supply on each rail. Because the
+block is the only level, the whole 3% is its own. The drop analysis feeds the
+grid only where the chip's TopMetal2 straps will cross the TopMetal1 pins, at
+the pitch given in the integration notes.
+
+Budgets
+-------
+
+.. list-table:: Timing budgets at the slow corner
+   :header-rows: 1
+
+   * - path
+     - budget
+     - derivation
+   * - register to register
+     - 6.94 ns
+     - 7.142 ns less 0.2 ns setup uncertainty, with 5% derates on cells and nets
+   * - SRAM read to its capture register
+     - about 1.2 ns for wire and skew
+     - 5.32 ns clock-to-output of the two-port macro (5.19 ns single-port) times 1.05, plus setup, from 6.94 ns
+   * - station input to the first register
+     - 4.04 ns
+     - 7.142 ns less the 2.9 ns input delay and 0.2 ns uncertainty
+   * - candidate input to the first register
+     - 3.34 ns
+     - 7.142 ns less 3.6 ns and 0.2 ns, so the candidate input register sits at the north pins
+   * - register to output pin
+     - 3.74 ns
+     - 7.142 ns less the 3.2 ns output delay and 0.2 ns uncertainty
+   * - ``match_ready`` to the stall and buffer registers
+     - 3.74 ns
+     - 7.142 ns less 3.2 ns and 0.2 ns
+   * - configuration port
+     - 14.8 ns
+     - 25 ns less 10 ns and 0.2 ns
+   * - clock insertion delay
+     - 2.7 ns at most
+     - to balance with the other three instances
+
+Idle standard-cell power must be at most 15% of the sustained workload's.
+Idle means out of spill, with the hit and candidate ports quiet and both
+clocks running.

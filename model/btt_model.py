@@ -1,0 +1,422 @@
+# Yildun-BTT reference model
+
+WINDOW_DEPTH = 12
+STORE_DEPTH = 12
+RETIRE_LIMIT = -4096
+BLOCK_ID = 0x42545401
+
+# register addresses
+ID = 0x00
+CTRL = 0x01
+STATUS = 0x02
+SCRATCH = 0x03
+COINC = 0x04
+MOMENTUM = 0x05
+ANGLE = 0x06
+SPREAD = 0x07
+MATCH = 0x08
+TABLE_ADDR = 0x09
+TABLE_DATA = 0x0A
+HITS1 = 0x10
+HITS2 = 0x11
+HITS3 = 0x12
+SEEDS = 0x13
+TRIPLETS = 0x14
+TRACKS = 0x15
+CANDIDATES = 0x16
+RECORDS = 0x17
+UNMATCHED = 0x18
+COMB_STALLS = 0x19
+OUT_STALLS = 0x1A
+
+COUNTER_NAMES = {
+    HITS1: "HITS1",
+    HITS2: "HITS2",
+    HITS3: "HITS3",
+    SEEDS: "SEEDS",
+    TRIPLETS: "TRIPLETS",
+    TRACKS: "TRACKS",
+    CANDIDATES: "CANDIDATES",
+    RECORDS: "RECORDS",
+    UNMATCHED: "UNMATCHED",
+    COMB_STALLS: "COMB_STALLS",
+    OUT_STALLS: "OUT_STALLS",
+}
+
+RESET_VALUES = {
+    SCRATCH: 0x00000000,
+    COINC: 0x00101014,
+    MOMENTUM: 0xFFFF0000,
+    ANGLE: 0xFFFFFFFF,
+    SPREAD: 0x0000FFFF,
+    MATCH: 0x00000014,
+    TABLE_ADDR: 0x00000000,
+}
+
+WRITE_MASKS = {
+    SCRATCH: 0xFFFFFFFF,
+    COINC: 0x00FFFFFF,
+    MOMENTUM: 0xFFFFFFFF,
+    ANGLE: 0xFFFFFFFF,
+    SPREAD: 0x0000FFFF,
+    MATCH: 0x000000FF,
+    TABLE_ADDR: 0x000000FF,
+}
+
+
+# word helpers
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    if value >> (bits - 1):
+        value -= 1 << bits
+    return value
+
+
+def diff(a, b):
+    return signed(a - b, 16)
+
+
+def sat8(value):
+    return max(-128, min(127, value)) & 0xFF
+
+
+def hit_word(time, column, row):
+    return ((time & 0xFFFF) << 16) | ((column & 0xFF) << 8) | (row & 0xFF)
+
+
+def hit_fields(word):
+    return (word >> 16) & 0xFFFF, (word >> 8) & 0xFF, word & 0xFF
+
+
+def candidate_word(time, payload):
+    return ((time & 0xFFFF) << 48) | (payload & 0xFFFFFFFFFFFF)
+
+
+def candidate_time(word):
+    return (word >> 48) & 0xFFFF
+
+
+def track_time(word):
+    return (word >> 16) & 0xFFFF
+
+
+def record_word(candidate, track):
+    return (candidate << 32) | track
+
+
+# configuration registers
+
+class Config:
+    def __init__(self):
+        self.registers = {}
+        self.reset()
+
+    def reset(self):
+        self.registers = dict(RESET_VALUES)
+
+    def write(self, address, data):
+        self.registers[address] = data & WRITE_MASKS[address]
+
+    def field(self, address, low, width):
+        return (self.registers[address] >> low) & ((1 << width) - 1)
+
+    @property
+    def t_half(self):
+        return self.field(COINC, 0, 8)
+
+    @property
+    def col_half(self):
+        return self.field(COINC, 8, 8)
+
+    @property
+    def row_half(self):
+        return self.field(COINC, 16, 8)
+
+    @property
+    def mom_min(self):
+        return self.field(MOMENTUM, 0, 16)
+
+    @property
+    def mom_max(self):
+        return self.field(MOMENTUM, 16, 16)
+
+    @property
+    def angle_x_max(self):
+        return self.field(ANGLE, 0, 16)
+
+    @property
+    def angle_y_max(self):
+        return self.field(ANGLE, 16, 16)
+
+    @property
+    def spread_max(self):
+        return self.field(SPREAD, 0, 16)
+
+    @property
+    def match_half(self):
+        return self.field(MATCH, 0, 8)
+
+
+# lane arithmetic
+
+def average_offset(q):
+    return (q * 0x5555 + 0x8000) >> 16
+
+
+def table_index(v):
+    return max(0, min(255, v + 128))
+
+
+class Fit:
+    def __init__(self, hit1, hit2, hit3, table, config):
+        t1, col1, row1 = hit_fields(hit1)
+        t2, col2, row2 = hit_fields(hit2)
+        t3, col3, row3 = hit_fields(hit3)
+        self.sx = col3 - col1
+        self.sy = row3 - row1
+        self.v = 2 * row2 - row1 - row3
+        self.index = table_index(self.v)
+        word = table[self.index]
+        if word is None:
+            raise ValueError("table entry %d used before it was loaded" % self.index)
+        self.p = word >> 16
+        self.k = signed(word, 16)
+        self.ay = self.sy + self.k
+        self.d1 = diff(t1, t2)
+        self.d3 = diff(t3, t2)
+        self.q = self.d1 + self.d3
+        self.avg = average_offset(self.q)
+        self.time = (t2 + self.avg) & 0xFFFF
+        self.spread = max(self.d1, 0, self.d3) - min(self.d1, 0, self.d3)
+        self.momentum_ok = config.mom_min <= self.p <= config.mom_max
+        self.angle_ok = abs(self.sx) <= config.angle_x_max and abs(self.ay) <= config.angle_y_max
+        self.spread_ok = self.spread <= config.spread_max
+        self.accepted = self.momentum_ok and self.angle_ok and self.spread_ok
+        self.track = (self.time << 16) | ((self.p >> 8) << 8) | sat8(self.ay)
+
+
+# outer station window
+
+class Window:
+    def __init__(self):
+        self.hits = []
+        self.serials = []
+        self.retired = []
+        self.next = 0
+
+    def add(self, word, serial):
+        self.hits.append(word)
+        self.serials.append(serial)
+        self.retired.append(False)
+
+    def advance(self, seed_time, t_half):
+        while self.next < len(self.hits):
+            hit_time = hit_fields(self.hits[self.next])[0]
+            if diff(hit_time, seed_time) > t_half:
+                return True
+            self.next += 1
+        return False
+
+    def later_serial(self):
+        if self.next < len(self.hits):
+            return self.serials[self.next]
+        return None
+
+    def eligible(self):
+        return range(max(0, self.next - WINDOW_DEPTH), self.next)
+
+    def matches(self, seed, config):
+        seed_time, seed_col, seed_row = hit_fields(seed)
+        found = []
+        for i in self.eligible():
+            hit_time, col, row = hit_fields(self.hits[i])
+            offset = diff(hit_time, seed_time)
+            if offset < RETIRE_LIMIT:
+                self.retired[i] = True
+            if self.retired[i]:
+                continue
+            if abs(offset) <= config.t_half and abs(col - seed_col) <= config.col_half \
+                    and abs(row - seed_row) <= config.row_half:
+                found.append(self.hits[i])
+        return found
+
+
+# seed outcome
+
+class SeedResult:
+    def __init__(self, serial, seed, later1, later3):
+        self.serial = serial
+        self.seed = seed
+        self.later1 = later1
+        self.later3 = later3
+        self.fits = []
+
+    @property
+    def tracks(self):
+        return [fit.track for fit in self.fits if fit.accepted]
+
+
+# track store
+
+class TrackStore:
+    def __init__(self):
+        self.entries = []
+
+    def add(self, track):
+        self.entries.append([track, False])
+        if len(self.entries) > STORE_DEPTH:
+            self.entries.pop(0)
+
+    def live(self):
+        return [track for track, retired in self.entries if not retired]
+
+    def match(self, time, half):
+        best = None
+        best_distance = None
+        for entry in self.entries:
+            offset = diff(track_time(entry[0]), time)
+            if offset < RETIRE_LIMIT:
+                entry[1] = True
+            if entry[1] or abs(offset) > half:
+                continue
+            if best is None or abs(offset) <= best_distance:
+                best = entry[0]
+                best_distance = abs(offset)
+        return best
+
+
+# block
+
+class Model:
+    def __init__(self):
+        self.config = Config()
+        self.table = [None] * 256
+        self.table_address = 0
+        self.scratch = 0
+        self.tracks = []
+        self.seed_serial = 0
+        self.hit_serials = [0, 0, 0]
+        self.reset_core()
+
+    def reset_core(self):
+        self.windows = [Window(), Window()]
+        self.seeds = []
+        self.store = TrackStore()
+        self.counters = dict.fromkeys(COUNTER_NAMES, 0)
+        self.combination_stalls_possible = False
+        self.output_stalls_possible = False
+
+    def reset_config(self):
+        self.config.reset()
+        self.table_address = 0
+
+    # configuration port
+
+    def write(self, address, data):
+        if address == TABLE_ADDR:
+            self.table_address = data & 0xFF
+        elif address == TABLE_DATA:
+            self.table[self.table_address] = data & 0xFFFFFFFF
+            self.table_address = (self.table_address + 1) & 0xFF
+        elif address == CTRL:
+            if data & 1:
+                self.flush()
+        elif address in WRITE_MASKS:
+            self.config.write(address, data)
+
+    def read(self, address):
+        if address == ID:
+            return BLOCK_ID
+        if address == TABLE_ADDR:
+            return self.table_address
+        if address in self.config.registers:
+            return self.config.registers[address]
+        if address in COUNTER_NAMES:
+            return self.counters[address] & 0xFFFFFFFF
+        return 0
+
+    def read_mask(self, address):
+        if address == COMB_STALLS and self.combination_stalls_possible:
+            return 0
+        if address == OUT_STALLS and self.output_stalls_possible:
+            return 0
+        return 0xFFFFFFFF
+
+    def note_ready_mode(self, mode):
+        if mode != 0:
+            self.output_stalls_possible = True
+
+    # hits and seeds
+
+    def send_hits(self, hits1, hits2, hits3):
+        for station, words in ((0, hits1), (2, hits3)):
+            for word in words:
+                self.windows[station // 2].add(word, self.hit_serials[station])
+                self.hit_serials[station] += 1
+            self.counters[HITS1 + station] += len(words)
+        for word in hits2:
+            self.seeds.append((self.seed_serial, word))
+            self.seed_serial += 1
+            self.hit_serials[1] += 1
+        self.counters[HITS2] += len(hits2)
+        return self.compare_seeds(flushing=False)
+
+    def compare_seeds(self, flushing):
+        results = []
+        while self.seeds:
+            serial, seed = self.seeds[0]
+            seed_time = hit_fields(seed)[0]
+            complete = [window.advance(seed_time, self.config.t_half) for window in self.windows]
+            if not flushing and not all(complete):
+                break
+            self.seeds.pop(0)
+            results.append(self.compare(serial, seed))
+        return results
+
+    def compare(self, serial, seed):
+        window1, window3 = self.windows
+        result = SeedResult(serial, seed, window1.later_serial(), window3.later_serial())
+        matches1 = window1.matches(seed, self.config)
+        matches3 = window3.matches(seed, self.config)
+        for hit1 in matches1:
+            for hit3 in matches3:
+                result.fits.append(Fit(hit1, seed, hit3, self.table, self.config))
+        if len(result.fits) > 2:
+            self.combination_stalls_possible = True
+        self.counters[SEEDS] += 1
+        self.counters[TRIPLETS] += len(result.fits)
+        for track in result.tracks:
+            self.store.add(track)
+            self.tracks.append(track)
+            self.counters[TRACKS] += 1
+        return result
+
+    def pending_seeds(self):
+        return len(self.seeds)
+
+    def flush(self):
+        results = self.compare_seeds(flushing=True)
+        self.windows = [Window(), Window()]
+        self.store = TrackStore()
+        return results
+
+    # candidates
+
+    def send_candidates(self, words):
+        records = []
+        for word in words:
+            track = self.store.match(candidate_time(word), self.config.match_half)
+            self.counters[CANDIDATES] += 1
+            if track is None:
+                self.counters[UNMATCHED] += 1
+                records.append(None)
+            else:
+                self.counters[RECORDS] += 1
+                records.append(record_word(word, track))
+        return records
+
+    def count_candidates(self, sent, matched):
+        self.counters[CANDIDATES] += sent
+        self.counters[RECORDS] += matched
+        self.counters[UNMATCHED] += sent - matched

@@ -1,0 +1,1143 @@
+#!/usr/bin/env python3
+# Yildun-BTT case generator
+
+import argparse
+import bisect
+import copy
+import os
+import random
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(os.path.dirname(HERE))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import btt_model as btt  # noqa: E402
+
+# opcodes
+END = 0x00
+WAIT = 0x01
+CFG_WRITE = 0x02
+CFG_READ = 0x03
+SEND_HITS = 0x04
+SEND_CANDS = 0x05
+EXPECT_RECORDS = 0x06
+FLUSH = 0x07
+LOAD_TABLE = 0x08
+RESET_CORE = 0x09
+RESET_CFG = 0x0A
+READY_MODE = 0x0B
+LOOSE_RECORDS = 0x0C
+STEADY = 0x0D
+DISCARD = 0x0E
+IDLE = 0x0F
+
+QUIET_WAIT = 200
+SETTLE_WAIT = 40
+MAX_HIT_STEP = 8000
+
+# estimated clk cycles of one configuration access
+CFG_ACCESS_CYCLES = 10
+CORE_ACCESS_CYCLES = 25
+
+# case configuration
+COINC_DEFAULT = 0x00101014
+MOMENTUM_WINDOW = (56000 << 16) | 16000
+ANGLE_WINDOW = (24 << 16) | 20
+SPREAD_WINDOW = 10
+MATCH_NARROW = 20
+MATCH_WIDE = 255
+
+
+# coefficient table
+
+def make_table(variant=0):
+    words = []
+    for index in range(256):
+        distance = abs(index - 128)
+        momentum = 60000 * 8 // (8 + distance) + (index * 97) % 200
+        correction = -(index - 128) // 4 + (index * 37) % 7 - 3
+        if index < 4:
+            correction = 300 + index
+        if index > 251:
+            correction = -300 - index
+        if variant and distance > 8:
+            momentum = momentum * 3 // 4
+            correction = -correction
+        words.append((momentum << 16) | (correction & 0xFFFF))
+    return words
+
+
+def unwrap(time, reference):
+    return reference + btt.diff(time, reference)
+
+
+def index_runs(indices):
+    runs = []
+    for index in sorted(indices):
+        if runs and index <= runs[-1][1] + 2:
+            runs[-1][1] = index
+        else:
+            runs.append([index, index])
+    return runs
+
+
+class TrackedTable(list):
+    def __init__(self):
+        super().__init__([None] * 256)
+        self.used = set()
+
+    def __getitem__(self, index):
+        self.used.add(index)
+        return list.__getitem__(self, index)
+
+
+# hits of one burst
+
+class Burst:
+    def __init__(self, rate=None):
+        self.rate = rate
+        self.events = [[], [], []]
+
+    def hit(self, station, time, column, row, cycle=None):
+        column = max(0, min(255, column))
+        row = max(0, min(255, row))
+        self.events[station].append((time, len(self.events[station]), column, row, cycle))
+
+    def particle(self, time, column, row, dcol=0, drow=0, bend=0, jitter=(0, 0, 0), skip=()):
+        rows = (row, row + drow + bend, row + 2 * drow)
+        for station in range(3):
+            if station not in skip:
+                self.hit(station, time + jitter[station], column + station * dcol, rows[station])
+
+    def count(self, station):
+        return len(self.events[station])
+
+    def first_time(self):
+        return min(events[0][0] for events in self.events if events)
+
+    def streams(self):
+        result = []
+        for station in range(3):
+            events = sorted(self.events[station])
+            origin = self.first_time()
+            previous = -1
+            stream = []
+            for time, _, column, row, cycle in events:
+                if cycle is None:
+                    cycle = 0 if self.rate is None else int((time - origin) / self.rate)
+                cycle = max(cycle, previous + 1)
+                stream.append((cycle - previous - 1, time, btt.hit_word(time, column, row), cycle))
+                previous = cycle
+            result.append(stream)
+        return result
+
+
+# one case folder
+
+class Case:
+    def __init__(self, name, seed, table, band):
+        self.name = name
+        self.random = random.Random(seed)
+        self.table = table
+        self.band = band
+        self.model = btt.Model()
+        self.model.table = TrackedTable()
+        self.commands = []
+        self.hits = [[], [], []]
+        self.candidates = []
+        self.expected = []
+        self.figures = dict(seeds=0, triplets=0, records=0)
+        self.last_hit = [None, None, None]
+        self.last_candidate = None
+        self.cycles = 0
+        self.seed_results = []
+
+    # script
+
+    def command(self, opcode, a=0, b=0, c=0):
+        self.commands.append((opcode, a & 0xFFFFFFFF, b & 0xFFFFFFFF, c & 0xFFFFFFFF))
+
+    def wait(self, cycles):
+        self.command(WAIT, cycles)
+        self.cycles += cycles
+
+    def access(self, address):
+        core_side = address == btt.TABLE_DATA or address in btt.COUNTER_NAMES
+        self.cycles += CORE_ACCESS_CYCLES if core_side else CFG_ACCESS_CYCLES
+
+    def write(self, address, data):
+        self.command(CFG_WRITE, address, data)
+        self.access(address)
+        if address == btt.CTRL and data & 1:
+            self.note_seeds(self.model.flush())
+            self.new_spill()
+        else:
+            self.model.write(address, data)
+
+    def read(self, address, mask=None):
+        if mask is None:
+            mask = self.model.read_mask(address)
+        self.command(CFG_READ, address, self.model.read(address), mask)
+        self.access(address)
+
+    def read_counters(self, masks=None):
+        masks = masks or {}
+        for address in btt.COUNTER_NAMES:
+            self.read(address, masks.get(address))
+
+    def configure(self, coinc=COINC_DEFAULT, momentum=MOMENTUM_WINDOW, angle=ANGLE_WINDOW,
+                  spread=SPREAD_WINDOW, match=MATCH_NARROW):
+        for address, data in ((btt.COINC, coinc), (btt.MOMENTUM, momentum), (btt.ANGLE, angle),
+                              (btt.SPREAD, spread), (btt.MATCH, match)):
+            self.write(address, data)
+
+    def load_table(self):
+        if self.band is None:
+            self.load_table_full()
+            return
+        for low, high in self.band:
+            self.write(btt.TABLE_ADDR, low)
+            for index in range(low, high + 1):
+                self.write(btt.TABLE_DATA, self.table[index])
+
+    def load_table_full(self):
+        self.command(LOAD_TABLE)
+        self.cycles += CFG_ACCESS_CYCLES + 256 * CORE_ACCESS_CYCLES
+        self.model.write(btt.TABLE_ADDR, 0)
+        for word in self.table:
+            self.model.write(btt.TABLE_DATA, word)
+
+    def ready_mode(self, mode, seed=0):
+        self.command(READY_MODE, mode, seed)
+        self.model.note_ready_mode(mode)
+
+    def flush(self):
+        self.command(FLUSH)
+        self.cycles += 4 * CFG_ACCESS_CYCLES
+        self.note_seeds(self.model.flush())
+        self.new_spill()
+
+    def new_spill(self):
+        self.last_hit = [None, None, None]
+        self.last_candidate = None
+
+    # hits
+
+    def check_order(self, station, time):
+        previous = self.last_hit[station]
+        if previous is not None:
+            step = time - previous
+            if step < 0 or step > MAX_HIT_STEP:
+                raise ValueError("%s: station %d step %d breaks the hit order" % (self.name, station + 1, step))
+        self.last_hit[station] = time
+
+    def note_seeds(self, results):
+        for result in results:
+            self.figures["seeds"] += 1
+            self.figures["triplets"] += len(result.fits)
+            self.seed_results.append(result)
+        return results
+
+    def append_streams(self, streams, count=None):
+        sent = [[], [], []]
+        length = 0
+        for station, stream in enumerate(streams):
+            cycle = -1
+            for position, (gap, time, word, _) in enumerate(stream):
+                cycle += gap + 1
+                self.hits[station].append((gap, word))
+                if count is not None and position >= count[station]:
+                    continue
+                self.check_order(station, time)
+                sent[station].append(word)
+            length = max(length, cycle + 1)
+        self.cycles += length
+        return sent
+
+    def send_hits(self, burst):
+        streams = burst.streams()
+        self.command(SEND_HITS, *[len(stream) for stream in streams])
+        sent = self.append_streams(streams)
+        return self.note_seeds(self.model.send_hits(*sent))
+
+    def trial(self, burst, flush=False):
+        model = copy.deepcopy(self.model)
+        sent = [[word for _, _, word, _ in stream] for stream in burst.streams()]
+        results = model.send_hits(*sent)
+        if flush:
+            results += model.flush()
+        return model, results
+
+    # candidates
+
+    def candidate_entries(self, times, gaps=None):
+        entries = []
+        for position, time in enumerate(times):
+            if self.last_candidate is not None and time < self.last_candidate:
+                raise ValueError("%s: candidates out of time order" % self.name)
+            self.last_candidate = time
+            gap = 0 if gaps is None else gaps[position]
+            entries.append((gap, btt.candidate_word(time, self.random.getrandbits(48))))
+        return entries
+
+    def send_candidates(self, times, gaps=None, expect=True):
+        entries = self.candidate_entries(times, gaps)
+        if not entries:
+            return []
+        self.command(SEND_CANDS, len(entries))
+        self.candidates.extend(entries)
+        self.cycles += len(entries) + sum(gap for gap, _ in entries)
+        records = [record for record in self.model.send_candidates([word for _, word in entries]) if record]
+        if expect:
+            self.expect(records)
+        return records
+
+    def expect(self, records):
+        if records:
+            self.command(EXPECT_RECORDS, len(records))
+            self.expected.extend(records)
+            self.figures["records"] += len(records)
+        self.wait(SETTLE_WAIT)
+
+    def loose_candidates(self, times, gaps):
+        entries = self.candidate_entries(times, gaps)
+        self.command(SEND_CANDS, len(entries))
+        self.candidates.extend(entries)
+        self.model.count_candidates(len(entries), len(entries))
+
+    def loose(self, count):
+        self.command(LOOSE_RECORDS, count)
+        self.figures["records"] += count
+
+    def probe_times(self, reference, unmatched=2):
+        half = self.model.config.match_half
+        live = sorted(unwrap(btt.track_time(track), reference) for track in self.model.store.live())
+        times = []
+        for time in live:
+            roll = self.random.random()
+            if roll < 0.15:
+                offset = self.random.choice((-half, half))
+            elif roll < 0.25:
+                offset = self.random.choice((-half - 1, half + 1))
+            else:
+                offset = self.random.randint(-half, half)
+            times.append(time + offset)
+        for first, second in zip(live, live[1:]):
+            if (second - first) % 2 == 0 and second - first <= 2 * half:
+                times.append((first + second) // 2)
+        for time in live:
+            if live.count(time) > 1:
+                times.append(time)
+        if live:
+            for _ in range(unmatched):
+                times.append(self.random.choice((live[0] - 2 * half - 40, live[-1] + 2 * half + 40)))
+        floor = self.last_candidate if self.last_candidate is not None else -(1 << 40)
+        return sorted(set(time for time in times if time >= floor))
+
+    def probe(self, reference, unmatched=2, gaps=False):
+        times = self.probe_times(reference, unmatched)
+        gap_list = [self.random.choice((0, 0, 0, 1, 3)) for _ in times] if gaps else None
+        return self.send_candidates(times, gap_list)
+
+    # particles
+
+    def clean_particle(self, burst, time, column=None, row=None):
+        rng = self.random
+        column = rng.randint(50, 205) if column is None else column
+        row = rng.randint(50, 205) if row is None else row
+        burst.particle(time, column, row, rng.randint(-6, 6), rng.randint(-4, 4),
+                       rng.choice((-6, -4, -3, -2, -1, 1, 2, 3, 4, 6)),
+                       [rng.randint(-1, 1) for _ in range(3)])
+
+    def random_particle(self, burst, time, skip=()):
+        rng = self.random
+        column = rng.randint(50, 205)
+        row = rng.randint(50, 205)
+        dcol = rng.randint(-8, 8)
+        drow = rng.randint(-5, 5)
+        bend = rng.choice([value for value in range(-9, 10) if value])
+        jitter = [rng.randint(-2, 2) for _ in range(3)]
+        roll = rng.random()
+        if roll < 0.07:
+            bend = 0
+        elif roll < 0.14:
+            bend = rng.choice((-12, -11, 11, 12))
+            drow = rng.randint(-3, 3)
+        elif roll < 0.21:
+            dcol = rng.choice((-11, -10, 10, 11))
+        elif roll < 0.28:
+            drow = rng.choice((-12, -11, 11, 12))
+            bend = rng.randint(-3, 3)
+        elif roll < 0.35:
+            jitter = [rng.randint(-8, -5), 0, rng.randint(5, 8)]
+        burst.particle(time, column, row, dcol, drow, bend, jitter, skip)
+
+    def noise_hit(self, burst, station, time):
+        burst.hit(station, time, self.random.randint(10, 245), self.random.randint(10, 245))
+
+    def close(self, burst, time, column=None, row=None):
+        for station in (0, 2):
+            burst.hit(station, time,
+                      self.random.randint(10, 245) if column is None else column,
+                      self.random.randint(10, 245) if row is None else row)
+
+    def exact_burst(self, start, count, make, limit=12):
+        for attempt in range(20):
+            state = self.random.getstate()
+            burst = Burst(rate=self.random.choice((None, 30, 60)))
+            time = make(burst, start, count)
+            model, results = self.trial(burst)
+            tracks = sum(len(result.tracks) for result in results)
+            if tracks <= limit and model.pending_seeds() == 0:
+                return burst, time
+            self.random.setstate(state)
+            self.random.random()
+            count = max(2, count - 1)
+        raise ValueError("%s: no burst within %d tracks" % (self.name, limit))
+
+    def spaced_particles(self, burst, start, count, noise=0.0, missing=0.0):
+        time = start
+        for _ in range(count):
+            skip = ()
+            if self.random.random() < missing:
+                skip = (self.random.randrange(3),)
+            self.random_particle(burst, time, skip)
+            if self.random.random() < noise:
+                self.noise_hit(burst, self.random.randrange(3), time + self.random.randint(10, 30))
+            time += self.random.randint(45, 120)
+        self.close(burst, time + 40)
+        return time + 40
+
+    # output
+
+    def save(self, base):
+        self.command(END)
+        folder = os.path.join(base, self.name)
+        os.makedirs(folder, exist_ok=True)
+        files = {
+            "script.hex": [word for command in self.commands for word in command],
+            "table.hex": self.table,
+            "st1.hex": [word for entry in self.hits[0] for word in entry],
+            "st2.hex": [word for entry in self.hits[1] for word in entry],
+            "st3.hex": [word for entry in self.hits[2] for word in entry],
+            "cand.hex": [part for gap, word in self.candidates
+                         for part in (gap, word >> 32, word & 0xFFFFFFFF)],
+            "expect.hex": [part for record in self.expected
+                           for part in (record >> 64, (record >> 32) & 0xFFFFFFFF, record & 0xFFFFFFFF)],
+            "tracks.hex": self.model.tracks,
+        }
+        files["sizes.hex"] = [len(self.commands), len(self.hits[0]), len(self.hits[1]), len(self.hits[2]),
+                              len(self.candidates), len(self.expected), len(self.model.tracks)]
+        for name, words in files.items():
+            with open(os.path.join(folder, name), "w") as handle:
+                for word in list(words) + [0]:
+                    handle.write("%08x\n" % (word & 0xFFFFFFFF))
+
+    def summary(self):
+        return dict(hits1=len(self.hits[0]), hits2=len(self.hits[1]), hits3=len(self.hits[2]),
+                    seeds=self.figures["seeds"], triplets=self.figures["triplets"],
+                    tracks=len(self.model.tracks), candidates=len(self.candidates),
+                    records=self.figures["records"],
+                    cycles=self.cycles)
+
+
+# registers
+
+def build_registers(case):
+    for address in (btt.ID, btt.CTRL, btt.STATUS, btt.SCRATCH, btt.COINC, btt.MOMENTUM, btt.ANGLE,
+                    btt.SPREAD, btt.MATCH, btt.TABLE_ADDR, btt.TABLE_DATA):
+        case.read(address)
+    case.read_counters()
+    for address in (0x0B, 0x0F, 0x1B, 0x1F, 0x40, 0xFF):
+        case.read(address)
+
+    # check read-back
+    for pattern in (0xFFFFFFFF, 0x5A5A5A5A, 0x00000000):
+        for address in (btt.SCRATCH, btt.COINC, btt.MOMENTUM, btt.ANGLE, btt.SPREAD, btt.MATCH,
+                        btt.TABLE_ADDR):
+            case.write(address, pattern)
+            case.read(address)
+
+    # check read-only and unmapped writes
+    for address in (btt.ID, btt.STATUS, btt.TABLE_DATA, btt.HITS1, btt.RECORDS, 0x0C, 0x1C, 0x80):
+        case.write(address, 0x12345678 if address != btt.TABLE_DATA else case.table[0])
+        case.read(address)
+    case.write(btt.CTRL, 0)
+    case.read(btt.CTRL)
+
+    # check table address wrap
+    case.write(btt.TABLE_ADDR, 0xFE)
+    for index in (0xFE, 0xFF, 0x00):
+        case.write(btt.TABLE_DATA, case.table[index])
+    case.read(btt.TABLE_ADDR)
+
+    # run short spill
+    case.configure()
+    case.load_table()
+    burst, end = case.exact_burst(3000, 8, case.spaced_particles)
+    case.send_hits(burst)
+    case.wait(QUIET_WAIT)
+    case.read_counters()
+    case.probe(3000)
+    case.read_counters()
+    case.flush()
+    case.read(btt.CTRL)
+    case.read_counters()
+
+
+# idle
+
+def build_idle(case):
+    case.configure()
+    case.load_table()
+    burst, end = case.exact_burst(20000, 6, case.spaced_particles)
+    case.noise_hit(burst, 0, end + 300)
+    case.send_hits(burst)
+    case.wait(QUIET_WAIT)
+    case.probe(20000)
+    case.flush()
+    case.wait(64)
+    case.read_counters()
+    case.command(IDLE, 1)
+    case.wait(1000)
+    case.command(IDLE, 0)
+    case.read_counters()
+
+
+# workload
+
+def build_workload(case):
+    rng = case.random
+    case.configure(match=MATCH_WIDE)
+    case.load_table()
+    slots = 3000
+    start = 50000
+    times = []
+    time = start
+    for _ in range(slots):
+        times.append(time)
+        time += rng.randint(36, 44)
+    burst = Burst()
+    pattern = None
+    for slot, slot_time in enumerate(times):
+        if pattern == "pair1" or pattern == "pair3":
+            station = 0 if pattern == "pair1" else 2
+            case.random_particle(burst, slot_time, skip=(station,))
+            pattern = None
+            continue
+        roll = rng.random()
+        if roll < 0.06 and slot + 1 < slots:
+            pattern = "pair1" if rng.random() < 0.5 else "pair3"
+            station = 0 if pattern == "pair1" else 2
+            case.clean_particle(burst, slot_time)
+            column, row = burst.events[station][-1][2:4]
+            burst.hit(station, slot_time + 1, column + 1, row)
+        elif roll < 0.10:
+            station = rng.randrange(3)
+            case.random_particle(burst, slot_time, skip=(station,))
+            case.noise_hit(burst, station, slot_time + rng.randint(-2, 2))
+        else:
+            case.random_particle(burst, slot_time)
+    case.close(burst, time + 40)
+
+    # split into ramp, steady part and tail
+    streams = burst.streams()
+    cuts = [(0, 400), (400, 2600), (2600, slots + 2)]
+    shares = []
+    for low, high in cuts:
+        low_time = times[low] - 10
+        high_time = times[high] - 10 if high < slots else 1 << 40
+        shares.append([[entry for entry in stream if low_time <= entry[1] < high_time] for stream in streams])
+
+    # plan candidates
+    tracks = []
+    trial_model, results = case.trial(burst)
+    if max(len(result.fits) for result in results) > 2:
+        raise ValueError("workload seed with more than two combinations")
+    offsets = []
+    for share in shares:
+        base = offsets[-1][1] if offsets else 0
+        length = max(stream[-1][3] - stream[0][3] + 1 for stream in share if stream)
+        offsets.append((base, base + length))
+    station_cycles = [[], [], []]
+    for (base, _), share in zip(offsets, shares):
+        for station in range(3):
+            station_cycles[station].extend(base + (entry[3] - share[station][0][3]) for entry in share[station])
+    previous = -1
+    for result in results:
+        ready = max(station_cycles[1][result.serial], station_cycles[0][result.later1],
+                    station_cycles[2][result.later3])
+        previous = max(ready, previous + 1)
+        for track in result.tracks:
+            tracks.append((previous, btt.track_time(track)))
+    track_cycles = [cycle for cycle, _ in tracks]
+    total = offsets[-1][1]
+
+    # Keep a candidate only when a track in range is in the store for every
+    # offset from -2 to 16 cycles between the track's seed latency and the
+    # candidate's compare latency, because LOOSE_RECORDS waits for one record
+    # per candidate.
+    def robust(cycle, time):
+        for delta in range(-2, 17):
+            stop = bisect.bisect_right(track_cycles, cycle - delta)
+            window = tracks[max(0, stop - btt.STORE_DEPTH):stop]
+            if not any(abs(btt.diff(track_time, time)) <= MATCH_WIDE for _, track_time in window):
+                return False
+        return True
+
+    cand_times = []
+    cand_cycles = []
+    cycle = 40
+    floor = 0
+    while cycle < total - 40:
+        choices = []
+        for slot in range(max(0, cycle - 20), min(slots, cycle - 9)):
+            candidate = times[slot] + rng.randint(-60, 60)
+            if candidate >= floor and robust(cycle, candidate & 0xFFFF):
+                choices.append(candidate)
+        if choices:
+            candidate = rng.choice(choices)
+            cand_times.append(candidate)
+            cand_cycles.append(cycle)
+            floor = candidate
+        cycle += rng.randint(5, 11)
+    gaps = [cand_cycles[0]] + [later - earlier - 1 for earlier, later in zip(cand_cycles, cand_cycles[1:])]
+
+    # run traffic
+    case.loose_candidates(cand_times, gaps)
+    sent = [[], [], []]
+    for position, share in enumerate(shares):
+        if position == 1:
+            case.command(STEADY, 1)
+        case.command(SEND_HITS, *[len(stream) for stream in share])
+        part = case.append_streams(share)
+        for station in range(3):
+            sent[station].extend(part[station])
+        if position == 1:
+            case.command(STEADY, 0)
+    case.note_seeds(case.model.send_hits(*sent))
+    case.wait(QUIET_WAIT)
+    case.loose(len(cand_times))
+    case.wait(SETTLE_WAIT)
+    case.read_counters()
+    case.flush()
+    case.read_counters()
+
+
+# backpressure
+
+def build_backpressure(case):
+    case.configure()
+    case.load_table()
+    start = 9000
+    for mode, seed in ((2, 0), (1, 0x5EED), (1, 0xBEEF)):
+        burst, end = case.exact_burst(start, 14, case.spaced_particles)
+        case.send_hits(burst)
+        case.wait(QUIET_WAIT)
+        case.ready_mode(mode, seed)
+        times = []
+        for _ in range(3):
+            times.extend(case.probe_times(start, unmatched=1))
+        times = sorted(times)
+        case.send_candidates(times)
+        case.ready_mode(0)
+        start = end + 500
+    case.flush()
+    case.read_counters()
+
+
+# combinations
+
+def cluster(case, burst, time, column, row, count1, count3, row_offset=0, time_spread=3, row_spread=3):
+    rng = case.random
+    burst.hit(1, time, column, row)
+    for station, count in ((0, count1), (2, count3)):
+        for position in range(count):
+            burst.hit(station, time + rng.randint(-time_spread, time_spread),
+                      column + rng.randint(-3, 3), row + row_offset + rng.randint(-row_spread, row_spread))
+
+
+def build_combinations(case):
+    rng = case.random
+    case.configure()
+    case.load_table()
+
+    # oldest compared entry only, then a wide seed after an accepted one
+    burst = Burst()
+    burst.hit(1, 1000, 100, 100)
+    burst.hit(1, 1010, 170, 150)
+    burst.hit(0, 985, 98, 102)
+    burst.hit(0, 990, 168, 147)
+    for position in range(10):
+        burst.hit(0, 991 + 3 * position, 30 + 3 * position, 220)
+    burst.hit(0, 1025, 230, 30)
+    burst.hit(2, 1000, 101, 101)
+    burst.hit(2, 1011, 171, 149)
+    case.clean_particle(burst, 1200, 120, 120)
+    cluster(case, burst, 1260, 80, 160, 3, 3, time_spread=6)
+    case.clean_particle(burst, 1320, 60, 90)
+    case.clean_particle(burst, 1400, 140, 70)
+    case.close(burst, 1460)
+    model, results = case.trial(burst)
+    if len(results[0].fits) != 1 or len(results[1].fits) != 1:
+        raise ValueError("combinations: oldest entry seeds do not pair once")
+    case.send_hits(burst)
+    case.wait(QUIET_WAIT)
+    case.probe(1000)
+    case.read_counters()
+
+    # anchor track for the held candidate
+    burst = Burst()
+    case.clean_particle(burst, 2000, 60, 60)
+    case.close(burst, 2025, 230, 230)
+    case.send_hits(burst)
+    case.wait(QUIET_WAIT)
+    anchor = btt.track_time(case.model.store.live()[-1])
+
+    # candidate held while a wide seed fills the store
+    burst = Burst()
+    cluster(case, burst, 2030, 150, 100, 8, 8, time_spread=2)
+    case.close(burst, 2100)
+    model, results = case.trial(burst)
+    wide = [btt.track_time(track) for track in results[0].tracks]
+    held = anchor + 15
+    if len(wide) < 12 or any(abs(btt.diff(time, held)) > MATCH_NARROW for time in wide):
+        raise ValueError("combinations: held candidate is not surely matched")
+    case.loose_candidates([held], [22])
+    case.send_hits(burst)
+    case.loose(1)
+    case.wait(QUIET_WAIT)
+    case.read_counters()
+
+    # wide seeds while match_ready toggles
+    old_store = copy.deepcopy(case.model.store)
+    burst = Burst()
+    time = 2200
+    for kind in "RRARARARAR":
+        if kind == "R":
+            cluster(case, burst, time, rng.randint(60, 190), rng.randint(80, 170), 6, 6, row_offset=-13,
+                    row_spread=1)
+        else:
+            column, row = rng.randint(60, 190), rng.randint(80, 170)
+            burst.hit(1, time, column, row)
+            for station in (0, 2):
+                burst.hit(station, time - 15, column + 2, row + 1)
+                burst.hit(station, time, column + 1, row - 2 if station == 0 else row)
+                burst.hit(station, time + 15, column, row)
+        time += 60
+    case.close(burst, time)
+    model, results = case.trial(burst)
+    new_tracks = [track for result in results for track in result.tracks]
+    if len(new_tracks) > 8:
+        raise ValueError("combinations: too many tracks while the output stalls")
+    old_times = sorted(btt.track_time(track) for track in old_store.live()[-4:])
+    states = []
+    for count in range(len(new_tracks) + 1):
+        store = copy.deepcopy(old_store)
+        for track in new_tracks[:count]:
+            store.add(track)
+        states.append(store)
+    stable = []
+    floor = case.last_candidate
+    for _ in range(200):
+        time = unwrap(rng.choice(old_times), 2000) + rng.randint(-MATCH_NARROW, MATCH_NARROW)
+        outcomes = set(copy.deepcopy(store).match(time & 0xFFFF, MATCH_NARROW) for store in states)
+        if len(outcomes) == 1 and None not in outcomes and time >= floor:
+            stable.append(time)
+        if len(stable) == 30:
+            break
+    stable.sort()
+    case.ready_mode(2)
+    gaps = [15] + [0] * (len(stable) - 1)
+    entries = case.candidate_entries(stable, gaps)
+    case.command(SEND_CANDS, len(entries))
+    case.candidates.extend(entries)
+    case.send_hits(burst)
+    records = []
+    for gap, word in entries:
+        track = old_store.match(btt.candidate_time(word), MATCH_NARROW)
+        records.append(btt.record_word(word, track))
+    if records != [record for record in case.model.send_candidates([word for _, word in entries]) if record]:
+        raise ValueError("combinations: stalled candidates disagree with the model")
+    case.wait(QUIET_WAIT)
+    case.expect(records)
+    case.ready_mode(1, 0xC0FFEE)
+    case.probe(2000, gaps=True)
+    case.ready_mode(0)
+    case.flush()
+    case.read_counters()
+
+
+# core reset
+
+def build_reset_core(case):
+    case.configure()
+    case.load_table()
+    burst, end = case.exact_burst(30000, 8, case.spaced_particles)
+    case.send_hits(burst)
+    case.wait(QUIET_WAIT)
+    case.probe(30000)
+    case.read_counters()
+
+    # reset mid-burst
+    burst = Burst()
+    time = end + 200
+    for _ in range(60):
+        case.random_particle(burst, time)
+        time += case.random.randint(40, 60)
+    streams = burst.streams()
+    case.command(RESET_CORE, 25, 6)
+    case.command(SEND_HITS, *[len(stream) for stream in streams])
+    case.append_streams(streams, count=(0, 0, 0))
+    case.model.reset_core()
+    case.new_spill()
+    restart = time + 400
+    follow = Burst()
+    case.noise_hit(follow, 0, restart - 100)
+    case.append_streams(follow.streams())
+    case.model.send_hits([case.hits[0][-1][1]], [], [])
+    case.wait(64)
+    case.read_counters()
+    for address in (btt.COINC, btt.MOMENTUM, btt.ANGLE, btt.SPREAD, btt.MATCH):
+        case.read(address)
+
+    # new spill on the kept table
+    burst, end = case.exact_burst(restart, 10, case.spaced_particles)
+    case.send_hits(burst)
+    case.wait(QUIET_WAIT)
+    case.probe(restart)
+    case.flush()
+    case.read_counters()
+
+
+# configuration reset
+
+def build_reset_cfg(case):
+    case.configure()
+    case.write(btt.SCRATCH, 0x600DF00D)
+    case.load_table()
+    burst, end = case.exact_burst(40000, 8, case.spaced_particles)
+    case.send_hits(burst)
+    case.wait(QUIET_WAIT)
+    case.probe(40000)
+
+    # reset in a quiet stretch of the burst
+    kept = Burst()
+    time = end + 200
+    for _ in range(30):
+        case.clean_particle(kept, time)
+        time += case.random.randint(45, 60)
+    kept_streams = kept.streams()
+    quiet = max(stream[-1][3] for stream in kept_streams) + 1
+    dropped = Burst()
+    later = time + 2000
+    for _ in range(20):
+        case.random_particle(dropped, later)
+        later += 50
+    dropped_streams = dropped.streams()
+    for station in range(3):
+        gap, time_value, word, cycle = dropped_streams[station][0]
+        last_kept = kept_streams[station][-1][3]
+        dropped_streams[station][0] = (quiet + 60 - last_kept - 1, time_value, word, cycle)
+    model = copy.deepcopy(case.model)
+    sent = [[entry[2] for entry in stream] for stream in kept_streams]
+    strict = model.send_hits(*sent) + model.flush()
+    model = copy.deepcopy(case.model)
+    model.reset_config()
+    loose = model.send_hits(*sent) + model.flush()
+    if [result.tracks for result in strict] != [result.tracks for result in loose]:
+        raise ValueError("reset_cfg: traffic depends on the configuration")
+    before = (quiet + 30) * 2 // 7
+    streams = [kept_streams[station] + [(gap, time_value, word, quiet + 60 + cycle)
+                                        for gap, time_value, word, cycle in dropped_streams[station]]
+               for station in range(3)]
+    case.command(RESET_CFG, before, 4)
+    case.command(SEND_HITS, *[len(stream) for stream in streams])
+    case.append_streams(streams, count=[len(stream) for stream in kept_streams])
+    case.note_seeds(case.model.send_hits(*sent))
+    case.model.reset_config()
+    follow = Burst()
+    case.noise_hit(follow, 0, time + 100)
+    case.append_streams(follow.streams())
+    case.note_seeds(case.model.send_hits([case.hits[0][-1][1]], [], []))
+    case.wait(64)
+    for address in (btt.SCRATCH, btt.COINC, btt.MOMENTUM, btt.ANGLE, btt.SPREAD, btt.MATCH,
+                    btt.TABLE_ADDR, btt.CTRL):
+        case.read(address)
+    case.read_counters()
+    case.flush()
+    case.read_counters()
+
+    # new spill after the flush
+    case.configure()
+    restart = time + 3000
+    burst, end = case.exact_burst(restart, 10, case.spaced_particles)
+    case.send_hits(burst)
+    case.wait(QUIET_WAIT)
+    case.probe(restart)
+    case.flush()
+    case.read_counters()
+
+
+# table load
+
+def build_table_load(case):
+    rng = case.random
+    first = make_table(0)
+    case.configure()
+    for low, high in case.band or [(0, 255)]:
+        case.write(btt.TABLE_ADDR, low)
+        for index in range(low, high + 1):
+            case.write(btt.TABLE_DATA, first[index])
+
+    # queue wide seeds on the unchanged entries
+    burst = Burst()
+    time = 5000
+    for _ in range(60):
+        cluster(case, burst, time, rng.randint(60, 190), rng.randint(60, 190), 6, 6, time_spread=4)
+        time += 60
+    case.close(burst, time)
+    case.send_hits(burst)
+    case.load_table_full()
+    case.wait(QUIET_WAIT)
+    case.probe(5000)
+    case.read_counters()
+    case.flush()
+
+    # check the changed entries
+    restart = time + 1000
+    burst = Burst(rate=40)
+    time = restart
+    for _ in range(10):
+        column, row = rng.randint(60, 190), rng.randint(60, 190)
+        bend = rng.choice((-10, -9, -8, -7, -6, 6, 7, 8, 9, 10))
+        burst.particle(time, column, row, rng.randint(-4, 4), rng.randint(-3, 3), bend,
+                       [rng.randint(-1, 1) for _ in range(3)])
+        time += rng.randint(50, 90)
+    case.close(burst, time)
+    case.send_hits(burst)
+    case.wait(QUIET_WAIT)
+    case.probe(restart)
+    case.flush()
+    case.read_counters()
+
+
+# flush
+
+def build_flush(case):
+    case.configure()
+    case.load_table()
+
+    # leftovers on both outer stations
+    burst, end = case.exact_burst(1000, 8, case.spaced_particles)
+    for offset in range(6):
+        case.noise_hit(burst, 0, end + 400 + 10 * offset)
+    case.noise_hit(burst, 2, end + 450)
+    case.send_hits(burst)
+    case.wait(QUIET_WAIT)
+    case.probe(1000)
+    case.flush()
+    case.read_counters()
+
+    # last seed completed by the flush
+    start = 40000
+    burst = Burst(rate=50)
+    time = start
+    for _ in range(6):
+        case.clean_particle(burst, time)
+        time += case.random.randint(60, 90)
+    case.clean_particle(burst, time)
+    burst.hit(0, time + 500, 20, 20)
+    case.send_hits(burst)
+    case.wait(QUIET_WAIT)
+    pending = case.model.pending_seeds()
+    if pending != 1:
+        raise ValueError("flush: %d seeds wait for the flush" % pending)
+    case.send_candidates(sorted(case.probe_times(start, unmatched=1) + [time + 1]))
+    case.read_counters()
+    case.flush()
+    case.read_counters()
+
+    # restart after the flush
+    start = 25000 + 2 * 65536
+    burst, end = case.exact_burst(start, 10, case.spaced_particles)
+    case.send_hits(burst)
+    case.wait(QUIET_WAIT)
+    case.probe(start)
+    case.flush()
+    case.read_counters()
+
+
+# noise
+
+def build_noise(case):
+    rng = case.random
+    case.configure()
+    case.load_table()
+    start = 7000
+
+    # noise and missing hits on single stations
+    for noise, missing in ((0.5, 0.0), (0.0, 0.4), (0.4, 0.3)):
+        burst, end = case.exact_burst(start, 12, lambda burst, begin, count: case.spaced_particles(
+            burst, begin, count, noise, missing))
+        case.send_hits(burst)
+        case.wait(QUIET_WAIT)
+        case.probe(start)
+        start = end + 400
+
+    # uneven interleaving at one hit per cycle
+    def uneven(burst, begin, count):
+        time = begin
+        for pair in range(count // 2):
+            station = 0 if pair % 2 == 0 else 2
+            case.clean_particle(burst, time)
+            column, row = burst.events[station][-1][2:4]
+            burst.hit(station, time + 1, column + 1, row)
+            time += 71
+            case.random_particle(burst, time, skip=(station,))
+            time += 71
+        case.close(burst, time)
+        return time
+    burst, end = case.exact_burst(start, 14, uneven)
+    burst.rate = None
+    case.send_hits(burst)
+    case.wait(QUIET_WAIT)
+    case.probe(start)
+    start = end + 400
+
+    # thirteen and twelve coincident hits
+    burst = Burst()
+    for count, seed_time in ((13, start), (12, start + 200)):
+        burst.hit(1, seed_time, 120, 120)
+        burst.hit(0, seed_time - 15, 118, 122)
+        for position in range(count - 1):
+            burst.hit(0, seed_time - 14 + 2 * position, 200, 30)
+        burst.hit(2, seed_time + 1, 121, 119)
+    case.close(burst, start + 300)
+    model, results = case.trial(burst)
+    if [len(result.fits) for result in results] != [0, 1]:
+        raise ValueError("noise: coincident hit seeds pair %s" % [len(result.fits) for result in results])
+    case.send_hits(burst)
+    case.wait(QUIET_WAIT)
+    case.probe(start)
+    case.read_counters()
+    case.flush()
+
+    # clamp and saturate on a wide row window
+    case.configure(coinc=(0xFF << 16) | (16 << 8) | 20, momentum=0xFFFF0000, angle=0xFFFFFFFF,
+                   spread=0xFFFF, match=MATCH_NARROW)
+    start = start + 5000
+    burst = Burst(rate=40)
+    time = start
+    for row1, row2, row3 in ((20, 200, 20), (230, 40, 230), (60, 124, 61), (124, 60, 124),
+                             (60, 124, 60), (125, 60, 124), (10, 250, 10), (100, 90, 95)):
+        column = rng.randint(60, 190)
+        burst.hit(0, time, column, row1)
+        burst.hit(1, time, column + 1, row2)
+        burst.hit(2, time, column + 2, row3)
+        time += 80
+    case.close(burst, time, 250, 0)
+    case.send_hits(burst)
+    case.wait(QUIET_WAIT)
+    case.probe(start)
+    case.flush()
+    case.read_counters()
+
+
+# time wrap
+
+def build_wrap(case):
+    rng = case.random
+    case.configure()
+    case.load_table()
+
+    # spill across the wrap
+    start = 65536 - 350
+    burst, end = case.exact_burst(start, 10, case.spaced_particles)
+    case.send_hits(burst)
+    case.wait(QUIET_WAIT)
+    case.probe(start)
+    stale = sorted(unwrap(btt.track_time(track), start) for track in case.model.store.live())
+    case.flush()
+    case.read_counters()
+
+    # stale times after the gap
+    base = 3 * 65536
+    case.last_candidate = None
+    case.send_candidates([base + time - 65536 for time in stale])
+    start = base + 1000
+    burst, end = case.exact_burst(start, 6, case.spaced_particles)
+    case.send_hits(burst)
+    case.wait(QUIET_WAIT)
+    case.probe(start, unmatched=0)
+
+    # walk once around the wrap without new tracks
+    last = case.model.store.live()[-1]
+    seed_time = unwrap(btt.track_time(last), start)
+    previous_seed = [result for result in case.seed_results if last in result.tracks][-1].seed
+    for step in range(1, 10):
+        step_time = seed_time + 7800 * step if step < 9 else seed_time + 65536
+        burst = Burst()
+        if step < 9:
+            burst.hit(1, step_time, rng.randint(20, 230), rng.randint(20, 230))
+        else:
+            _, column, row = btt.hit_fields(previous_seed)
+            burst.hit(1, step_time, column, row)
+        case.close(burst, step_time + 100)
+        before = case.figures["triplets"]
+        case.send_hits(burst)
+        if case.figures["triplets"] != before:
+            raise ValueError("wrap: retired window entry paired")
+        case.wait(70)
+        case.send_candidates([step_time - 3000 if step < 9 else step_time])
+    case.read_counters()
+    case.flush()
+    case.read_counters()
+
+
+BUILDERS = [
+    ("workload", build_workload, 0),
+    ("idle", build_idle, 0),
+    ("backpressure", build_backpressure, 0),
+    ("combinations", build_combinations, 0),
+    ("reset_core", build_reset_core, 0),
+    ("reset_cfg", build_reset_cfg, 0),
+    ("table_load", build_table_load, 1),
+    ("flush", build_flush, 0),
+    ("noise", build_noise, 0),
+    ("wrap", build_wrap, 0),
+    ("registers", build_registers, 0),
+]
+
+
+def build(name, builder, variant, number, band):
+    case = Case(name, 0x5100 + number, make_table(variant), band)
+    builder(case)
+    return case
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Generate the bench's test cases from the reference model.")
+    parser.add_argument("--out", default=HERE, help="folder for the case folders (default: beside this script)")
+    base = parser.parse_args().out
+    print("generating %d cases in %s" % (len(BUILDERS), os.path.relpath(base, ROOT)))
+    rows = []
+    for number, (name, builder, variant) in enumerate(BUILDERS):
+        # find the table entries in use, then build again loading only those
+        probe = build(name, builder, variant, number, None)
+        used = probe.model.table.used
+        case = build(name, builder, variant, number, index_runs(used))
+        case.save(base)
+        figures = case.summary()
+        rows.append((name, figures))
+        print("%-13s hits %5d %5d %5d  seeds %5d  triplets %5d  tracks %5d  candidates %4d  records %4d"
+              "  about %5d cycles" % (name, figures["hits1"], figures["hits2"], figures["hits3"],
+                                     figures["seeds"], figures["triplets"], figures["tracks"],
+                                     figures["candidates"], figures["records"], figures["cycles"]))
+    print("total about %d clk cycles" % sum(figures["cycles"] for _, figures in rows))
+    print("done")
+
+
+if __name__ == "__main__":
+    main()
