@@ -15,7 +15,7 @@ cases:
 	$(PYTHON) tests/cases/generate.py
 
 cases-check:
-	$(PYTHON) tests/cases/generate.py --check
+	scripts/check_cases.sh
 
 # Bench on the RTL
 bench:

@@ -79,9 +79,9 @@ set_input_delay {*}$config -min 0.0 $config_controls
 set_output_delay {*}$config -max 3.2 [get_ports scan_out[7]]
 set_output_delay {*}$config -min 0.0 [get_ports scan_out[7]]
 
-# Both resets are asserted asynchronously and released through reset synchronizers,
-# which take the metastability, so removal at those flops is not checked. Assertion
-# still has to reach them within one core period.
+# Both resets arrive without a relation to either clock and enter two-flop reset
+# synchronizers, which take the metastability, so hold is not checked at their
+# first flops. The reset still has to reach them within one core period.
 set_max_delay 7.142 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 

@@ -3,10 +3,14 @@ include = "signoff/yildun_btt.limits.toml"
 design = "designs/yildun_btt.json"
 patience = 3
 
+# The placed database stands in for the final one while the layout is built
+[vars]
+layout = "build/flow/6_final"
+
 [files]
-synth = "build/synth/yildun_btt.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "build/flow/1_synth.v"
+odb = "$layout.odb"
+gds = "$layout.gds"
 
 [[mode]]
 name = "func"

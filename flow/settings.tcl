@@ -1,0 +1,54 @@
+# Yildun-BTT flow settings
+
+# Floorplan outline
+set floorplan_utilization 53.0
+set floorplan_utilization_band 1.0
+set floorplan_aspect 1.6
+# Core margins are whole sites across and whole rows up, so that the rows and
+# the tracks of Metal1 to Metal5 line up with the cells.
+set floorplan_margin {10.08 11.34}
+
+# Macro plan: instance, master, orientation
+# The SRAM pins are all on the bottom edge: R0 faces them down, MX up.
+set macro_plan {
+  u_ring1   RM_IHPSG13_2P_256x32_c2_bm_bist R0
+  u_ring2   RM_IHPSG13_2P_256x32_c2_bm_bist MX
+  u_ring3   RM_IHPSG13_2P_256x32_c2_bm_bist R0
+  u_cand_hi RM_IHPSG13_2P_256x32_c2_bm_bist R0
+  u_cand_lo RM_IHPSG13_2P_256x32_c2_bm_bist MX
+  u_coef0   RM_IHPSG13_1P_256x32_c2_bm_bist MX
+  u_coef1   RM_IHPSG13_1P_256x32_c2_bm_bist MX
+}
+set macro_halo 20.0
+# Channels between facing pin edges, drawn at 120 um and held to at least 100
+set macro_channel 120.0
+set macro_channel_min 100.0
+set channel_max_density 60
+
+# Pins
+set pin_layer_vertical Metal2
+set pin_layer_horizontal Metal3
+set pin_track_step 4
+set pin_size 1.0
+
+# Routing layers
+set signal_layers {Metal2 Metal5}
+set signal_top_layer Metal5
+set supply_pin_layer TopMetal1
+
+# Scan
+set scan_chains 8
+set flop_cell_pattern {sg13g2_*df*}
+set scan_cell_pattern {sg13g2_sdf*}
+
+# Power grid
+set grid_rail_width 0.44
+set grid_top_width 2.2
+set grid_top_pitch 75.6
+set grid_top_offset 13.6
+set sram_metal5_width 2.2
+set sram_metal5_pitch 25.2
+
+# Placement
+set place_density 0.60
+set place_timing_driven 1

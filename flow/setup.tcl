@@ -1,0 +1,99 @@
+# Yildun-BTT flow session
+
+set_thread_count 4
+
+# Settings and folders
+set flow_scripts [file dirname [file normalize [info script]]]
+set flow_root [file dirname $flow_scripts]
+source $flow_scripts/settings.tcl
+set flow_dir [file normalize [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "$flow_root/build/flow"}]]
+file mkdir $flow_dir/reports
+set func_sdc $flow_root/sdc/yildun_btt_func.sdc
+
+# Kit views
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_masters [lsort -unique [lmap {name master orient} $macro_plan {set master}]]
+
+# Corners, with the SRAMs in both
+# The SRAMs' only fast view is characterised at -55 C.
+define_corners slow fast
+read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach master $sram_masters {
+  read_liberty -corner slow $sram_dir/lib/${master}_slow_1p08V_125C.lib
+  read_liberty -corner fast $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+}
+
+# Read SDC, warnings fail
+# A name that matches nothing is only a warning in OpenSTA, so stop on any.
+proc read_constraints {sdc} {
+  tee -variable log [list read_sdc $sdc]
+  set warnings [regexp -all -inline -line {^\[WARNING STA-\d+\].*$} $log]
+  if {[llength $warnings]} {
+    error "$sdc: [llength $warnings] warnings while reading, first: [lindex $warnings 0]"
+  }
+}
+
+# Stop on anything unconstrained
+# Scan inputs of flops stay floating until the chains are stitched, and only those
+# are let through.
+proc check_constraints {} {
+  tee -variable log -quiet [list check_setup -verbose]
+  set floating 0
+  set problems {}
+  foreach line [split $log \n] {
+    set item [string trim $line]
+    if {$item eq "" || [string match Warning:* $item]} continue
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $item]]
+    if {[llength $pin] == 1 && [file tail $item] in {SCD SCE} && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
+      incr floating
+      continue
+    }
+    lappend problems $item
+  }
+  if {$floating} {
+    puts "check_setup: $floating scan inputs float until the chains are stitched"
+  }
+  if {[llength $problems]} {
+    puts [join $problems \n]
+    error "check_setup found [llength $problems] unconstrained or unclocked items"
+  }
+  puts "check_setup clean"
+}
+
+# Check that the macros are legal
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[[ord::get_db] getTech] getManufacturingGrid]
+  set macros [lsearch -all -inline -exact -not [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] isBlock] ? $inst : ""}
+  }] ""]
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      error "[$inst getName] lies outside the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      error "[$inst getName] is off the manufacturing grid"
+    }
+    foreach other $macros {
+      if {$other eq $inst} continue
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+          [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        error "[$inst getName] overlaps [$other getName]"
+      }
+    }
+  }
+  puts "[llength $macros] macros inside the core, on grid, apart"
+}
+
+# Convert microns
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
