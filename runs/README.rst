@@ -1,0 +1,31 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slacks are at the slow
+corner in ``func`` mode. Placement figures use ideal clocks. Area is the
+standard-cell area without macros. The record of each run is the ``.rst`` file
+of its name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - r01_trial_place
+     - 9388123
+     - placement
+     - -1.195
+     - -109.5
+     - not repaired
+     - not routed
+     - not routed
+     - 32,468 at floorplan
+     - 460,019 at floorplan, 523,988 placed
