@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/yildun_btt.toml
 BUILD := build
 
-.PHONY: all cases cases-check bench mutants coverage ci signoff early check-floorplan clean
+.PHONY: all cases cases-check bench mutants coverage ci signoff early check-floorplan scan-check scan-check-broken clean
 
 all: place
 
@@ -36,6 +36,15 @@ early: place
 
 check-floorplan: place
 	openroad -exit -no_init scripts/check_floorplan.tcl
+
+# Scan shift through every chain of the placed block
+scan-check: place
+	scripts/scan_shift_sim.sh $(PLACED_ODB) $(FLOW_BUILD)/scan_chains.txt $(FLOW_BUILD)/scan_sim
+
+# The same shift with one link of chain 3 tied low, which must fail
+scan-check-broken: place
+	scripts/scan_shift_sim.sh --break 3 $(PLACED_ODB) $(FLOW_BUILD)/scan_chains.txt $(FLOW_BUILD)/scan_sim_broken; \
+	  test $$? -eq 1 && echo "scan-check-broken: the broken link was caught"
 
 # Test command of the README, run by CI
 ci: cases-check

@@ -280,20 +280,27 @@ proc clock_root {iterm} {
 
 # Follow a scan net to the next scan input or port
 proc next_scan {net} {
-  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
-    foreach term [$net getBTerms] { if {[$term getIoType] eq "OUTPUT"} { return [list port [$term getName]] } }
-    set through ""
+  set queue [list $net]
+  set port ""
+  for {set visited 0} {$visited < 256 && [llength $queue]} {incr visited} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach term [$net getBTerms] {
+      if {[$term getIoType] eq "OUTPUT" && [string match scan_out* [$term getName]]} { set port [$term getName] }
+    }
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
-      set pin [[$iterm getMTerm] getName]
-      if {$pin eq "SCD"} { return [list flop [$iterm getInst]] }
-      set master [[$iterm getInst] getMaster]
-      if {[string match *buf* [$master getName]] || [string match *dl* [$master getName]]} { set through [$iterm getInst] }
+      if {[[$iterm getMTerm] getName] eq "SCD"} { return [list flop [$iterm getInst]] }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match *buf* $master] || [string match *dly* $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+        }
+      }
     }
-    if {$through eq ""} { return [list end ""] }
-    set net NULL
-    foreach iterm [$through getITerms] { if {[$iterm isOutputSignal]} { set net [$iterm getNet] } }
   }
+  if {$port ne ""} { return [list port $port] }
   return [list end ""]
 }
 
