@@ -61,7 +61,8 @@
       "+test=flush",
       "+test=noise",
       "+test=wrap",
-      "+test=registers"
+      "+test=registers",
+      "+test=stress"
     ]
   },
   "spec": "doc/specification.rst",

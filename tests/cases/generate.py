@@ -33,6 +33,7 @@ DISCARD = 0x0E
 IDLE = 0x0F
 
 QUIET_WAIT = 200
+RATE_WAIT = 100
 SETTLE_WAIT = 40
 MAX_HIT_STEP = 8000
 
@@ -339,6 +340,40 @@ class Case:
         times = self.probe_times(reference, unmatched)
         gap_list = [self.random.choice((0, 0, 0, 1, 3)) for _ in times] if gaps else None
         return self.send_candidates(times, gap_list)
+
+    def stable_times(self, old_store, new_tracks, old_times, reference, count=30):
+        half = self.model.config.match_half
+        states = []
+        for length in range(len(new_tracks) + 1):
+            store = copy.deepcopy(old_store)
+            for track in new_tracks[:length]:
+                store.add(track)
+            states.append(store)
+        stable = []
+        floor = self.last_candidate
+        for _ in range(200):
+            time = unwrap(self.random.choice(old_times), reference) + self.random.randint(-half, half)
+            outcomes = set(copy.deepcopy(store).match(time & 0xFFFF, half) for store in states)
+            if len(outcomes) == 1 and None not in outcomes and time >= floor:
+                stable.append(time)
+            if len(stable) == count:
+                break
+        return sorted(stable)
+
+    def send_beside(self, burst, old_store, times):
+        # Send candidates that every store state of the burst answers alike, while the burst runs
+        gaps = [15] + [0] * (len(times) - 1)
+        entries = self.candidate_entries(times, gaps)
+        self.command(SEND_CANDS, len(entries))
+        self.candidates.extend(entries)
+        self.send_hits(burst)
+        records = []
+        for gap, word in entries:
+            track = old_store.match(btt.candidate_time(word), self.model.config.match_half)
+            records.append(btt.record_word(word, track))
+        if records != [record for record in self.model.send_candidates([word for _, word in entries]) if record]:
+            raise ValueError("%s: candidates beside the burst disagree with the model" % self.name)
+        return records
 
     # particles
 
@@ -733,34 +768,9 @@ def build_combinations(case):
     if len(new_tracks) > 8:
         raise ValueError("combinations: too many tracks while the output stalls")
     old_times = sorted(btt.track_time(track) for track in old_store.live()[-4:])
-    states = []
-    for count in range(len(new_tracks) + 1):
-        store = copy.deepcopy(old_store)
-        for track in new_tracks[:count]:
-            store.add(track)
-        states.append(store)
-    stable = []
-    floor = case.last_candidate
-    for _ in range(200):
-        time = unwrap(rng.choice(old_times), 2000) + rng.randint(-MATCH_NARROW, MATCH_NARROW)
-        outcomes = set(copy.deepcopy(store).match(time & 0xFFFF, MATCH_NARROW) for store in states)
-        if len(outcomes) == 1 and None not in outcomes and time >= floor:
-            stable.append(time)
-        if len(stable) == 30:
-            break
-    stable.sort()
+    stable = case.stable_times(old_store, new_tracks, old_times, 2000)
     case.ready_mode(2)
-    gaps = [15] + [0] * (len(stable) - 1)
-    entries = case.candidate_entries(stable, gaps)
-    case.command(SEND_CANDS, len(entries))
-    case.candidates.extend(entries)
-    case.send_hits(burst)
-    records = []
-    for gap, word in entries:
-        track = old_store.match(btt.candidate_time(word), MATCH_NARROW)
-        records.append(btt.record_word(word, track))
-    if records != [record for record in case.model.send_candidates([word for _, word in entries]) if record]:
-        raise ValueError("combinations: stalled candidates disagree with the model")
+    records = case.send_beside(burst, old_store, stable)
     case.wait(QUIET_WAIT)
     case.expect(records)
     case.ready_mode(1, 0xC0FFEE)
@@ -1097,6 +1107,299 @@ def build_wrap(case):
     case.read_counters()
 
 
+# stress
+
+def sustained_runs(case, start, slots):
+    # Station 3 sends one to three extra hits after a particle and none in as many following slots, so it runs
+    # ahead of the seeds by up to three hits while every port stays at one hit per cycle.
+    rng = case.random
+    burst = Burst()
+    time = start
+    skip = 0
+    for _ in range(slots):
+        if skip:
+            case.random_particle(burst, time, skip=(2,))
+            skip -= 1
+        else:
+            case.clean_particle(burst, time)
+            column, row = burst.events[2][-1][2:4]
+            skip = rng.choice((1, 2, 3, 3, 3))
+            for extra in range(skip):
+                burst.hit(2, time + 1 + extra, column + (30 if column < 128 else -30), row)
+        time += rng.randint(36, 44)
+    case.close(burst, time + 40)
+    return burst, time + 40
+
+
+def seed_time(case, base):
+    # Pick a seed time whose low byte sits at or near a byte boundary of the coincidence bounds
+    rng = case.random
+    half = case.model.config.t_half
+    low = rng.choice((0, 1, 2, 0xFF, 0xFE, 0xFF - half, 0xFE - half, 0x100 - half, 0x101 - half,
+                      rng.randrange(256), rng.randrange(256)))
+    return (base & ~0xFF) + 0x100 + (low & 0xFF)
+
+
+def outer_times(case, count, low, high, edges):
+    times = sorted(case.random.randint(low, high) for _ in range(count))
+
+    # put the newest offset on the upper bound, or the oldest on the lower one
+    if times and edges:
+        times[-1 if edges > 0 else 0] = high if edges > 0 else low
+    return times
+
+
+def shaped_seed(case, burst, time, counts, newer=(0, 0), older=(0, 0), spread=4, positive=False):
+    # Place a seed with count1 x count3 matches, and non-matching hits newer and older than the matches
+    rng = case.random
+    half = case.model.config.t_half
+    column, row = rng.randint(60, 190), rng.randint(60, 190)
+    burst.hit(1, time, column, row)
+    low = 0 if positive else -min(spread, half)
+    high = min(spread, half)
+    for station, count, after, before in ((0, counts[0], newer[0], older[0]), (2, counts[1], newer[1], older[1])):
+        for offset in outer_times(case, count, low, high, 0):
+            burst.hit(station, time + offset, column + rng.randint(-4, 4), row + rng.randint(-4, 4))
+        side = rng.choice((-45, 45))
+        for offset in outer_times(case, after, high, half, rng.choice((0, 1))):
+            burst.hit(station, time + offset, column + side, row)
+        for offset in outer_times(case, before, -half, low, rng.choice((0, -1))):
+            burst.hit(station, time + offset, column - side, row)
+
+
+def ahead_seed(case, burst, time, cycle, lead, matches, noise, later, positive=False, cross=False):
+    # Hold back the later hit of the other outer station, so that the leading station fills its look-ahead
+    # entries, and the head that follows them, while the seed waits
+    # With cross set, the first four later hits keep the seed's high byte and the others carry into the next one.
+    rng = case.random
+    half = case.model.config.t_half
+    column, row = rng.randint(60, 190), rng.randint(60, 190)
+    burst.hit(1, time, column, row, cycle)
+    low = 0 if positive else -half
+    near = sorted([(offset, True) for offset in outer_times(case, matches, low, half, 0)] +
+                  [(offset, False) for offset in outer_times(case, noise, low, half, rng.choice((0, 1)))])
+    step = 0
+    for offset, matching in near:
+        burst.hit(lead, time + offset, column + (rng.randint(-4, 4) if matching else 45), row + rng.randint(-3, 3),
+                  cycle + step)
+        step += 1
+    if cross:
+        edge = 0xFF - (time & 0xFF)
+        offsets = outer_times(case, 4, half + 1, edge, -1) + outer_times(case, later - 4, edge + 1, 0xFF, 0)
+    else:
+        offsets = outer_times(case, later, half + 1, half + 1 + rng.choice((8, 60, 240)), rng.choice((0, -1)))
+    for offset in offsets:
+        burst.hit(lead, time + offset, column + rng.randint(-40, 40), row + rng.randint(-40, 40), cycle + step)
+        step += 1
+    lag = 2 - lead
+    for _ in range(rng.choice((1, 1, 2))):
+        burst.hit(lag, time + rng.randint(-3, 3), column + rng.randint(-4, 4), row + rng.randint(-3, 3), cycle)
+    burst.hit(lag, time + half + 1 + rng.choice((0, 0, 5, 40)), column + 90, row, cycle + 45)
+    return time + max(offsets + [half + 41]) + 2
+
+
+def pattern_seed(case, burst, time, cycle, pattern1, pattern3):
+    # Lay out the outer hits of a seed oldest first from a pattern of matches (M) and other hits (x)
+    # Station 3 sends two cycles after station 1, so that it completes the seed last and its mask holds one later
+    # entry at position 0, with the newest pattern hit at position 1.
+    rng = case.random
+    column, row = rng.randint(60, 190), rng.randint(60, 190)
+    burst.hit(1, time, column, row, cycle)
+    for station, pattern in ((0, pattern1), (2, pattern3)):
+        offsets = sorted(rng.randint(-4, 4) for _ in pattern)
+        for offset, mark in zip(offsets, pattern):
+            if mark == "M":
+                burst.hit(station, time + offset, column + rng.randint(-4, 4), row + rng.randint(-4, 4), cycle + station)
+            else:
+                burst.hit(station, time + offset, column + 45, row, cycle + station)
+
+
+def random_pattern(case, length, matches):
+    marks = ["M"] * matches + ["x"] * (length - matches)
+    case.random.shuffle(marks)
+    return "".join(marks)
+
+
+def slot_probe(case, reference):
+    # Probe every stored track at small offsets on both sides and at the range limits
+    rng = case.random
+    half = case.model.config.match_half
+    live = sorted(unwrap(btt.track_time(track), reference) for track in case.model.store.live())
+    times = []
+    for time in live:
+        offsets = {0, -half, half, rng.randint(1, 3), -rng.randint(1, 3), rng.randint(-half, half)}
+        times.extend(time + offset for offset in offsets)
+    floor = case.last_candidate if case.last_candidate is not None else -(1 << 40)
+    return case.send_candidates(sorted(set(time for time in times if time >= floor)))
+
+
+def settle(case, results):
+    # Wait for the pipeline to drain, with time for every triplet of a combination stall
+    case.wait(QUIET_WAIT + sum(len(result.fits) for result in results) // 2)
+
+
+def check_burst(case, results, reference):
+    settle(case, results)
+    case.read(btt.TRIPLETS)
+    case.read(btt.TRACKS)
+    case.probe(reference)
+
+
+# Each pattern lists its hits oldest first. The first ones put a station-3 match at position 4 and none at 5, the
+# next ones split five station-3 matches 3, 1 and 1 over positions 0 to 3, 4 to 7 and 8 to 15, also as the five
+# left after a first pair, and the last ones leave one station-3 match against two station-1 matches.
+SELECT_PATTERNS = [
+    ("MM", "MxMx"), ("MMM", "xMxMx"), ("MM", "xMxxM"), ("M", "MxxxMxMMM"), ("MM", "MxxxMxMMM"),
+    ("M", "MxMxxMMM"), ("MM", "xMxxMxMMM"), ("M", "MMMxxxMxMMM"), ("MMM", "MxxMMxMMM"),
+    ("MM", "MMM"), ("xMM", "xMMxM"), ("MMMM", "MxMM"),
+]
+
+
+def build_stress(case):
+    rng = case.random
+    case.configure()
+    case.load_table()
+
+    # hold the rate with station 3 ahead
+    # A stream at one hit per cycle with no seed over two combinations runs at full rate, so it leaves no backlog
+    # and every seed is compared soon after the ports fall quiet.
+    start = 1000
+    burst, end = sustained_runs(case, start, 1500)
+    _, results = case.trial(burst)
+    if max(len(result.fits) for result in results) > 2:
+        raise ValueError("stress: sustained seed with more than two combinations")
+    case.send_hits(burst)
+    case.wait(RATE_WAIT)
+    case.read(btt.SEEDS)
+    case.read(btt.TRIPLETS)
+    case.wait(QUIET_WAIT)
+    case.probe(end)
+    case.read_counters()
+
+    # place shapes of at most two combinations at many window positions
+    time = end + 200
+    for _ in range(5):
+        burst = Burst(rate=rng.choice((None, 20)))
+        for _ in range(8):
+            time = seed_time(case, time + 60)
+            counts = rng.choice(((1, 1), (1, 2), (2, 1), (1, 0), (0, 1), (2, 0), (0, 2)))
+            shaped_seed(case, burst, time, counts, newer=(rng.randint(0, 8), rng.randint(0, 8)),
+                        older=(rng.randint(0, 3), rng.randint(0, 3)), positive=rng.random() < 0.4)
+        case.close(burst, time + 60)
+        results = case.send_hits(burst)
+        settle(case, results)
+        case.probe(time)
+        time += 60
+    case.read_counters()
+
+    # fill the look-ahead entries across byte boundaries
+    for coinc, low in ((COINC_DEFAULT, 0xC0), (0x00101003, 0xF0), (0x00101064, 0x80), (0x001010E0, 0x10)):
+        case.flush()
+        case.configure(coinc=coinc)
+        time += 2000
+        burst = Burst()
+        cycle = 0
+        for lead in (0, 2):
+            time = ((time + 300) & ~0xFF) + 0x100 + low
+            time = ahead_seed(case, burst, time, cycle, lead, 12, 0, 6, positive=True, cross=True)
+            cycle += 80
+        for _ in range(6):
+            time = seed_time(case, time + 300)
+            lead = rng.choice((0, 2))
+            matches = rng.choice((1, 2, 3, 12, 14))
+            noise = rng.randint(0, 16 - min(matches, 12))
+            later = rng.choice((3, 4, 5, 6, 8))
+            time = ahead_seed(case, burst, time, cycle, lead, matches, noise, later, positive=rng.random() < 0.5)
+            cycle += 80
+        case.close(burst, time + 40)
+        check_burst(case, case.send_hits(burst), time)
+    case.flush()
+    case.configure()
+    case.read_counters()
+
+    # count for the selector at set window positions
+    time += 2000
+    patterns = SELECT_PATTERNS + [(random_pattern(case, rng.randint(1, 5), rng.randint(1, 3)),
+                                   random_pattern(case, rng.randint(2, 12), rng.randint(1, 6))) for _ in range(6)]
+    for first in range(0, len(patterns), 3):
+        burst = Burst()
+        cycle = 0
+        for pattern1, pattern3 in patterns[first:first + 3]:
+            time = seed_time(case, time + 80)
+            pattern_seed(case, burst, time, cycle, pattern1, pattern3)
+            cycle += 40
+        case.close(burst, time + 60)
+        check_burst(case, case.send_hits(burst), time)
+    case.read_counters()
+
+    # stall the output under combination shapes
+    time += 200
+    for _ in range(4):
+        burst = Burst(rate=rng.choice((None, 30)))
+        for _ in range(3):
+            time = seed_time(case, time + 60)
+            counts = (rng.randint(1, 4), rng.randint(1, 6))
+            shaped_seed(case, burst, time, counts, newer=(rng.randint(0, 4), rng.randint(0, 6)),
+                        older=(rng.randint(0, 2), rng.randint(0, 2)), positive=rng.random() < 0.3)
+        case.close(burst, time + 60)
+        old_store = copy.deepcopy(case.model.store)
+        _, results = case.trial(burst)
+        new_tracks = [track for result in results for track in result.tracks]
+        old_times = sorted(btt.track_time(track) for track in old_store.live()[-6:])
+        stable = case.stable_times(old_store, new_tracks, old_times, time, count=24)
+        case.ready_mode(rng.choice((1, 2)), rng.getrandbits(16))
+        records = case.send_beside(burst, old_store, stable)
+        settle(case, results)
+        case.expect(records)
+        case.ready_mode(0)
+        case.probe(time)
+        time += 60
+    case.read_counters()
+
+    # probe every store slot
+    for _ in range(3):
+        time += 200
+        burst = Burst(rate=rng.choice((None, 30, 60)))
+        for _ in range(btt.STORE_DEPTH):
+            case.clean_particle(burst, time)
+            time += rng.randint(45, 120)
+        case.close(burst, time)
+        results = case.send_hits(burst)
+        if sum(len(result.tracks) for result in results) != btt.STORE_DEPTH:
+            raise ValueError("stress: store burst does not fill every slot")
+        case.wait(QUIET_WAIT)
+        slot_probe(case, time)
+    case.read_counters()
+    case.flush()
+
+    # complete the last seed by a flush, its station-3 matches ending the ring
+    for counts in ((1, 2), (2, 2), (1, 4), (3, 2), (1, 3)):
+        time += 2000
+        for attempt in range(20):
+            state = rng.getstate()
+            burst = Burst()
+            case.clean_particle(burst, time)
+            case.close(burst, time + 40)
+            final = time + 100
+            shaped_seed(case, burst, final, counts, spread=3)
+            burst.hit(0, final + 60, 30, 30)
+            _, results = case.trial(burst, flush=True)
+            if all(fit.accepted for fit in results[-1].fits) and len(results[-1].fits) == counts[0] * counts[1]:
+                break
+            rng.setstate(state)
+            rng.random()
+        else:
+            raise ValueError("stress: no flush seed with accepted tracks")
+        case.send_hits(burst)
+        case.wait(SETTLE_WAIT)
+        if case.model.pending_seeds() != 1:
+            raise ValueError("stress: %d seeds wait for the flush" % case.model.pending_seeds())
+        case.flush()
+        case.read(btt.TRIPLETS)
+        case.read(btt.TRACKS)
+    case.read_counters()
+
+
 BUILDERS = [
     ("workload", build_workload, 0),
     ("idle", build_idle, 0),
@@ -1109,6 +1412,7 @@ BUILDERS = [
     ("noise", build_noise, 0),
     ("wrap", build_wrap, 0),
     ("registers", build_registers, 0),
+    ("stress", build_stress, 0),
 ]
 
 
