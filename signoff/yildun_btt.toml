@@ -31,3 +31,10 @@ mode = "func"
 workload = "test=workload"
 from_ns = "workload_begin_ns"
 to_ns = "workload_end_ns"
+
+# Scan chains are stitched after placement; the RTL ties scan_out low
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow stitches the eight scan chains after global placement, so scan_in drives and scan_out shows them only in the layout"
