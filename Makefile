@@ -46,6 +46,38 @@ scan-check-broken: place
 	scripts/scan_shift_sim.sh --break 3 $(PLACED_ODB) $(FLOW_BUILD)/scan_chains.txt $(FLOW_BUILD)/scan_sim_broken; \
 	  test $$? -eq 1 && echo "scan-check-broken: the broken link was caught"
 
+# Own checks, beside sign-off
+# They read the databases that the flow has built and never start the flow themselves.
+.PHONY: xprop clock-report utilization idle-power power-sources own-checks own-checks-bad
+OWN_OPENROAD = openroad -exit -no_init -no_splash -threads 4
+
+xprop:
+	scripts/xprop_sim.sh
+
+clock-report:
+	$(OWN_OPENROAD) scripts/clock_report.tcl
+
+utilization:
+	$(OWN_OPENROAD) scripts/utilization.tcl
+
+idle-power:
+	scripts/idle_power.sh
+
+power-sources:
+	$(OWN_OPENROAD) scripts/power_sources.tcl
+
+own-checks: xprop clock-report utilization idle-power
+
+# Each own check on a bad input, which it must reject
+own-checks-bad:
+	! scripts/xprop_sim.sh --skip-reset
+	! CLOCK_DB=$(PLACED_ODB) CLOCK_SPEF=none $(OWN_OPENROAD) scripts/clock_report.tcl
+	$(OWN_OPENROAD) tests/utilization/drop_macros.tcl
+	! UTIL_PLACED=build/utilization/no_macros.odb UTIL_FINAL=none $(OWN_OPENROAD) scripts/utilization.tcl
+	! POWER_OUT=build/power-bad POWER_WORK=build/power-work-bad scripts/idle_power.sh --placed --idle-as-workload
+	! SOURCES_DB=$(FLOW_BUILD)/3_scan.odb SOURCES_OUT=build/power-sources-bad.toml $(OWN_OPENROAD) scripts/power_sources.tcl
+	@echo "own checks: every bad input was rejected"
+
 # Test command of the README, run by CI
 ci: cases-check
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench

@@ -1,5 +1,5 @@
 # Yildun-BTT sign-off configuration
-include = "signoff/yildun_btt.limits.toml"
+include = ["signoff/yildun_btt.limits.toml", "signoff/yildun_btt.power.toml"]
 design = "designs/yildun_btt.json"
 patience = 3
 

@@ -1,0 +1,303 @@
+Yildun-BTT integration notes
+============================
+
+``yildun_btt`` is a flat hard macro on IHP SG13G2, and the chip carries four
+instances of it. Each instance has its own core clock ``clk`` at 140 MHz, its
+own configuration clock ``cfg_clk`` at 40 MHz and its own supply straps. These
+notes say what you receive, where the pins are, and what the chip must provide
+so that the block works as it was signed off. The ports and registers are
+described in the interface document (*Yildun-BTT interface*) and the design in
+the specification (*Yildun-BTT specification*).
+
+The die measures 1792.32 x 1130.22 um, with its origin at the lower left
+corner. The outline is fixed at RTL freeze.
+
+Hand-off views
+--------------
+
+Every view is built from the repository by make, and comes from the final
+routed database. Each Liberty view is written in a session that holds one
+corner only, so that its arcs are not mixed with another corner's.
+
+.. list-table:: Views
+   :header-rows: 1
+
+   * - view
+     - contents
+     - make target
+   * - GDS
+     - the full layout, SRAMs included
+     - ``make gds``
+   * - LEF
+     - the abstract: outline, signal pins on Metal2 and Metal3, supply pins on TopMetal1, and the layers that the block occupies as obstructions
+     - ``make views``
+   * - Liberty, slow
+     - ``slow_1p08V_125C``, standard cells at 1.08 V and 125 C, SRAMs in their slow view
+     - ``make views``
+   * - Liberty, fast
+     - ``fast_1p32V_m40C``, standard cells at 1.32 V and -40 C, SRAMs in their fast view, which the kit characterizes at -55 C
+     - ``make views``
+   * - netlist
+     - the final Verilog netlist, scan chains stitched, fill cells left out
+     - ``make views``
+   * - SPEF
+     - parasitics extracted from the final layout, one file for each corner
+     - ``make views``
+   * - SDC
+     - the functional constraints as the block was timed
+     - ``make views``
+
+``make views`` writes every view but the GDS into ``build/flow/views/``.
+
+Pins
+----
+
+Signal pins are 0.2 um wide and reach 1 um into the block from its edge. Pins
+on the north and south edges are on Metal2, and pins on the east and west
+edges on Metal3.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - place on the edge
+   * - west
+     - ``st1_valid``, ``st1_data[31:0]``, ``st1_ready``, then station 2, then station 3
+     - station 1 northmost, station 3 southmost; stations 1 and 2 face the channel between ``u_ring1`` and ``u_ring2``, station 3 lies under ``u_ring3``
+   * - north
+     - ``cand_valid``, ``cand_data[63:0]``, ``cand_ready``
+     - just west of the candidate SRAM column in the north-east corner
+   * - east
+     - ``match_valid``, ``match_data[95:0]``, ``match_ready``
+     - between ``u_coef1`` and ``u_cand_lo``
+   * - south
+     - ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``, ``cfg_req``, ``cfg_we``, ``cfg_addr[7:0]``, ``cfg_wdata[31:0]``, ``cfg_ack``, ``cfg_rdata[31:0]``, ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - both clocks in the middle of the edge, the configuration and scan ports beside them
+
+The block was timed with these conditions at its pins, and your side of each
+interface must keep them. External delays count from the mean arrival of the
+clock at the block's registers, which the Liberty views already include.
+
+.. list-table:: Conditions at the pins
+   :header-rows: 1
+
+   * - ports
+     - input delay, most
+     - output delay, most
+     - driver and load
+   * - station ports
+     - 2.9 ns
+     - 3.2 ns
+     - ``sg13g2_buf_2``, 20 fF
+   * - candidate ports
+     - 3.6 ns
+     - 3.2 ns
+     - ``sg13g2_buf_2``, 20 fF
+   * - match ports
+     - 3.2 ns (``match_ready``)
+     - 3.2 ns
+     - ``sg13g2_buf_2``, 20 fF
+   * - configuration port
+     - 10 ns on ``cfg_clk``
+     - 10 ns on ``cfg_clk``
+     - ``sg13g2_buf_2``, 20 fF
+   * - ``clk``, ``cfg_clk``
+     -
+     -
+     - ``sg13g2_buf_8``
+
+A weaker driver or a larger load than the table gives is not covered by the
+sign-off. Each signal port has a buffer next to its pin, and every output is
+driven from a register.
+
+The LEF gives no antenna values for the pins, so the chip's router cannot see
+the antenna ratio of a net that crosses into the block. Put an
+``sg13g2_antennanp`` next to the driver of each net that you connect to a
+block input, and next to each gate that a block output drives.
+
+Supplies
+--------
+
+The block has one supply, ``VDD`` at 1.2 V nominal, and one ground, ``VSS``.
+``VDDARRAY`` of the SRAMs is joined to ``VDD`` inside the block. Both nets come
+out as vertical TopMetal1 straps, which are the block's supply pins. The straps
+are 2.2 um wide, run the height of the core from about y = 11 um to
+y = 1119 um, and repeat every 75.6 um for each net.
+
+.. list-table:: Supply pins on TopMetal1
+   :header-rows: 1
+
+   * - net
+     - straps
+     - x of the strap centres
+   * - ``VDD``
+     - 23
+     - 61.48 um + k x 75.6 um, k = 0 to 22
+   * - ``VSS``
+     - 24
+     - 23.68 um + k x 75.6 um, k = 0 to 23
+
+Feed the block from horizontal TopMetal2 straps of the chip grid, with a via
+array at every crossing with a strap of the same net. The block's IR drop was
+analysed with the grid fed only at these crossings, for straps at this pitch
+and position in the block's coordinates:
+
+.. list-table:: TopMetal2 straps that the drop analysis assumes
+   :header-rows: 1
+
+   * - net
+     - y of the strap centres
+     - straps over the block
+   * - ``VDD``
+     - 37.5 um + k x 150 um
+     - 8
+   * - ``VSS``
+     - 112.5 um + k x 150 um
+     - 7
+
+This gives 184 feed points on ``VDD`` and 168 on ``VSS``. The static drop at
+the workload's power is |ir_drop_pct| of the supply on the worse rail, against
+the specification's limit of 3%, which the block takes whole. The figure comes
+from the sign-off check ``ir`` on the final database. Place each instance so
+that your straps fall on these positions. If your grid has another pitch or
+phase, generate the feed points for it with
+``SOURCES_PITCH=P SOURCES_OFFSET=O make power-sources`` (VDD at O um above the
+die's lower edge, VSS half a pitch above) and run the check ``ir`` again,
+because a coarser grid raises the drop.
+
+The standard cells draw |workload_power_mw| mW under the sustained workload
+and |idle_power_mw| mW when idle, at the typical corner. Both come from
+``make idle-power`` on the final database with its parasitics.
+
+Clocks
+------
+
+``clk`` and ``cfg_clk`` enter in the middle of the south edge and are
+asynchronous to each other. Inside the block each clock passes a clock gate at
+the root of its tree, then the gates of the units, before it reaches the
+registers and the SRAM clock pins.
+
+The insertion delay from the ``clk`` pin to every register and SRAM clock pin
+must stay within 2.7 ns at the slow corner, so that the four instances can be
+balanced by the chip's tree. The measured figures come from
+``make clock-report`` on the final database with its extracted parasitics.
+
+.. list-table:: Insertion delay at the slow corner
+   :header-rows: 1
+
+   * - clock
+     - min
+     - mean
+     - max
+     - skew at the registers
+   * - ``clk``
+     - |clk_latency_min_ns|
+     - |clk_latency_mean_ns|
+     - |clk_latency_max_ns|
+     - |clk_skew_ns|
+   * - ``cfg_clk``
+     - |cfg_latency_min_ns|
+     - |cfg_latency_mean_ns|
+     - |cfg_latency_max_ns|
+     - |cfg_skew_ns|
+
+To balance the four instances, build your tree so that the four ``clk`` pins
+see the same edge time within your skew budget, and time every chip register
+that talks to a block against that pin arrival plus the mean insertion delay.
+The Liberty views carry the insertion delay in their arcs, so a chip-level
+timing run with them needs no latency of its own for the block. ``cfg_clk``
+needs no balance with ``clk``, since every crossing between them is
+synchronized inside the block.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``cfg_rst_n`` the configuration domain.
+Both are active low and may be asserted and released at any time, since each
+is synchronized to its own clock inside the block, for assertion and for
+release, over two stages. The clock of a domain must therefore run while its
+reset is asserted, and the reset must stay low across at least three rising
+edges of that clock to be seen. ``st*_ready``, ``cand_ready`` and
+``match_valid`` go low two ``clk`` cycles after ``rst_n`` falls, and follow the
+fill levels again from the third ``clk`` cycle after ``rst_n`` rises.
+``cfg_ack`` stays low while the configuration domain is in reset.
+
+The two resets need no order between them. What a reset of one domain alone
+does, and how a configuration access meets a core reset, is given in the
+interface document, section *Where requests meet*.
+
+Scan
+----
+
+Every register is on one of eight scan chains. Chains 0 to 6 run on ``clk``
+and chain 7 on ``cfg_clk``. Chain ``n`` runs from ``scan_in[n]`` to
+``scan_out[n]``, and the chain lengths are |scan_chain_lengths|, as stitched
+in the final database.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``scan_mode``
+     - clocks
+     - resets
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` at 7.142 ns, ``cfg_clk`` at 25 ns
+     - as you need
+   * - ``shift``
+     - 1
+     - 1
+     - both at 40 ns
+     - both held high
+
+In ``shift`` every clock gate is open through its test enable, and each reset
+synchronizer is bypassed by ``scan_mode``, so that shifting through its flops
+never resets a domain. The scan ports are timed at 10 ns in and out in
+``shift``. In functional use, tie ``scan_en``, ``scan_mode`` and ``scan_in`` to
+0, and leave ``scan_out`` open or route it to your test controller.
+
+What the chip must not draw
+---------------------------
+
+The block draws its signals on Metal1 to Metal5 and its supply straps on
+TopMetal1. Draw nothing of your own on Metal1 to TopMetal1 inside the
+outline, and no fill on these layers either. TopMetal2 belongs to the chip and is
+empty in the block. Use it over the block for the supply straps given above,
+and for other wires only where they leave the straps' positions free.
+
+Figures still to be measured
+----------------------------
+
+The figures above that are written as names come from runs on the final routed
+database, which has not been built yet. Each is filled in from the run below.
+
+.. list-table:: Open figures
+   :header-rows: 1
+
+   * - figure
+     - run
+   * - ``ir_drop_pct``
+     - ``signoff run signoff/yildun_btt.toml``, check ``ir``
+   * - ``workload_power_mw``, ``idle_power_mw``
+     - ``make idle-power``
+   * - ``clk_latency_*``, ``cfg_latency_*``, ``clk_skew_ns``, ``cfg_skew_ns``
+     - ``make clock-report``
+   * - ``scan_chain_lengths``
+     - the scan stitching of the final flow
+
+.. |ir_drop_pct| replace:: ``ir_drop_pct``
+.. |workload_power_mw| replace:: ``workload_power_mw``
+.. |idle_power_mw| replace:: ``idle_power_mw``
+.. |clk_latency_min_ns| replace:: ``clk_latency_min_ns``
+.. |clk_latency_mean_ns| replace:: ``clk_latency_mean_ns``
+.. |clk_latency_max_ns| replace:: ``clk_latency_max_ns``
+.. |clk_skew_ns| replace:: ``clk_skew_ns``
+.. |cfg_latency_min_ns| replace:: ``cfg_latency_min_ns``
+.. |cfg_latency_mean_ns| replace:: ``cfg_latency_mean_ns``
+.. |cfg_latency_max_ns| replace:: ``cfg_latency_max_ns``
+.. |cfg_skew_ns| replace:: ``cfg_skew_ns``
+.. |scan_chain_lengths| replace:: ``scan_chain_lengths``
