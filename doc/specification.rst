@@ -196,16 +196,17 @@ Retiring old entries
 ~~~~~~~~~~~~~~~~~~~~
 
 Time differences alias beyond 2\ :sup:`15` LSB. To keep a stale entry from
-matching across the wrap, an entry is retired (marked empty) by the compare
-that finds it too old:
+matching across the wrap, an entry is retired (marked empty) once it is found
+too old:
 
-* a window entry, when a seed is compared with ``diff(t_entry, t_seed) < -4096``;
+* a window entry, when a seed with ``diff(t_entry, t_seed) < -4096`` enters the
+  seed register, or when the entry enters the window while such a seed waits;
 * a stored track, when a candidate is compared with ``diff(t_track, tc) < -4096``.
 
 A retired entry can no longer match anything, and within the operating
 conditions it could not have matched anyway, because every window is narrower
 than 4096 LSB. Retiring therefore changes no result of a conforming input, and
-it depends only on the compared times, never on stall timing. With seeds at
+it depends only on the times, never on stall timing. With seeds at
 most 8000 LSB apart, an entry is retired before its difference can reach
 -32768. A flush empties the windows and the track store as well.
 
@@ -320,10 +321,10 @@ reaches the matcher in cycle 6, within the limit of 10 cycles.
      - work
    * - before 0
      - ``btt_window``
-     - the seed register loads ring 2's head
+     - the seed register loads ring 2's head, the time flags (later, coincident) of every window entry against it are registered and stale entries are retired; a hit that enters the window later gets its flags as it enters
    * - 0
      - ``btt_window``
-     - coincidence compare of the seed against both windows, combination test, retiring; the compare register loads
+     - position compare of the window entries against the seed, combination test; the compare register loads
    * - 1
      - ``btt_select``
      - first pair chosen and read from the windows; the lane input registers load
@@ -398,10 +399,14 @@ Rings
 ~~~~~
 
 A ring holds up to 256 words in its two-port SRAM, written on port A from the
-input register and read on port B into a register at the data pins. Two more
-registers hold prefetched words, so the ring shows its head in every cycle and
-can give up one word per cycle. A word is read no earlier than the cycle after
-it was written, so the two ports never meet on one address.
+input register and read on port B into a register at the data pins. The head
+register, two prefetch registers and the register at the data pins give four
+places. A read is issued whenever fewer words are in flight and in these places
+than there are places, whether or not the consumer takes the head in the same
+cycle, so the read address and enable depend on registers alone. The ring shows
+its head in every cycle and can give up one word per cycle. A word is read no
+earlier than the cycle after it was written, so the two ports never meet on one
+address.
 
 ``stN_ready`` and ``cand_ready`` are registered. Each is low when 252 or more
 words are held, counting the input register and the prefetched words, during a
