@@ -80,7 +80,8 @@ own-checks-bad:
 
 # Test command of the README, run by CI
 ci: cases-check
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
+	scripts/xprop_sim.sh
 	$(MAKE) early
 	$(MAKE) check-floorplan
 
