@@ -39,7 +39,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: synth floorplan scan pdn place
+.PHONY: synth floorplan scan pdn place cts grt route gds final views
 
 # Synthesis in ORFS
 # ORFS decides by dates, so its work folder is cleared whenever the inputs differ.
@@ -65,5 +65,41 @@ pdn: scan
 	  $(FLOW_OPENROAD) flow/pdn.tcl)
 
 place: pdn
-	$(call flow_stage,5_place,$(FLOW_BUILD)/4_pdn.odb $(FLOW_ROOT)/flow/place.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/5_place.odb,\
+	$(call flow_stage,5_place,$(FLOW_BUILD)/4_pdn.odb $(FLOW_ROOT)/flow/place.tcl $(FLOW_ROOT)/flow/scan_stitch.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/5_place.odb,\
 	  $(FLOW_OPENROAD) flow/place.tcl)
+
+cts: place
+	$(call flow_stage,6_1_cts,$(FLOW_BUILD)/5_place.odb $(FLOW_ROOT)/flow/cts.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/6_1_cts.odb,\
+	  $(FLOW_OPENROAD) flow/cts.tcl)
+
+grt: cts
+	$(call flow_stage,6_2_grt,$(FLOW_BUILD)/6_1_cts.odb $(FLOW_ROOT)/flow/grt.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/6_2_grt.odb,\
+	  $(FLOW_OPENROAD) flow/grt.tcl)
+
+# Detailed routing runs on eight threads
+route: grt
+	$(call flow_stage,6_3_route,$(FLOW_BUILD)/6_2_grt.odb $(FLOW_ROOT)/flow/route.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/6_final.odb,\
+	  $(FLOW_OPENROAD) flow/route.tcl)
+
+# Stream with the cells' and the SRAMs' layouts
+FLOW_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+FLOW_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+FLOW_SRAM_MASTERS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+FLOW_LEFS = $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(foreach master,$(FLOW_SRAM_MASTERS),$(FLOW_SRAM)/lef/$(master).lef)
+FLOW_GDS = $(FLOW_PLATFORM)/gds/sg13g2_stdcell.gds $(foreach master,$(FLOW_SRAM_MASTERS),$(FLOW_SRAM)/gds/$(master).gds)
+
+gds: route
+	$(call flow_stage,6_4_gds,$(FLOW_BUILD)/6_final.def $(FLOW_ROOT)/flow/gds.py,$(FLOW_BUILD)/6_final.gds,\
+	  klayout -b -r $(FLOW_ROOT)/flow/gds.py -rd top_name=yildun_btt -rd def_file=$(FLOW_BUILD)/6_final.def \
+	    -rd lef_files="$(FLOW_LEFS)" -rd gds_files="$(FLOW_GDS)" -rd allow_empty="RM_IHPSG13_[12]P_BITKIT_" \
+	    -rd lyt_file=$(FLOW_PLATFORM)/sg13g2.lyt -rd map_file=$(FLOW_PLATFORM)/sg13g2.map -rd lyp_file=$(FLOW_PLATFORM)/sg13g2.lyp \
+	    -rd out_file=$(FLOW_BUILD)/6_final.gds -rd png_file=$(FLOW_BUILD)/6_final.png)
+
+final: gds
+
+# Hand-off views, one session for each corner
+views: route
+	$(call flow_stage,7_views,$(FLOW_BUILD)/6_final.odb $(FLOW_ROOT)/flow/views.tcl $(FLOW_ROOT)/flow/settings.tcl $(FLOW_SDC),$(FLOW_BUILD)/views/yildun_btt.lef,\
+	  export VIEW_CORNER=slow && $(FLOW_OPENROAD) flow/views.tcl && export VIEW_CORNER=fast && $(FLOW_OPENROAD) flow/views.tcl)
+

@@ -18,12 +18,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the core grid
 # TopMetal1 straps are the block's supply pins. TopMetal2 belongs to the chip.
-# Metal5 straps over the cell rows cut off every rail next to them, since the rail
-# via stacks to TopMetal1 can't pass them (PDN-0179), so Metal5 is drawn over the SRAMs only.
+# Each Metal5 strap runs along the middle of a row, clear of the via stacks that
+# join the rails to TopMetal1 (a strap over a rail cuts it off, PDN-0179).
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer Metal1 -width $grid_rail_width -followpins
+set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+add_pdn_stripe -grid core -layer Metal5 -width $grid_metal5_width -pitch $grid_metal5_pitch -offset [expr {$row_height / 2}]
 add_pdn_stripe -grid core -layer TopMetal1 -width $grid_top_width -pitch $grid_top_pitch -offset $grid_top_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # Build the SRAM grids
 # Their supplies are upright Metal4 pins, which Metal5 straps cross over the whole macro.

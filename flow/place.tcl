@@ -7,12 +7,13 @@ read_db $flow_dir/4_pdn.odb
 read_constraints $func_sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
 # Stop on anything unconstrained
 check_constraints
 
-# Free the test controls while repairing
+# Free the test controls while repairing the design
 # The resizer leaves nets under case analysis alone, and scan_en drives every clock
 # gate and, once stitched, every scan flop. Its slew was 4 ns at the gates.
 set test_controls [get_ports {scan_en scan_mode}]
@@ -23,6 +24,74 @@ if {$place_timing_driven} {
   global_placement -density $place_density -timing_driven
 } else {
   global_placement -density $place_density
+}
+
+# Stitch the scan chains by location
+source $flow_scripts/scan_stitch.tcl
+
+# Share the tie cells
+# The floorplan gives every tie load a cell of its own, about 3,900 tie-high cells
+# on the reset pins of flops without a reset. Loads are taken up and down columns
+# in runs of at most eight within a short reach, since a tie cell drives a long
+# wire too slowly for the SRAM pins. Each run moves to the tie cell of its middle load.
+set column_width [dbu $tie_column_width]
+set reach [dbu $tie_reach]
+foreach {cell pin} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
+  set loads {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $cell} continue
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        lassign [list [$box xMin] [$box yMin]] x y
+      }
+      set column [expr {$x / $column_width}]
+      set height [expr {$column % 2 ? -$y : $y}]
+      lappend loads [list $iterm $inst $column $height $x $y]
+    }
+  }
+  set loads [lsort -integer -index 2 [lsort -integer -index 3 $loads]]
+  set runs {}
+  set run {}
+  foreach load $loads {
+    lassign [lrange [lindex $run 0] 4 5] first_x first_y
+    lassign [lrange $load 4 5] x y
+    if {[llength $run] == $tie_fanout || ([llength $run] && abs($x - $first_x) + abs($y - $first_y) > $reach)} {
+      lappend runs $run
+      set run {}
+    }
+    lappend run $load
+  }
+  lappend runs $run
+  foreach run $runs {
+    set keeper [lindex $run [expr {[llength $run] / 2}] 1]
+    set tie_net [[$keeper findITerm $pin] getNet]
+    foreach load $run {
+      set iterm [lindex $load 0]
+      if {[$iterm getNet] eq $tie_net} continue
+      $iterm disconnect
+      $iterm connect $tie_net
+    }
+  }
+}
+
+# Remove the tie cells left without loads
+# The resizer deletes them, because cells destroyed through odb stay in its
+# driver list from timing-driven placement and crash repair_design.
+eliminate_dead_logic
+foreach {cell pin} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
+  set ties 0
+  set pins 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $cell} continue
+    incr ties
+    incr pins [expr {[llength [[[$inst findITerm $pin] getNet] getITerms]] - 1}]
+  }
+  puts "$cell: $ties cells serve $pins pins"
 }
 
 # Repair slew, capacitance and fanout
@@ -40,6 +109,16 @@ foreach blockage [$block getBlockages] {
 
 # Legalize
 detailed_placement
+
+# Repair setup in functional mode
+# Both corners are loaded, and the slow one sets every setup slack here. With the
+# test controls free, scan_en would count as a functional input to every flop.
+set_case_analysis 0 $test_controls
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -verbose
+
+# Legalize the repair
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 check_macros
@@ -50,15 +129,13 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
-# Report timing at the slow corner in functional mode
-set_case_analysis 0 $test_controls
+# Report timing in functional mode
 estimate_parasitics -placement
 set report $flow_dir/reports/5_place_timing.rpt
-tee -file $report -quiet [list report_checks -corner slow -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 3]
-tee -file $report -append [list report_worst_slack -max -digits 3]
-tee -file $report -append [list report_tns -max -digits 3]
-tee -file $report -append [list report_worst_slack -min -digits 3]
+tee -file $report -quiet [list report_checks -scenes slow -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 3]
+tee -file $report -append [list report_corners]
 tee -file $report -append [list report_check_types -max_slew -max_capacitance -max_fanout -violators]
+tee -file $report -append [list report_design_area]
 
 # Save
 write_db $flow_dir/5_place.odb

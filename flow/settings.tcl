@@ -46,9 +46,34 @@ set grid_rail_width 0.44
 set grid_top_width 2.2
 set grid_top_pitch 75.6
 set grid_top_offset 13.6
+# Eight rows, so that the straps of both nets keep to the middle of a row
+set grid_metal5_width 2.2
+set grid_metal5_pitch 30.24
 set sram_metal5_width 2.2
 set sram_metal5_pitch 25.2
+
+# Cells kept from repair and the tree, as the platform bars them
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # Placement
 set place_density 0.60
 set place_timing_driven 1
+# Tie cells serve up to the library's fanout limit, gathered in columns
+set tie_fanout 8
+set tie_column_width 60.0
+set tie_reach 100.0
+
+# Clock tree
+set clock_gate_pattern {sg13g2_*lgcp_*}
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+set cts_hold_margin 0.05
+
+# Routing
+# Global-route adjustments by layer, loosest on Metal2
+set grt_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_rounds 3
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_threads 8

@@ -25,6 +25,18 @@ foreach master $sram_masters {
   read_liberty -corner fast $sram_dir/lib/${master}_fast_1p32V_m55C.lib
 }
 
+# Report worst and total slack at each corner
+proc report_corners {} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    foreach {side name} {max setup min hold} {
+      set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+      set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+      puts [format "%-4s %-5s WNS %8.3f ns  TNS %10.3f ns" $corner $name $worst $total]
+    }
+  }
+}
+
 # Read SDC, warnings fail
 # A name that matches nothing is only a warning in OpenSTA, so stop on any.
 proc read_constraints {sdc} {

@@ -29,3 +29,13 @@ of its name.
      - not routed
      - 32,468 at floorplan
      - 460,019 at floorplan, 523,988 placed
+   * - r02_place
+     - a91d4bc
+     - placement
+     - +0.077
+     - 0.000
+     - -0.628 ideal clocks
+     - not routed
+     - not routed
+     - 34,242 placed
+     - 606,423 placed

@@ -1,0 +1,106 @@
+# Yildun-BTT clock tree
+
+source [file join [file dirname [info script]] setup.tcl]
+
+# Read the placement
+read_db $flow_dir/5_place.odb
+read_constraints $func_sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# Put the root gates at their clock pins
+# Each clock enters at the middle of the south edge and drives one clock gate, whose
+# enable is tied high. With the gate in the first row above its pin, the tree grows
+# from there.
+foreach port {clk cfg_clk} {
+  set net [[$block findBTerm $port] getNet]
+  set gates [lmap iterm [$net getITerms] {$iterm getInst}]
+  if {[llength $gates] != 1 || ![string match $clock_gate_pattern [[[lindex $gates 0] getMaster] getName]]} {
+    error "$port should drive exactly one clock gate"
+  }
+  set gate [lindex $gates 0]
+  set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax] - [[$gate getMaster] getWidth]) / 2}]
+  $gate setLocation $x [[$block getCoreArea] yMin]
+  $gate setPlacementStatus PLACED
+  puts "[$gate getName] moved to its $port pin"
+}
+detailed_placement
+
+# Build the tree
+# The library's fanout limit of 8 binds the clock nets too, so leaves take at most
+# eight loads, and the trunk from the root gate is buffered at a fixed distance.
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
+  -repair_clock_nets
+set ::clock_tree_built 1
+read_constraints $func_sdc
+
+# Split the clock nets over the fanout limit
+# The tree builder can drive sixteen branch buffers from the root of a compact
+# subtree. Its loads are taken west to east, and each run of eight gets a buffer.
+foreach inst [$block getInsts] {
+  set output [$inst findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+  set loads [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+  if {[llength $loads] <= $cts_cluster_size} continue
+  set loads [lmap iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    list [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $x $y
+  }]
+  set loads [lsort -integer -index 1 $loads]
+  for {set first 0} {$first < [llength $loads]} {incr first $cts_cluster_size} {
+    set run [lrange $loads $first [expr {$first + $cts_cluster_size - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $run {lindex $load 1}]] / [llength $run]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $run {lindex $load 2}]] / [llength $run]}]
+    insert_buffer -buffer_cell [[$inst getMaster] getName] -load_pins [lmap load $run {lindex $load 0}] \
+      -location [list [microns $x] [microns $y]] -buffer_name [$inst getName]_split \
+      -net_name [[$output getNet] getName]_split
+  }
+  puts "[$inst getName] drove [llength $loads] loads, now split in runs of $cts_cluster_size"
+}
+
+# Legalize the tree
+estimate_parasitics -placement
+detailed_placement
+
+# Repair setup in functional mode
+# The repair is bounded, because paths that the RTL leaves too long only cost time.
+set test_controls [get_ports {scan_en scan_mode}]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100 -max_iterations 1000 -verbose
+
+# Repair hold with the test controls free
+# Shift paths from each flop to the next one's scan input then get repaired too.
+unset_case_analysis $test_controls
+repair_timing -hold -hold_margin $cts_hold_margin -verbose
+set_case_analysis 0 $test_controls
+
+# Legalize the repair
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_macros
+
+# Connect the new cells to the grid
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+# Report the tree at the slow corner
+estimate_parasitics -placement
+set report $flow_dir/reports/6_1_cts_timing.rpt
+tee -file $report -quiet [list report_clock_latency -scenes slow -digits 3]
+tee -file $report -append [list report_clock_skew -scenes slow -digits 3]
+tee -file $report -append [list report_corners]
+tee -file $report -append -quiet [list report_checks -scenes slow -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 3]
+tee -file $report -append -quiet [list report_checks -scenes fast -path_delay min -group_path_count 5 -sort_by_slack -digits 3]
+tee -file $report -append [list report_check_types -max_slew -max_capacitance -max_fanout -violators]
+tee -file $report -append [list report_design_area]
+
+# Save
+write_db $flow_dir/6_1_cts.odb
