@@ -84,6 +84,7 @@ ci: cases-check
 	scripts/xprop_sim.sh
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) scan-check
 
 # Full sign-off, outside CI
 signoff: final
