@@ -39,3 +39,13 @@ of its name.
      - not routed
      - 34,242 placed
      - 606,423 placed
+   * - r03_final
+     - 47cab18
+     - GDS
+     - -1.393
+     - -28.98
+     - -0.013 fast
+     - 0
+     - 0
+     - not counted
+     - not counted
