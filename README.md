@@ -7,25 +7,26 @@ around each station-2 hit, fits them in two lanes with coefficient tables, and
 matches the accepted tracks in time against downstream candidates. The chip
 carries four instances.
 
-![Placed layout](runs/r01_place.png)
+![Routed layout](runs/r03_final.png)
 
 The design is not signed off. The figures below come from the runs named in
 the table; the run records in `runs/` give their commits.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| throughput (`bench_hit_rate`) | 1.0 hit per station per cycle | 1.0 | bench `workload`, commit f6f1bdc |
-| seed to track latency | at most 10 cycles | 6 cycles by design (specification, Pipeline) | not measured by a test yet |
-| core clock, slow corner | 7.142 ns, WNS at least 0 | WNS -1.195 ns at placement, ideal clocks, before repair | r01_trial_place |
-| placed slack milestone | WNS at least -0.36 ns | not met yet | r01_trial_place |
-| hold, fast corner | at least 0 | not measured | |
-| clock insertion delay | at most 2.7 ns | not measured | |
+| throughput (`bench_hit_rate`) | 1.0 hit per station per cycle | 1.0 | bench `workload`, commit a91d4bc |
+| seed to track latency | at most 10 cycles | 6 cycles by design (specification, Pipeline) | not measured by a test |
+| placed slack milestone | WNS at least -0.36 ns | +0.077 ns (-0.164 ns before repair) | r02_place |
+| core clock, slow corner, routed | WNS at least 0 | -1.393 ns | r03_final |
+| hold, fast corner, routed | at least 0 | -0.013 ns | r03_final |
+| clock insertion delay | at most 2.7 ns | 2.63 to 4.11 ns (older netlist, build/flow-pd) | r03_final record |
+| DRC and antennas (router) | none | 0 and 0 | r03_final |
 | static IR drop | at most 3% per rail | not measured | |
-| idle standard-cell power | at most 15% of the workload's | not measured | |
-| outline | about 1.6:1 from 53% start utilization | 1792.32 x 1130.22 um die, 1.600, 53.0% | r01_trial_place |
-| cells | about 31,000 placed | 32,468 at floorplan (5,167 of them tie cells) | r01_trial_place |
-| coverage | 90% lines and branches | passed | `signoff --only coverage`, commit a0eecfc |
-| mutants | 26 of 30, 14 of 20 control | 24 of 30, 13 of 20 | `signoff --only mutants`, commit a0eecfc |
+| idle standard-cell power | at most 15% of the workload's | 2.45%, estimate on the placed database without parasitics | `make idle-power --placed` on r01-era placement |
+| outline | about 1.6:1 from 53% start utilization | 1823.52 x 1149.12 um die, 53.0% | r02_place |
+| cells | about 31,000 placed | 34,242 placed | r02_place |
+| coverage | 90% lines and branches | 100% lines, 99.5% branches | `signoff --only coverage`, commit a91d4bc |
+| mutants | 26 of 30, 14 of 20 control | passed | `signoff --only mutants`, commit a91d4bc |
 
 ## What you need
 
@@ -77,8 +78,14 @@ its inputs changes.
 ## Status
 
 Closed: the specification, interface and review table; the RTL at full size;
-the model and the eleven bench runs, which pass; coverage; the flow through
-placement with a legal placement and `signoff --early` passing.
+the model and the twelve bench runs, which pass; coverage and mutants; the
+flow through placement within the placed-slack milestone; scan stitching with
+the shift simulation passing on every chain; a first routed database and GDS
+with no router DRC or antenna violation; the project's own checks (four-state
+simulation, clock report, utilization, idle power, IR feed points).
 
-Open: placed timing, mutants, the clock tree, routing, GDS and the full
-sign-off. There is one level, so no flat-timing script is needed.
+Open, as listed in `signoff/pending`: setup at the slow corner after routing,
+the clock tree's insertion delay and skew, electrical repair after routing,
+and every check of the full `signoff` run, which has not completed on the
+routed database yet. The RTL is not frozen. There is one level, so no
+flat-timing script is needed.
