@@ -22,7 +22,7 @@ the table; the run records in `runs/` give their commits.
 | clock insertion delay | at most 2.7 ns | 2.63 to 4.11 ns (older netlist, build/flow-pd) | r03_final record |
 | DRC and antennas (router) | none | 0 and 0 | r03_final |
 | static IR drop | at most 3% per rail | not measured | |
-| idle standard-cell power | at most 15% of the workload's | 2.45%, estimate on the placed database without parasitics | `make idle-power --placed` on r01-era placement |
+| idle standard-cell power | at most 15% of the workload's | 2.45%, estimate on the placed database without parasitics | `scripts/idle_power.sh --placed`, placement of commit 729995c |
 | outline | about 1.6:1 from 53% start utilization | 1823.52 x 1149.12 um die, 53.0% | r02_place |
 | cells | about 31,000 placed | 34,242 placed | r02_place |
 | coverage | 90% lines and branches | 100% lines, 99.5% branches | `signoff --only coverage`, commit a91d4bc |
