@@ -27,6 +27,56 @@ foreach port {clk cfg_clk} {
   $gate setPlacementStatus PLACED
   puts "[$gate getName] moved to its $port pin"
 }
+
+# Count each gate's depth below its root gate
+proc gate_depth {gate} {
+  set depth 0
+  while {[set driver [[[$gate findITerm CLK] getNet] getFirstOutput]] ne "NULL"} {
+    set gate [$driver getInst]
+    incr depth
+  }
+  return $depth
+}
+
+# Place the other gates at their loads
+# Deepest gates first, so that a coarse gate goes to the centroid of its fine gates
+# where they end up. A gate that clocks one SRAM port sits beside that clock pin,
+# outside the halo, because a long wire from the gate gave the pin 0.8 ns of slew.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match $clock_gate_pattern [[$inst getMaster] getName]]} {
+    lappend gates [list $inst [gate_depth $inst]]
+  }
+}
+set halo [dbu $macro_halo]
+foreach entry [lsort -integer -decreasing -index 1 $gates] {
+  lassign $entry gate depth
+  if {$depth == 0} continue
+  set loads [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+  set first [[lindex $loads 0] getInst]
+  if {[llength $loads] == 1 && [[$first getMaster] isBlock]} {
+    lassign [[lindex $loads 0] getAvgXY] found x y
+    set box [$first getBBox]
+    if {$y - [$box yMin] < [$box yMax] - $y} {
+      set y [expr {[$box yMin] - $halo - [[$gate getMaster] getHeight]}]
+    } else {
+      set y [expr {[$box yMax] + $halo}]
+    }
+  } else {
+    set x 0
+    set y 0
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found load_x load_y
+      incr x $load_x
+      incr y $load_y
+    }
+    set x [expr {$x / [llength $loads]}]
+    set y [expr {$y / [llength $loads]}]
+  }
+  $gate setLocation [expr {$x - [[$gate getMaster] getWidth] / 2}] $y
+  $gate setPlacementStatus PLACED
+}
+puts "[expr {[llength $gates] - 2}] clock gates placed at their loads"
 detailed_placement
 
 # Build the tree
@@ -37,6 +87,23 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_
   -repair_clock_nets
 set ::clock_tree_built 1
 read_constraints $func_sdc
+
+# Pull the tree's roots to their gates
+# The builder puts a root buffer at its subtree's middle, and the gate, a weak cell,
+# then took 0.5 to 0.6 ns on the long wire to it, at each of the three levels.
+set roots 0
+foreach entry $gates {
+  set gate [lindex $entry 0]
+  lassign [[$gate findITerm GCLK] getAvgXY] found x y
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {$load eq $gate || ![string match sg13g2_buf_* [[$load getMaster] getName]]} continue
+    $load setLocation $x $y
+    $load setPlacementStatus PLACED
+    incr roots
+  }
+}
+puts "$roots tree roots moved to their clock gates"
 
 # Split the clock nets over the fanout limit
 # The tree builder can drive sixteen branch buffers from the root of a compact

@@ -67,7 +67,7 @@ set tie_reach 100.0
 set clock_gate_pattern {sg13g2_*lgcp_*}
 set cts_cluster_size 8
 set cts_cluster_diameter 60
-set cts_buffer_distance 100
+set cts_buffer_distance 300
 set cts_hold_margin 0.05
 
 # Routing
