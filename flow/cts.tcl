@@ -153,10 +153,7 @@ check_placement -verbose
 check_macros
 
 # Connect the new cells to the grid
-global_connect
-foreach net {VDD VSS} {
-  check_power_grid -net $net
-}
+connect_supplies
 
 # Report the tree at the slow corner
 estimate_parasitics -placement

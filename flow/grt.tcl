@@ -68,10 +68,7 @@ check_placement -verbose
 # Decap cells break Metal1 spacing (M1.b) on this kit, so only plain fill is used.
 filler_placement $fill_cells
 check_placement -verbose
-global_connect
-foreach net {VDD VSS} {
-  check_power_grid -net $net
-}
+connect_supplies
 
 # Report timing on the global routes
 estimate_parasitics -global_routing

@@ -36,10 +36,7 @@ if {[file exists $drc_report]} {
 puts "detailed routing left $violations violations"
 
 # Connect every cell to the grid
-global_connect
-foreach net {VDD VSS} {
-  check_power_grid -net $net
-}
+connect_supplies
 check_placement -verbose
 
 # Save before extraction, which drops the router's patches

@@ -103,6 +103,14 @@ proc check_macros {} {
 }
 
 # Convert microns
+# Join new cells to the grid and check both supplies
+proc connect_supplies {} {
+  global_connect
+  foreach net {VDD VSS} {
+    check_power_grid -net $net
+  }
+}
+
 proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
