@@ -10,48 +10,18 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
-# Put the root gates at their clock pins
-# Each clock enters at the middle of the south edge and drives one clock gate, whose
-# enable is tied high. With the gate in the first row above its pin, the tree grows
-# from there.
-foreach port {clk cfg_clk} {
-  set net [[$block findBTerm $port] getNet]
-  set gates [lmap iterm [$net getITerms] {$iterm getInst}]
-  if {[llength $gates] != 1 || ![string match $clock_gate_pattern [[[lindex $gates 0] getMaster] getName]]} {
-    error "$port should drive exactly one clock gate"
-  }
-  set gate [lindex $gates 0]
-  set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
-  set x [expr {([$pin_box xMin] + [$pin_box xMax] - [[$gate getMaster] getWidth]) / 2}]
-  $gate setLocation $x [[$block getCoreArea] yMin]
-  $gate setPlacementStatus PLACED
-  puts "[$gate getName] moved to its $port pin"
-}
-
-# Count each gate's depth below its root gate
-proc gate_depth {gate} {
-  set depth 0
-  while {[set driver [[[$gate findITerm CLK] getNet] getFirstOutput]] ne "NULL"} {
-    set gate [$driver getInst]
-    incr depth
-  }
-  return $depth
-}
-
-# Place the other gates at their loads
-# Deepest gates first, so that a coarse gate goes to the centroid of its fine gates
-# where they end up. A gate that clocks one SRAM port sits beside that clock pin,
-# outside the halo, because a long wire from the gate gave the pin 0.8 ns of slew.
+# Place every gate at its loads
+# Each gate hangs directly on its clock port. A gate that clocks one SRAM port sits
+# beside that clock pin, outside the halo, because a long wire from the gate gave
+# the pin 0.8 ns of slew.
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match $clock_gate_pattern [[$inst getMaster] getName]]} {
-    lappend gates [list $inst [gate_depth $inst]]
+    lappend gates $inst
   }
 }
 set halo [dbu $macro_halo]
-foreach entry [lsort -integer -decreasing -index 1 $gates] {
-  lassign $entry gate depth
-  if {$depth == 0} continue
+foreach gate $gates {
   set loads [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
   set first [[lindex $loads 0] getInst]
   if {[llength $loads] == 1 && [[$first getMaster] isBlock]} {
@@ -76,12 +46,12 @@ foreach entry [lsort -integer -decreasing -index 1 $gates] {
   $gate setLocation [expr {$x - [[$gate getMaster] getWidth] / 2}] $y
   $gate setPlacementStatus PLACED
 }
-puts "[expr {[llength $gates] - 2}] clock gates placed at their loads"
+puts "[llength $gates] clock gates placed at their loads"
 detailed_placement
 
 # Build the tree
 # The library's fanout limit of 8 binds the clock nets too, so leaves take at most
-# eight loads, and the trunk from the root gate is buffered at a fixed distance.
+# eight loads, and the trunk from the clock pin is buffered at a fixed distance.
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
   -repair_clock_nets
@@ -90,10 +60,9 @@ read_constraints $func_sdc
 
 # Pull the tree's roots to their gates
 # The builder puts a root buffer at its subtree's middle, and the gate, a weak cell,
-# then took 0.5 to 0.6 ns on the long wire to it, at each of the three levels.
+# then took 0.5 to 0.6 ns on the long wire to it.
 set roots 0
-foreach entry $gates {
-  set gate [lindex $entry 0]
+foreach gate $gates {
   lassign [[$gate findITerm GCLK] getAvgXY] found x y
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
     set load [$iterm getInst]

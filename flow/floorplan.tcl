@@ -40,7 +40,7 @@ foreach inst [$block getInsts] {
 }
 puts [format "synthesized: %d standard cells, %.0f um2, macros %.0f um2" $std_cells $std_area $macro_area]
 
-# Size the core from the starting utilization
+# Take the fixed outline
 foreach library [[ord::get_db] getLibs] {
   if {[$library findSite CoreSite] ne "NULL"} {
     set site [$library findSite CoreSite]
@@ -48,12 +48,10 @@ foreach library [[ord::get_db] getLibs] {
 }
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
-set core_area [expr {($std_area + $macro_area) / ($floorplan_utilization / 100.0)}]
-set core_width [expr {round(sqrt($core_area * $floorplan_aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
+lassign $floorplan_die die_width die_height
 lassign $floorplan_margin margin_x margin_y
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]

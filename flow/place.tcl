@@ -26,6 +26,35 @@ if {$place_timing_driven} {
   global_placement -density $place_density
 }
 
+# Put the broadcasting registers at their loads
+# The stall register copies, the ring heads and the matcher's arrival register
+# each drive one unit far from where their data comes from, so the long wire is
+# put before them, where the path holds no logic. The legalizer moves them to
+# free sites nearby.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match $flop_cell_pattern [[$inst getMaster] getName]]} continue
+  if {![llength [lmap pattern $place_at_loads {expr {[string match $pattern $name] ? 1 : [continue]}}]]} continue
+  set x 0
+  set y 0
+  set loads 0
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      lassign [$iterm getAvgXY] found load_x load_y
+      incr x $load_x
+      incr y $load_y
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    error "[$inst getName] has no loads"
+  }
+  $inst setLocation [expr {$x / $loads}] [expr {$y / $loads}]
+  puts "$name placed at the centroid of its $loads loads"
+}
+
 # Stitch the scan chains by location
 source $flow_scripts/scan_stitch.tcl
 

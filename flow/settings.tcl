@@ -1,6 +1,9 @@
 # Yildun-BTT flow settings
 
 # Floorplan outline
+# The die was sized from the first full-size netlist at 53% starting
+# utilization and 1.6:1, and has been fixed since.
+set floorplan_die {1823.52 1149.12}
 set floorplan_utilization 53.0
 set floorplan_utilization_band 1.0
 set floorplan_aspect 1.6
@@ -58,6 +61,7 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # Placement
 set place_density 0.60
 set place_timing_driven 1
+set place_at_loads {u_hold_* u_station1.head_data* u_station2.head_data* u_station3.head_data* u_match.arrival_*}
 # Tie cells serve up to the library's fanout limit, gathered in columns
 set tie_fanout 8
 set tie_column_width 60.0
@@ -77,3 +81,10 @@ set antenna_cell sg13g2_antennanp
 set antenna_rounds 3
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_threads 8
+
+# Repair after routing
+set eco_setup_margin 0.02
+set eco_hold_margin 0.03
+set eco_slew_margin 10
+set eco_cap_margin 10
+set eco_setup_iterations 2000

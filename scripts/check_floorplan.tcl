@@ -43,6 +43,9 @@ if {$property eq "NULL"} {
   judge [expr {abs($start - $floorplan_utilization) <= $floorplan_utilization_band}] \
     [format "starting utilization %.2f%% is within %.1f of %.1f%%" $start $floorplan_utilization_band $floorplan_utilization]
 }
+lassign $floorplan_die die_width die_height
+judge [expr {abs([um [$die dx]] - $die_width) < 0.005 && abs([um [$die dy]] - $die_height) < 0.005}] \
+  [format "die %.2f x %.2f um is the fixed outline %.2f x %.2f um" [um [$die dx]] [um [$die dy]] $die_width $die_height]
 set aspect [expr {double([$core dx]) / [$core dy]}]
 judge [expr {abs($aspect - $floorplan_aspect) <= 0.05}] [format "core aspect %.3f is about %.1f:1" $aspect $floorplan_aspect]
 
