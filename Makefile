@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/yildun_btt.toml
 BUILD := build
 
-.PHONY: all cases cases-check bench mutants coverage ci signoff early check-floorplan scan-check scan-check-broken clean
+.PHONY: all cases cases-check bench mutants coverage ci signoff early check-floorplan scan-check scan-check-broken stall-reach latency clean
 
 all: place
 
@@ -26,6 +26,13 @@ mutants:
 
 coverage:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage
+
+# Stall-reach assertions and the seed-to-track figure, each also on designs that must fail
+stall-reach:
+	tests/stall_reach/run.sh
+
+latency:
+	tests/latency/run.sh
 
 # Physical flow stages
 -include flow/flow.mk
@@ -64,7 +71,7 @@ idle-power:
 	scripts/idle_power.sh
 
 power-sources:
-	$(OWN_OPENROAD) scripts/power_sources.tcl
+	SOURCES_DB=$(FLOW_BUILD)/6_final.odb $(OWN_OPENROAD) scripts/power_sources.tcl
 
 own-checks: xprop clock-report utilization idle-power
 
@@ -82,13 +89,29 @@ own-checks-bad:
 ci: cases-check
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
 	scripts/xprop_sim.sh
+	tests/stall_reach/run.sh
+	tests/latency/run.sh
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) scan-check
 
 # Full sign-off, outside CI
-signoff: final
-	$(SIGNOFF) run $(CONFIG)
+# The own checks read the parasitics that the sign-off run extracts, so they come
+# after it, and run whatever its verdict.
+.PHONY: scan-check-final power-sources-check
+signoff: final views
+	@mkdir -p $(BUILD)
+	$(SIGNOFF) run $(CONFIG) 2>&1 | tee $(BUILD)/signoff.log; \
+	  $(MAKE) -k own-checks scan-check-final power-sources-check; own=$$?; \
+	  grep -q "^SIGNOFF PASS" $(BUILD)/signoff.log && test $$own -eq 0
+
+scan-check-final: final
+	scripts/scan_shift_sim.sh $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/scan_chains.txt $(FLOW_BUILD)/scan_sim_final
+
+# The committed feed points must be those of the final grid
+power-sources-check: final
+	SOURCES_DB=$(FLOW_BUILD)/6_final.odb SOURCES_OUT=$(BUILD)/power-sources.toml $(OWN_OPENROAD) scripts/power_sources.tcl
+	diff <(grep -v "^#" signoff/yildun_btt.power.toml) <(grep -v "^#" $(BUILD)/power-sources.toml) && echo "power sources: the committed feed points match the final grid"
 
 clean:
 	rm -rf $(BUILD)/*

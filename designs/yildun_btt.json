@@ -12,6 +12,7 @@
     "rtl/btt_lane.sv",
     "rtl/btt_match.sv",
     "rtl/btt_stall.sv",
+    "rtl/btt_stall_copy.sv",
     "rtl/btt_cfg.sv",
     "rtl/yildun_btt.sv"
   ],

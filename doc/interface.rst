@@ -285,8 +285,9 @@ are acknowledged like configuration-side registers.
      - 0
 
 The counters are 32 bits wide, wrap, and are cleared by the core reset only. A
-read returns the count at the cycle in which the core serves it, including
-events of that cycle's previous edges. The coefficient tables have no read-back
+read returns the count at the cycle in which the core serves it. An event is
+counted one cycle after it happens, so a read may miss the events of the cycle
+just before it. The coefficient tables have no read-back
 path, and their contents are undefined after power-up until you load them.
 
 Where requests meet
@@ -302,7 +303,7 @@ Where requests meet
    * - two tracks accepted in one cycle
      - Lane 0's track counts as the older in the store, and so loses a tie in the matcher.
    * - a candidate and tracks arriving
-     - A candidate meets the store as it stands in the cycle of its compare, which comes at least 5 cycles after the candidate's transfer. A track enters the store 6 cycles after its seed's compare when nothing stalls. If the station ports have been idle for 64 cycles before the candidate's transfer and no flush runs, the candidate meets exactly the newest 12 tracks of the seeds compared so far. Otherwise a track accepted within that time may or may not be met. In every case a record pairs the candidate with a track that is in range and was accepted in the current spill, each candidate gives at most one record, and records keep the candidates' order.
+     - A candidate meets the store as it stands in the cycle of its compare, which comes at least 6 cycles after the candidate's transfer. A track enters the store 6 cycles after its seed's compare when nothing stalls. If the station ports have been idle for 64 cycles before the candidate's transfer and no flush runs, the candidate meets exactly the newest 12 tracks of the seeds compared so far. Otherwise a track accepted within that time may or may not be met. In every case a record pairs the candidate with a track that is in range and was accepted in the current spill, each candidate gives at most one record, and records keep the candidates' order.
    * - a flush and traffic
      - The ready outputs fall in the cycle after the flush request reaches the core. Words transferred before that belong to the ending spill and are processed. Station-1 and station-3 hits still in their rings when the pipeline has drained are discarded, because no seed of this spill can pair with them.
    * - a configuration access and a core reset

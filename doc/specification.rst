@@ -311,7 +311,16 @@ Pipeline
 ~~~~~~~~
 
 Cycle 0 is the cycle in which a seed is compared. Without stalls its track
-reaches the matcher in cycle 6, within the limit of 10 cycles.
+reaches the matcher in cycle 6. A seed that finds its station-1 and station-3
+partners still at their ring heads spends its first cycle in the seed register
+taking them into the windows, because an outer hit moves in only while the
+seed register is full, and is compared in its second cycle. From the seed
+register to the matcher therefore takes 7 cycles, or 6 when the partners are
+already in the windows, within the limit of 10 cycles. The ``workload`` run
+measures it at the ports (``FIGURE seed_to_track_cycles``) with probe seeds
+after the measured window, taking 6 cycles from a station-2 transfer to the
+seed register and 6 cycles from a candidate transfer to its compare, both with
+empty rings.
 
 .. list-table:: Seed to track
    :header-rows: 1
@@ -349,9 +358,9 @@ as they stand after the cycle-0 update. The selector therefore reads the window
 at the masks' positions directly, and the shift of at most one position is
 covered by the spare entry.
 
-On the candidate side, a candidate goes from its ring head to the compare
-stage (distance to every stored track, range test, retiring, a copy of the
-store) and then to the select stage (nearest track, record), and from there
+On the candidate side, a candidate goes from its ring head to an arrival
+register beside the track store, and from there to the compare stage (distance
+to every stored track, range test, retiring, a copy of the store) and then to the select stage (nearest track, record), and from there
 into a two-entry output buffer that drives ``match_valid`` and ``match_data``.
 The compare stage copies the twelve tracks, so the select stage carries the
 chosen track's data forward and never a slot index.
@@ -360,7 +369,13 @@ Stall
 ~~~~~
 
 One stall register keeps a bit for each cause. Each is computed in one cycle
-and holds the block in the next.
+and holds the block in the next. Each unit region (each ring, the window, the
+selector, each lane and the matcher) has its own copy of the hold signals that
+it uses, loaded from the same next values as the stall register, so that each
+copy drives a short local net. An assertion checks in every cycle that every
+copy agrees with the stall register, and assertions in every unit check that
+in a cycle with the unit's hold set no register bank that the hold covers is
+loaded and no SRAM read is issued.
 
 .. list-table:: Stall causes
    :header-rows: 1
@@ -384,13 +399,14 @@ lanes would be lost. An output stall holds the selector too, so a pair is never
 issued into lanes that hold. Ring and candidate-buffer writes are never held,
 and the input ports apply back-pressure only from the buffers' fill levels.
 
-A stalled SRAM read is not issued. The register at the SRAM's data pins is
-held too, and loads the SRAM output in the next unstalled cycle. The SRAM keeps its output because no
+A stalled SRAM read is not issued, because the clock of its read port is
+held (a ring's read enable pin may stay high meanwhile). The register at the
+SRAM's data pins is held too, and loads the SRAM output in the next unstalled cycle. The SRAM keeps its output because no
 other read has reached that port meanwhile. A table write may reach the port
 in between, and a write without a read leaves the output unchanged.
 
-The stall register drives the enables of the stage clock gates and the SRAM
-read enables through a buffer tree, not thousands of flop enables. The
+The stall register copies drive the enables of the stage clock gates and the
+SRAM read-port clock gates, not thousands of flop enables. The
 combination test that sets it is computed from the compare in the same cycle,
 so the path from the window entries through the compare to the stall register
 is the first candidate for a critical path.
@@ -453,19 +469,17 @@ until the core has left reset.
 Clocks, gating and scan
 -----------------------
 
-``clk`` enters at the middle of the south edge. Each unit has a coarse clock
-gate at the root of its subtree and a fine gate for each register bank, enabled
-by that bank's load. A coarse gate is enabled when its unit holds valid data or
-valid data waits at its input (the upstream stage's registered valid), so a
-unit wakes for the first hit after reset or a flush. In an idle block only the
-ring input registers and write pointers, the stall and flush logic, the
-synchronizers and the configuration domain keep a running clock.
-
-Registers that are never gated still sit behind a clock gate whose enable is
-tied high, one for each clock at the root. Every register then has the same
-cell type in its clock path, which keeps the skew between gated and free
-branches small across corners, and every register sees its clock edge in the
-same evaluation step in cycle-based simulation.
+``clk`` enters at the middle of the south edge. Every clock gate hangs
+directly on its clock port, so a register has at most one gate in its clock
+path. Each unit has a unit enable, which is high when the unit holds valid data
+or valid data waits at its input (the upstream stage's registered valid), so a
+unit wakes for the first hit after reset or a flush. The unit enable gates the
+unit's control registers, and it is also ANDed into the enable of every bank
+gate of the unit, so a bank loads only when both its own load and its unit
+enable are high. Registers without an enable (the ring input side, the stall
+register and its copies, the synchronizers, the counters' event registers and
+the flush logic) are clocked from the tree directly. In an idle block only
+these keep a running clock.
 
 The SRAM clock pins are on gated clocks of their own units, and are balanced
 with their capture registers. Insertion delay stays within 2.7 ns at the slow

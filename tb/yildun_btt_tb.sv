@@ -15,6 +15,25 @@ module yildun_btt_tb;
   localparam int DRAIN_CYCLES = 100;
   localparam int PRINT_LIMIT = 100;
 
+  // Seed-to-track probes
+  // R: a station-2 word transferred in cycle t sits in the window's seed register in cycle t + R, through an empty
+  // ring and a free seed register: input register (t + 1, SRAM write at its end), read issued (t + 2), data at the
+  // SRAM pins and captured (t + 3), capture register to head (t + 4), head popped into the seed register (t + 5).
+  localparam int RING_TO_SEED_CYCLES = 6;
+  // C: a candidate transferred in cycle t is compared with the track store in cycle t + C, through an empty ring:
+  // the same five cycles to the head (t + 5), then the matcher's arrival register, which the compare reads (t + 6).
+  localparam int CAND_TO_COMPARE_CYCLES = 6;
+  localparam int SEED_TO_TRACK_LIMIT = 10;
+  localparam int PROBE_COUNT = 4;
+  localparam int PROBE_CANDIDATES = 32;
+  localparam int PROBE_SETTLE_CYCLES = 40;
+  localparam int PROBE_LEAD_CYCLES = 12;
+  // probe times: 6000 LSB apart, beyond the retiring limit of 4096 and every window, and within the 8000 LSB step
+  localparam int PROBE_STEP = 6000;
+  localparam int PROBE_LATER = 100;
+  localparam int PROBE_PILOT = 200;
+  localparam int PROBE_NONE = -1000;
+
   // port latencies in cfg_clk cycles
   localparam int CFG_SIDE_LATENCY = 1;
   localparam int CORE_SIDE_LATENCY = 12;
@@ -257,6 +276,13 @@ module yildun_btt_tb;
   // steady window
   int unsigned steady_cycle = 0;
   int unsigned steady_transfers [0:2];
+  bit          steady_closed = 1'b0;
+
+  // probe drivers: words to offer on each source, the cycle from which each is offered, and the transfer cycles
+  bit          probe_mode = 1'b0;
+  logic [63:0] probe_word [0:3][$];
+  int unsigned probe_offer [0:3][$];
+  int unsigned probe_sent [0:3][$];
 
   // report a failed check
   function automatic void report_error(string text);
@@ -620,18 +646,48 @@ module yildun_btt_tb;
     endcase
   endfunction
 
-  // account the transfers at the coming edge
-  function automatic void take_transfers();
+  // offer the probe words from their cycles on, holding each until its transfer
+  function automatic void drive_probes();
+    for (int source = 0; source < 4; source++) begin
+      if (probe_word[source].size() > 0 && cycle >= probe_offer[source][0]) begin
+        source_valid[source] = 1'b1;
+        source_data[source] = probe_word[source][0];
+      end else begin
+        source_valid[source] = 1'b0;
+      end
+    end
+  endfunction
+
+  // account the probe transfers at the coming edge
+  function automatic void take_probe_transfers();
     for (int source = 0; source < 4; source++) begin
       if (source_valid[source] && ready_now[source] === 1'b1) begin
-        source_transfers[source]++;
-        source_since_reset[source]++;
-        source_next[source]++;
-        source_remaining[source]--;
-        source_loaded[source] = 1'b0;
-      end else if (source_valid[source] && source_hold[source] > HOLD_WAIT_CYCLES) begin
-        abort_run($sformatf("%s entry %0d not accepted in %0d cycles",
-                            file_name(source + 1), source_next[source], HOLD_WAIT_CYCLES));
+        probe_sent[source].push_back(cycle);
+        void'(probe_word[source].pop_front());
+        void'(probe_offer[source].pop_front());
+      end else if (source_valid[source] && cycle - probe_offer[source][0] > HOLD_WAIT_CYCLES) begin
+        abort_run($sformatf("probe word %h on source %0d not accepted in %0d cycles",
+                            probe_word[source][0], source, HOLD_WAIT_CYCLES));
+      end
+    end
+  endfunction
+
+  // account the transfers at the coming edge
+  function automatic void take_transfers();
+    if (probe_mode) begin
+      take_probe_transfers();
+    end else begin
+      for (int source = 0; source < 4; source++) begin
+        if (source_valid[source] && ready_now[source] === 1'b1) begin
+          source_transfers[source]++;
+          source_since_reset[source]++;
+          source_next[source]++;
+          source_remaining[source]--;
+          source_loaded[source] = 1'b0;
+        end else if (source_valid[source] && source_hold[source] > HOLD_WAIT_CYCLES) begin
+          abort_run($sformatf("%s entry %0d not accepted in %0d cycles",
+                              file_name(source + 1), source_next[source], HOLD_WAIT_CYCLES));
+        end
       end
     end
 
@@ -665,7 +721,10 @@ module yildun_btt_tb;
 
       step_core_reset();
       check_core_outputs();
-      drive_sources();
+      if (probe_mode)
+        drive_probes();
+      else
+        drive_sources();
       drive_match_ready();
       take_transfers();
 
@@ -989,6 +1048,201 @@ module yildun_btt_tb;
     end
   endtask
 
+  // station hit word
+  function automatic logic [63:0] probe_hit(logic [15:0] time_value, logic [7:0] column, logic [7:0] row);
+    return {32'h0, time_value, column, row};
+  endfunction
+
+  // candidate j of a probe, at the probe track's time
+  function automatic logic [63:0] probe_candidate(int probe, int j, logic [15:0] time_value);
+    return {time_value, 8'(probe), 8'(j), 32'hC0DE_0000};
+  endfunction
+
+  // Spacings of the probes, in cycles from the seed's offer
+  // Each gives the offers of the station-1 hit and its later hit, of the station-3 hit and its later hit, of a pilot
+  // seed (PROBE_NONE for none) and of the first candidate. The outer hits never come after the seed register is
+  // loaded, so no probe seed waits for a hit that has not arrived.
+  function automatic void probe_plan(int probe, output int hit1, output int later1, output int hit3,
+                                     output int later3, output int pilot, output int first_candidate);
+    case (probe)
+      // all three stations in one cycle
+      0: begin hit1 = 0; later1 = 1; hit3 = 0; later3 = 1; pilot = PROBE_NONE; first_candidate = -2; end
+      // outer hits early, waiting at their ring heads for the seed
+      1: begin hit1 = -8; later1 = -7; hit3 = -6; later3 = -5; pilot = PROBE_NONE; first_candidate = -1; end
+      // station 1 one cycle behind the seed
+      2: begin hit1 = 1; later1 = 2; hit3 = 0; later3 = 1; pilot = PROBE_NONE; first_candidate = -3; end
+      // A pilot seed ahead of the seed, with no hit in its coincidence window, is compared at once and admits both
+      // outer hits as look-ahead entries, so the seed itself is complete in its first cycle in the seed register.
+      default: begin hit1 = -1; later1 = 0; hit3 = -1; later3 = 0; pilot = -1; first_candidate = -4; end
+    endcase
+  endfunction
+
+  // Seed-to-track probes
+  // Run at the end of the workload, with the block drained and match_ready high, so that nothing stalls. Each probe
+  // sends a station-1 hit, a seed and a station-3 hit that form one accepted triplet (table index 127 of the
+  // workload's table), and later outer hits so that the seed waits for no further hit. From before its track can
+  // arrive, one candidate per cycle at the probe track's time follows. The first record that pairs a candidate with
+  // the probe track tells the first compare that saw the track in the store: that candidate's transfer + C. The
+  // seed sat in the seed register from its transfer + R. The probe times lie PROBE_STEP apart from each other and
+  // from the last seed, so no earlier track is in range of a probe candidate and no earlier hit pairs with a probe.
+  task automatic run_probes();
+    logic [15:0] reference;
+    logic [15:0] probe_time;
+    logic [15:0] track_time;
+    logic [95:0] record;
+    int          hit1;
+    int          later1;
+    int          hit3;
+    int          later3;
+    int          pilot;
+    int          first_candidate;
+    int unsigned seed_offer;
+    int unsigned planned [0:3][$];
+    int unsigned waited;
+    int          first;
+    int          count;
+    int          found;
+    int          distance;
+    int          latency;
+    int          figure;
+    bit          measured;
+    int unsigned seed_register;
+    int unsigned arrival;
+
+    // The block must be quiet, and match_ready stays high.
+    ready_mode = 0;
+    match_ready = 1'b1;
+    wait_cycles(4);
+    for (int source = 0; source < 4; source++)
+      if (ready_now[source] !== 1'b1)
+        report_error($sformatf("probes: ready of source %0d is low, the block is not idle", source));
+    received.delete();
+    received_cycle.delete();
+
+    // start one step after the last seed
+    reference = entry_count[2] > 0 ? source_word(1, entry_count[2] - 1)[31:16] : 16'h0;
+    figure = 0;
+    measured = 1'b1;
+    probe_mode = 1'b1;
+
+    for (int probe = 0; probe < PROBE_COUNT; probe++) begin
+      probe_time = reference + 16'(PROBE_STEP * (probe + 1));
+
+      // no track that the store may still hold is in range of the probe's candidates
+      for (int entry = int'(entry_count[FILE_TRACKS]) - 12; entry < int'(entry_count[FILE_TRACKS]); entry++) begin
+        if (entry >= 0) begin
+          distance = time_diff(track_words[entry][31:16], probe_time);
+          if (distance < 0)
+            distance = -distance;
+          if (distance <= 4096)
+            report_error($sformatf("probe %0d: time %h lies within 4096 of track %h", probe, probe_time,
+                                   track_words[entry]));
+        end
+      end
+
+      // queue the words
+      probe_plan(probe, hit1, later1, hit3, later3, pilot, first_candidate);
+      seed_offer = cycle + PROBE_LEAD_CYCLES;
+      for (int source = 0; source < 4; source++) begin
+        probe_word[source].delete();
+        probe_offer[source].delete();
+        probe_sent[source].delete();
+        planned[source].delete();
+      end
+      probe_word[0].push_back(probe_hit(probe_time - 16'd2, 8'd100, 8'd101));
+      planned[0].push_back(seed_offer + hit1);
+      probe_word[0].push_back(probe_hit(probe_time + 16'(PROBE_LATER), 8'd100, 8'd101));
+      planned[0].push_back(seed_offer + later1);
+      if (pilot != PROBE_NONE) begin
+        probe_word[1].push_back(probe_hit(probe_time - 16'(PROBE_PILOT), 8'd100, 8'd100));
+        planned[1].push_back(seed_offer + pilot);
+      end
+      probe_word[1].push_back(probe_hit(probe_time, 8'd100, 8'd100));
+      planned[1].push_back(seed_offer);
+      probe_word[2].push_back(probe_hit(probe_time + 16'd2, 8'd100, 8'd100));
+      planned[2].push_back(seed_offer + hit3);
+      probe_word[2].push_back(probe_hit(probe_time + 16'(PROBE_LATER), 8'd100, 8'd100));
+      planned[2].push_back(seed_offer + later3);
+      for (int j = 0; j < PROBE_CANDIDATES; j++) begin
+        probe_word[SOURCE_CAND].push_back(probe_candidate(probe, j, probe_time));
+        planned[SOURCE_CAND].push_back(seed_offer + first_candidate + j);
+      end
+      for (int source = 0; source < 4; source++)
+        foreach (planned[source][i])
+          probe_offer[source].push_back(planned[source][i]);
+
+      // send, then let the records come
+      waited = 0;
+      while (probe_word[0].size() + probe_word[1].size() + probe_word[2].size() + probe_word[SOURCE_CAND].size() > 0) begin
+        @(posedge clk);
+        waited++;
+        if (waited > 2 * HOLD_WAIT_CYCLES)
+          abort_run($sformatf("probe %0d: words not sent in %0d cycles", probe, waited));
+      end
+      wait_cycles(PROBE_SETTLE_CYCLES);
+
+      // every word must have gone in the cycle of its offer
+      for (int source = 0; source < 4; source++)
+        foreach (planned[source][i])
+          if (probe_sent[source][i] != planned[source][i])
+            report_error($sformatf("probe %0d: word %0d of source %0d offered in cycle %0d went in cycle %0d",
+                                   probe, i, source, planned[source][i], probe_sent[source][i]));
+
+      // the records: from the first candidate that met the track, every later candidate in order
+      first = -1;
+      count = 0;
+      while (received.size() > 0) begin
+        record = received.pop_front();
+        void'(received_cycle.pop_front());
+        found = -1;
+        for (int j = 0; j < PROBE_CANDIDATES; j++)
+          if (record[95:32] == probe_candidate(probe, j, probe_time))
+            found = j;
+        track_time = record[31:16];
+        if (found < 0) begin
+          report_error($sformatf("probe %0d: record %h carries no probe candidate", probe, record));
+        end else if (track_time != probe_time) begin
+          report_error($sformatf("probe %0d: record %h carries track %h, not the probe track at %h",
+                                 probe, record, record[31:0], probe_time));
+        end else begin
+          if (first < 0)
+            first = found;
+          else if (found != first + count)
+            report_error($sformatf("probe %0d: record of candidate %0d after %0d records from candidate %0d",
+                                   probe, found, count, first));
+          count++;
+        end
+      end
+
+      if (first < 0) begin
+        report_error($sformatf("probe %0d: no record pairs any of %0d candidates with the probe track",
+                               probe, PROBE_CANDIDATES));
+        measured = 1'b0;
+      end else begin
+        if (first == 0)
+          report_error($sformatf("probe %0d: the first candidate already met the track, so its arrival is unbounded",
+                                 probe));
+        if (count != PROBE_CANDIDATES - first)
+          report_error($sformatf("probe %0d: %0d records from candidate %0d, expected %0d", probe, count, first,
+                                 PROBE_CANDIDATES - first));
+        seed_register = probe_sent[1][probe_sent[1].size() - 1] + RING_TO_SEED_CYCLES;
+        arrival = probe_sent[SOURCE_CAND][first] + CAND_TO_COMPARE_CYCLES;
+        latency = int'(arrival) - int'(seed_register);
+        $display("[%0d] probe %0d at %h: seed register in cycle %0d, track met by candidate %0d compared in cycle %0d, %0d cycles",
+                 cycle, probe, probe_time, seed_register, first, arrival, latency);
+        if (latency > figure)
+          figure = latency;
+      end
+    end
+    probe_mode = 1'b0;
+
+    if (measured) begin
+      $display("FIGURE seed_to_track_cycles %0d", figure);
+      if (figure > SEED_TO_TRACK_LIMIT)
+        report_error($sformatf("seed_to_track_cycles %0d is above the limit of %0d", figure, SEED_TO_TRACK_LIMIT));
+    end
+  endtask
+
   // finish the script
   task automatic end_script();
     int unsigned left;
@@ -1013,6 +1267,10 @@ module yildun_btt_tb;
     $display("[%0d] sent %0d, %0d, %0d hits and %0d candidates, received %0d records",
              cycle, source_transfers[0], source_transfers[1], source_transfers[2],
              source_transfers[SOURCE_CAND], records_received);
+
+    // measure the seed-to-track latency after the workload's window
+    if (steady_closed)
+      run_probes();
     finish_run();
   endtask
 
@@ -1102,6 +1360,7 @@ module yildun_btt_tb;
           $display("FIGURE workload_begin_ns %.3f", $realtime);
         end else begin
           $display("FIGURE workload_end_ns %.3f", $realtime);
+          steady_closed = 1'b1;
           slowest = 0.0;
           for (int source = 0; source < 3; source++) begin
             rate = real'(source_transfers[source] - steady_transfers[source]) /
