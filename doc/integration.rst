@@ -9,8 +9,9 @@ so that the block works as it was signed off. The ports and registers are
 described in the interface document (*Yildun-BTT interface*) and the design in
 the specification (*Yildun-BTT specification*).
 
-The die measures 1792.32 x 1130.22 um, with its origin at the lower left
-corner. The outline is fixed at RTL freeze.
+The die measures 1823.52 x 1149.12 um (2,095,443 um2), with its origin at
+the lower left corner, and the core is inset by 10.08 um at the sides and
+11.34 um at the top and bottom. The outline is fixed.
 
 Hand-off views
 --------------
@@ -27,7 +28,7 @@ corner only, so that its arcs are not mixed with another corner's.
      - make target
    * - GDS
      - the full layout, SRAMs included
-     - ``make gds``
+     - ``make views``
    * - LEF
      - the abstract: outline, signal pins on Metal2 and Metal3, supply pins on TopMetal1, and the layers that the block occupies as obstructions
      - ``make views``
@@ -44,10 +45,13 @@ corner only, so that its arcs are not mixed with another corner's.
      - parasitics extracted from the final layout, one file for each corner
      - ``make views``
    * - SDC
-     - the functional constraints as the block was timed
+     - the constraints of each mode (``func`` and ``shift``) as the block was closed
      - ``make views``
 
-``make views`` writes every view but the GDS into ``build/flow/views/``.
+``make views`` writes every view into ``build/flow/views/``, and
+``make views-check`` reads each one back: the LEF and both Liberty views into
+OpenROAD, the netlist linked with both SDC files read on it, and the GDS into
+KLayout.
 
 Pins
 ----
@@ -167,16 +171,15 @@ die's lower edge, VSS half a pitch above) and run the check ``ir`` again,
 because a coarser grid raises the drop.
 
 The standard cells draw |workload_power_mw| mW under the sustained workload
-and |idle_power_mw| mW when idle, at the typical corner. Both come from
+and |idle_power_mw| mW when idle, at the slow corner. Both come from
 ``make idle-power`` on the final database with its parasitics.
 
 Clocks
 ------
 
 ``clk`` and ``cfg_clk`` enter in the middle of the south edge and are
-asynchronous to each other. Inside the block each clock passes a clock gate at
-the root of its tree, then the gates of the units, before it reaches the
-registers and the SRAM clock pins.
+asynchronous to each other. Inside the block each clock passes its buffer tree
+and at most one clock gate before it reaches a register or an SRAM clock pin.
 
 The insertion delay from the ``clk`` pin to every register and SRAM clock pin
 must stay within 2.7 ns at the slow corner, so that the four instances can be

@@ -53,11 +53,13 @@ write_timing_model -library_name yildun_btt_$corner -cell_name yildun_btt $views
 puts "wrote the $corner views"
 
 # Write the abstract, netlist and constraints once
+# The constraints are the ones the block was closed with, one file a mode.
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/yildun_btt.lef
   write_verilog -remove_cells $fill_cells $views_dir/yildun_btt.v
-  unset ::timing_model
-  read_sdc $flow_root/sdc/yildun_btt_func.sdc
-  write_sdc -no_timestamp $views_dir/yildun_btt.sdc
-  puts "wrote the abstract, netlist and constraints"
+  foreach mode {func shift} {
+    file copy -force $flow_root/sdc/yildun_btt_$mode.sdc $views_dir/yildun_btt_$mode.sdc
+  }
+  file copy -force $flow_dir/6_final.gds $views_dir/yildun_btt.gds
+  puts "wrote the abstract, netlist, constraints and layout"
 }

@@ -7,7 +7,7 @@ set -uo pipefail
 # --idle-as-workload is a bad input: the workload window stands for idle, so the check must fail.
 out=${POWER_OUT:-build/power}
 database=${POWER_DB:-build/flow/6_final.odb}
-spef=${POWER_SPEF-build/signoff/yildun_btt/parasitics/typ_1p20V_25C.spef}
+spef=${POWER_SPEF-build/signoff/yildun_btt/parasitics/slow_1p08V_125C.spef}
 limit_pct=15
 idle_run=idle
 idle_window=idle
@@ -113,7 +113,7 @@ for window in idle workload; do
   # Keep a short excerpt for the record, but not of a bad input
   [ $idle_window = idle ] || continue
   {
-    echo "Yildun-BTT $window power, typical corner (typ_1p20V_25C)"
+    echo "Yildun-BTT $window power, slow corner (slow_1p08V_125C)"
     echo "database $database, parasitics ${spef:-estimated from placement (no SPEF)}"
     echo "activity +test=$source_window, ${begin_ns[$source_window]} to ${end_ns[$source_window]} ns, clk at $period ns"
     echo

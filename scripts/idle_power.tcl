@@ -8,11 +8,11 @@ set report $::env(POWER_REPORT)
 set run $::env(POWER_RUN)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-# Read the typical corner
-puts "power $run: reading the typical corner"
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+# Read the slow corner
+puts "power $run: reading the slow corner"
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach master {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
-  read_liberty $kit/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
+  read_liberty $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
 }
 
 # Read the layout and its parasitics
@@ -55,4 +55,6 @@ foreach group {Sequential Combinational Clock Macro Pad Total} {
 set cells [expr {[dict get $groups Total] - [dict get $groups Macro] - [dict get $groups Pad]}]
 puts [format "power %s: total %.4f mW, SRAM macros %.4f mW, standard cells %.4f mW" $run \
   [expr {[dict get $groups Total] * 1e3}] [expr {[dict get $groups Macro] * 1e3}] [expr {$cells * 1e3}]]
+puts [format "power %s: clock tree %.4f mW, %.1f%% of the standard cells" $run \
+  [expr {[dict get $groups Clock] * 1e3}] [expr {100.0 * [dict get $groups Clock] / $cells}]]
 puts [format "standard_cell_mw %s %.6f" $run [expr {$cells * 1e3}]]
