@@ -223,6 +223,7 @@ module yildun_btt_tb;
   int unsigned ready_mode = 0;
   logic [31:0] ready_random = 32'h1;
   int unsigned ready_step = 0;
+  int unsigned ready_low_cycles = 0;
 
   // core reset tracking
   bit          rst_n_before = 1'b1;
@@ -641,6 +642,12 @@ module yildun_btt_tb;
         // low for 1, 2 and 3 cycles between single high cycles
         match_ready = ready_step == 1 || ready_step == 4 || ready_step == 8;
         ready_step = ready_step == 8 ? 0 : ready_step + 1;
+      end
+      3: begin
+        // low for a set number of cycles, then high
+        match_ready = ready_step >= ready_low_cycles;
+        if (!match_ready)
+          ready_step++;
       end
       default: match_ready = 1'b1;
     endcase
@@ -1344,7 +1351,8 @@ module yildun_btt_tb;
         if (ready_random == 0)
           ready_random = 32'h1;
         ready_step = 0;
-        if (a > 2)
+        ready_low_cycles = b;
+        if (a > 3)
           report_error($sformatf("READY_MODE %0d is not defined", a));
       end
 

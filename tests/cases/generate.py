@@ -34,6 +34,7 @@ IDLE = 0x0F
 
 QUIET_WAIT = 200
 RATE_WAIT = 100
+HELD_CYCLES = 300
 SETTLE_WAIT = 40
 MAX_HIT_STEP = 8000
 
@@ -263,7 +264,9 @@ class Case:
         return self.note_seeds(self.model.send_hits(*sent))
 
     def trial(self, burst, flush=False):
+        # Try on the whole table, because a burst that is then dropped may use entries that the case never loads
         model = copy.deepcopy(self.model)
+        model.table = list(self.table)
         sent = [[word for _, _, word, _ in stream] for stream in burst.streams()]
         results = model.send_hits(*sent)
         if flush:
@@ -970,6 +973,24 @@ def build_flush(case):
     case.flush()
     case.read_counters()
 
+    # candidates held in their buffer while the flush waits
+    # match_ready stays low from before the first record, so the output stall keeps every later candidate in the
+    # candidate buffer with the matcher's candidate stages empty, and the flush can end only after match_ready rises.
+    start = 60000
+    burst, end = case.exact_burst(start, 8, case.spaced_particles)
+    case.send_hits(burst)
+    case.wait(QUIET_WAIT)
+    times = sorted(unwrap(btt.track_time(track), start) for track in case.model.store.live())
+    case.ready_mode(3, HELD_CYCLES)
+    records = case.send_candidates(times, [0] + [4] * (len(times) - 1), expect=False)
+    if len(records) != len(times) or len(records) < 3:
+        raise ValueError("flush: %d of %d held candidates meet a track" % (len(records), len(times)))
+    case.wait(5 * len(times) + 10)
+    case.flush()
+    case.expect(records)
+    case.ready_mode(0)
+    case.read_counters()
+
     # restart after the flush
     start = 25000 + 2 * 65536
     burst, end = case.exact_burst(start, 10, case.spaced_particles)
@@ -1106,6 +1127,46 @@ def build_wrap(case):
     case.flush()
     case.read_counters()
 
+    # meet retired tracks a wrap later
+    # Each spill puts its oldest track in slot 4 or 6. After the probe, the first candidate retires it, the second
+    # lies where its distance is positive again, and the third lies 5 LSB from it one wrap later and must not meet
+    # it. The slot-4 track has bit 10 of its time set and is retired within 1024 LSB of the half wrap, so a distance
+    # that lost that bit would wrap and skip the retire. The slot-6 track is retired between 4096 and 8192 LSB.
+    start = seed_time + 3 * 65536
+    for slot, steps in ((4, (32000, 49000, 65541)), (6, (6000, 38000, 65541))):
+        start = ((start + 4096) & ~0x7FF) + 0x500
+        for attempt in range(20):
+            state = rng.getstate()
+            burst = Burst(rate=rng.choice((None, 30)))
+            time = start
+            for _ in range(slot + 1):
+                case.clean_particle(burst, time)
+                time += rng.randint(45, 120)
+            case.close(burst, time)
+            _, results = case.trial(burst)
+            tracks = [track for result in results for track in result.tracks]
+            if len(tracks) == slot + 1 and btt.track_time(tracks[0]) & 0x700 == 0x500:
+                break
+            rng.setstate(state)
+            rng.random()
+        else:
+            raise ValueError("wrap: no burst fills slot %d" % slot)
+        case.send_hits(burst)
+        case.wait(QUIET_WAIT)
+        case.probe(start, unmatched=0)
+        oldest = case.model.store.entries[0]
+        if len(case.model.store.entries) != slot + 1 or oldest[1]:
+            raise ValueError("wrap: the oldest track is not live in slot %d" % slot)
+        base = unwrap(btt.track_time(oldest[0]), start)
+        if case.send_candidates([base + step for step in steps]):
+            raise ValueError("wrap: a candidate after the retiring one meets a track")
+        if not oldest[1] or abs(btt.diff(btt.track_time(oldest[0]), base + steps[-1])) > case.model.config.match_half:
+            raise ValueError("wrap: the slot %d track is not retired or not in range of the last candidate" % slot)
+        case.read_counters()
+        case.flush()
+        start = time + 2000
+    case.read_counters()
+
 
 # stress
 
@@ -1127,6 +1188,33 @@ def sustained_runs(case, start, slots):
             for extra in range(skip):
                 burst.hit(2, time + 1 + extra, column + (30 if column < 128 else -30), row)
         time += rng.randint(36, 44)
+    case.close(burst, time + 40)
+    return burst, time + 40
+
+
+def wide_runs(case, start, periods):
+    # Every sixth cycle is idle on all three ports. The first seed of each period has five station-1 hits in its
+    # time window, one of them a match, and the next four seeds have none, so station 1 can hold only four of the
+    # five ahead and the first seed waits one cycle in the seed register while ring 2 streams.
+    rng = case.random
+    burst = Burst()
+    time = start
+    cycle = 0
+    for _ in range(periods):
+        column, row = rng.randint(60, 190), rng.randint(60, 190)
+        offsets = sorted(rng.sample(range(-8, 9), 5))
+        partner = rng.randrange(5)
+        for position, offset in enumerate(offsets):
+            shift = rng.randint(-3, 3) if position == partner else 45
+            burst.hit(0, time + offset, column + shift, row + rng.randint(-3, 3), cycle + position)
+        for position in range(5):
+            seed_column = column if position == 0 else rng.randint(60, 190)
+            seed_row = row if position == 0 else rng.randint(60, 190)
+            burst.hit(1, time, seed_column, seed_row, cycle + position)
+            burst.hit(2, time + rng.randint(-1, 1), seed_column + rng.randint(-3, 3), seed_row + rng.randint(-3, 3),
+                      cycle + position)
+            time += rng.randint(36, 44)
+        cycle += 6
     case.close(burst, time + 40)
     return burst, time + 40
 
@@ -1268,6 +1356,21 @@ def build_stress(case):
     _, results = case.trial(burst)
     if max(len(result.fits) for result in results) > 2:
         raise ValueError("stress: sustained seed with more than two combinations")
+    case.send_hits(burst)
+    case.wait(RATE_WAIT)
+    case.read(btt.SEEDS)
+    case.read(btt.TRIPLETS)
+    case.wait(QUIET_WAIT)
+    case.probe(end)
+    case.read_counters()
+
+    # stream ring 2 through one-cycle seed waits
+    # The seed count is read as soon after the stream as above, so a seed ring that falls a cycle behind at every
+    # wait leaves seeds uncompared.
+    burst, end = wide_runs(case, end + 200, 200)
+    _, results = case.trial(burst)
+    if max(len(result.fits) for result in results) > 2:
+        raise ValueError("stress: wide seed with more than two combinations")
     case.send_hits(burst)
     case.wait(RATE_WAIT)
     case.read(btt.SEEDS)
