@@ -83,6 +83,8 @@ own-checks-bad:
 	! UTIL_PLACED=build/utilization/no_macros.odb UTIL_FINAL=none $(OWN_OPENROAD) scripts/utilization.tcl
 	! POWER_OUT=build/power-bad POWER_WORK=build/power-work-bad scripts/idle_power.sh --placed --idle-as-workload
 	! SOURCES_DB=$(FLOW_BUILD)/3_scan.odb SOURCES_OUT=build/power-sources-bad.toml $(OWN_OPENROAD) scripts/power_sources.tcl
+	! VIEWS_DIR=build/no-views $(OWN_OPENROAD) scripts/check_views.tcl
+	! $${PYTHON_EXE:-python3} scripts/check_gds.py $(FLOW_BUILD)/6_3_route.odb
 	@echo "own checks: every bad input was rejected"
 
 # Test command of the README, run by CI
@@ -98,15 +100,20 @@ ci: cases-check
 # Full sign-off, outside CI
 # The own checks read the parasitics that the sign-off run extracts, so they come
 # after it, and run whatever its verdict.
-.PHONY: scan-check-final power-sources-check
+.PHONY: scan-check-final power-sources-check views-check
 signoff: final views
 	@mkdir -p $(BUILD)
 	$(SIGNOFF) run $(CONFIG) 2>&1 | tee $(BUILD)/signoff.log; \
-	  $(MAKE) -k own-checks scan-check-final power-sources-check; own=$$?; \
+	  $(MAKE) -k own-checks scan-check-final power-sources-check views-check; own=$$?; \
 	  grep -q "^SIGNOFF PASS" $(BUILD)/signoff.log && test $$own -eq 0
 
 scan-check-final: final
 	scripts/scan_shift_sim.sh $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/scan_chains.txt $(FLOW_BUILD)/scan_sim_final
+
+# Read every hand-off view back
+views-check: views
+	$(OWN_OPENROAD) scripts/check_views.tcl
+	$${PYTHON_EXE:-python3} scripts/check_gds.py $(FLOW_BUILD)/views/yildun_btt.gds
 
 # The committed feed points must be those of the final grid
 power-sources-check: final

@@ -28,8 +28,10 @@ define flow_stage
 	else \
 	  echo "$(1): running, log in $(FLOW_LOGS)/$(1).log"; \
 	  rm -f $(FLOW_BUILD)/$(1).sha256; \
+	  start=$$(date +%s); \
 	  if ( $(4) ) > $(FLOW_LOGS)/$(1).log 2>&1; then \
 	    echo "$$sum" > $(FLOW_BUILD)/$(1).sha256; \
+	    echo "$(1) $$(( $$(date +%s) - start )) s, $(FLOW_THREADS) threads" | tee $(FLOW_LOGS)/$(1).time; \
 	    echo "$(1): done"; \
 	  else \
 	    tail -n 20 $(FLOW_LOGS)/$(1).log; \
@@ -39,7 +41,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: synth floorplan scan pdn place cts grt route gds final views
+.PHONY: synth floorplan scan pdn place cts grt route eco gds final views
 
 # Synthesis in ORFS
 # ORFS decides by dates, so its work folder is cleared whenever the inputs differ.
@@ -78,8 +80,13 @@ grt: cts
 
 # Detailed routing runs on eight threads
 route: grt
-	$(call flow_stage,6_3_route,$(FLOW_BUILD)/6_2_grt.odb $(FLOW_ROOT)/flow/route.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/6_final.odb,\
+	$(call flow_stage,6_3_route,$(FLOW_BUILD)/6_2_grt.odb $(FLOW_ROOT)/flow/route.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/6_3_route.odb,\
 	  $(FLOW_OPENROAD) flow/route.tcl)
+
+# Repair on the extracted routes, as an ECO on the routed database
+eco: route
+	$(call flow_stage,6_4_eco,$(FLOW_BUILD)/6_3_route.odb $(FLOW_ROOT)/flow/eco.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/6_final.odb,\
+	  $(FLOW_OPENROAD) flow/eco.tcl)
 
 # Stream with the cells' and the SRAMs' layouts
 FLOW_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -89,8 +96,8 @@ FLOW_LEFS = $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_std
   $(foreach master,$(FLOW_SRAM_MASTERS),$(FLOW_SRAM)/lef/$(master).lef)
 FLOW_GDS = $(FLOW_PLATFORM)/gds/sg13g2_stdcell.gds $(foreach master,$(FLOW_SRAM_MASTERS),$(FLOW_SRAM)/gds/$(master).gds)
 
-gds: route
-	$(call flow_stage,6_4_gds,$(FLOW_BUILD)/6_final.def $(FLOW_ROOT)/flow/gds.py,$(FLOW_BUILD)/6_final.gds,\
+gds: eco
+	$(call flow_stage,6_5_gds,$(FLOW_BUILD)/6_final.def $(FLOW_ROOT)/flow/gds.py,$(FLOW_BUILD)/6_final.gds,\
 	  klayout -b -r $(FLOW_ROOT)/flow/gds.py -rd top_name=yildun_btt -rd def_file=$(FLOW_BUILD)/6_final.def \
 	    -rd lef_files="$(FLOW_LEFS)" -rd gds_files="$(FLOW_GDS)" -rd allow_empty="RM_IHPSG13_[12]P_BITKIT_" \
 	    -rd lyt_file=$(FLOW_PLATFORM)/sg13g2.lyt -rd map_file=$(FLOW_PLATFORM)/sg13g2.map -rd lyp_file=$(FLOW_PLATFORM)/sg13g2.lyp \
@@ -99,7 +106,7 @@ gds: route
 final: gds
 
 # Hand-off views, one session for each corner
-views: route
-	$(call flow_stage,7_views,$(FLOW_BUILD)/6_final.odb $(FLOW_ROOT)/flow/views.tcl $(FLOW_ROOT)/flow/settings.tcl $(FLOW_SDC),$(FLOW_BUILD)/views/yildun_btt.lef,\
+views: gds
+	$(call flow_stage,7_views,$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds $(FLOW_ROOT)/flow/views.tcl $(FLOW_ROOT)/flow/settings.tcl $(FLOW_SDC) $(FLOW_ROOT)/sdc/yildun_btt_shift.sdc,$(FLOW_BUILD)/views/yildun_btt.lef,\
 	  export VIEW_CORNER=slow && $(FLOW_OPENROAD) flow/views.tcl && export VIEW_CORNER=fast && $(FLOW_OPENROAD) flow/views.tcl)
 

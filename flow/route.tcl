@@ -40,18 +40,17 @@ connect_supplies
 check_placement -verbose
 
 # Save before extraction, which drops the router's patches
-write_db $flow_dir/6_final.odb
-write_def $flow_dir/6_final.def
+write_db $flow_dir/6_3_route.odb
 
 # Report timing on extracted wires
 # Extraction annotates no corner by itself, so its SPEF is read back into each.
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/6_final.spef
+write_spef $flow_dir/6_3_route.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $flow_dir/6_final.spef
+  read_spef -corner $corner $flow_dir/6_3_route.spef
 }
-set report $flow_dir/reports/6_final_timing.rpt
+set report $flow_dir/reports/6_3_route_timing.rpt
 tee -file $report -quiet [list report_corners]
 tee -file $report -append [list report_clock_latency -scenes slow -digits 3]
 tee -file $report -append -quiet [list report_checks -scenes slow -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 3]

@@ -59,7 +59,7 @@ set sram_metal5_pitch 25.2
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # Placement
-set place_density 0.60
+set place_density 0.72
 set place_timing_driven 1
 set place_at_loads {u_hold_* u_station1.head_data* u_station2.head_data* u_station3.head_data* u_match.arrival_*}
 # Tie cells serve up to the library's fanout limit, gathered in columns

@@ -1,0 +1,141 @@
+# Yildun-BTT timing repair after routing
+
+source [file join [file dirname [info script]] setup.tcl]
+set_thread_count $route_threads
+
+# Read the routed block
+read_db $flow_dir/6_3_route.odb
+set ::clock_tree_built 1
+read_constraints $func_sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set test_controls [get_ports {scan_en scan_mode}]
+
+# Extract the routed wires
+# Extraction annotates no corner by itself, so its SPEF is read back into each.
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $flow_dir/6_4_eco_start.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $flow_dir/6_4_eco_start.spef
+}
+puts "before the repair:"
+report_corners
+
+# Note every net's pins as routed
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set terms [lmap iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
+    }]
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+set routed [net_pins]
+
+# Repair on the extracted wires
+# Fill goes first, to make room for new buffers. Hold is repaired with the test
+# controls free, so that the shift paths between flops are held too.
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_iterations $eco_setup_iterations -verbose
+unset_case_analysis $test_controls
+repair_timing -hold -hold_margin $eco_hold_margin -verbose
+set_case_analysis 0 $test_controls
+detailed_placement
+check_placement -verbose
+
+# Take the wires off every net whose pins changed
+# A net keeps its wires when a cell on it is resized, moved, or removed with its
+# nets merged, and the router then stopped on the stale pieces (DRT-1010). Such
+# nets are stripped and routed again from new guides. The rest keep their wires.
+set repaired [net_pins]
+set touched 0
+dict for {name terms} $repaired {
+  if {[dict exists $routed $name] && [dict get $routed $name] eq $terms} continue
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr touched
+}
+puts "$touched nets to route again"
+global_route -end_incremental -congestion_report_file $flow_dir/reports/6_4_eco_congestion.rpt
+
+# Route the changed nets
+# The router also refuses some pieces of its own earlier routing at pin access
+# points as non-orthogonal (DRT-1010), without a pattern to strip them by ahead.
+# Their nets are stripped, given guides again and the route is repeated.
+filler_placement $fill_cells
+set drc_report $flow_dir/reports/6_4_eco_drc.rpt
+for {set attempt 1} {1} {incr attempt} {
+  set attempt_log $flow_dir/reports/6_4_eco_route_$attempt.log
+  if {![catch {tee -file $attempt_log [list detailed_route -output_drc $drc_report -verbose 1]} message]} break
+  set file [open $attempt_log]
+  set refused [lsort -unique [lmap {line name} [regexp -all -inline -line {DRT-1010\].* on net (\S+)$} [read $file]] {set name}]]
+  close $file
+  if {![llength $refused] || $attempt == 3} {
+    error "detailed routing failed: $message"
+  }
+  puts "attempt $attempt: the router refused the wires of [llength $refused] nets, routing them again"
+  remove_fillers
+  global_route -start_incremental
+  foreach name $refused {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  filler_placement $fill_cells
+}
+
+# Repair antennas on the new wires
+for {set round 1} {$round <= $antenna_rounds && [check_antennas]} {incr round} {
+  remove_fillers
+  repair_antennas $antenna_cell
+  filler_placement $fill_cells
+  detailed_route -output_drc $drc_report -verbose 1
+}
+check_antennas -report_file $flow_dir/reports/6_4_eco_antennas.rpt
+
+# Count the router's violations
+set violations 0
+if {[file exists $drc_report]} {
+  set file [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+}
+puts "detailed routing left $violations violations"
+
+# Connect every cell to the grid
+connect_supplies
+check_placement -verbose
+
+# Save before extraction, which drops the router's patches
+write_db $flow_dir/6_final.odb
+write_def $flow_dir/6_final.def
+
+# Report timing on the extracted wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $flow_dir/6_final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $flow_dir/6_final.spef
+}
+set report $flow_dir/reports/6_final_timing.rpt
+tee -file $report -quiet [list report_corners]
+tee -file $report -append [list report_clock_latency -scenes slow -digits 3]
+tee -file $report -append -quiet [list report_checks -scenes slow -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 3]
+tee -file $report -append -quiet [list report_checks -scenes fast -path_delay min -group_path_count 5 -sort_by_slack -digits 3]
+tee -file $report -append [list report_check_types -max_slew -max_capacitance -max_fanout -violators]
+tee -file $report -append [list report_design_area]
+puts "after the repair:"
+report_corners
+puts "routing violations: $violations"
