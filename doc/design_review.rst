@@ -5,7 +5,9 @@ The architecture plan was reviewed before design work by reviewers who had no
 part in it and had only the requirements and the plan. Each finding below was
 shown with a failing case. The plan was fixed as stated, and the fix is part of
 the specification (*Yildun-BTT specification*). A second reading of the plan
-and the requirements gave the findings R-1 to R-4.
+and the requirements gave the findings R-1 to R-4. Reading the first routed layout
+(run r03) and its flow gave the findings P-1 to P-6, which changed the clock
+structure and three paths of the RTL.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -91,3 +93,33 @@ and the requirements gave the findings R-1 to R-4.
      - minor
      - Only the ``WINDOW_DEPTH`` newest entries that are not later than the seed take part in the compare.
      - bench run ``noise``
+   * - P-1
+     - The root gates ``u_cg_core`` and ``u_cg_cfg`` had their enables tied high, so they never gated. Each was one of three ``sg13g2_slgcp_1`` stages in series on the way to a register, each a weak driver.
+     - serious
+     - The root gates are removed. Registers without an enable are clocked from the tree directly.
+     - r04: insertion delay 1.41 to 1.93 ns after the tree, against 2.51 to 3.32 ns before
+   * - P-2
+     - Three gate levels in series made insertion long and put the upper gates' clocks early, which shortened every clock-gating check below them.
+     - serious
+     - Each unit enable is ANDed into the enables of the unit's bank gates, and every gate hangs on its clock port and is placed at its loads, so a register has at most one gate in its clock path. The unit enable still gates the control registers, which keeps the idle power low.
+     - r04 insertion delay; idle ratio from ``make idle-power`` on the final database
+   * - P-3
+     - The worst path of r03 (-1.393 ns) was a clock-gating check from ``u_stall.stall_table`` to the enable of ``u_candidates.u_cg_head``, because the one stall register drove gate and read enables across the die.
+     - serious
+     - Each unit region loads its own copy of the hold signals from the same next values (``btt_stall_copy``, kept apart in synthesis), placed at the centroid of its loads. An assertion checks in every cycle that the copies agree with the stall register.
+     - r04: no stall path among the failing paths; ``tests/stall_reach`` fails on an inverted copy
+   * - P-4
+     - ``u_candidates.head_data[56]`` to ``u_match.compare_in_range[5]`` (-0.967 ns in r03) was a wire from the candidate buffer to the store followed by two subtractions, a multiplexer and a compare.
+     - serious
+     - The matcher takes the candidate into an arrival register placed beside the store, and tests the range as one difference from the window's low edge, which the arrival register holds. Candidates are compared one cycle later, which the interface's bound of at least 6 cycles after the transfer states.
+     - r04: the path is gone from the failing list; bench runs ``workload``, ``wrap`` and ``backpressure``
+   * - P-5
+     - Neither fixed latency was tested: the seed-to-track latency was given by design only, and nothing held the one-cycle stall reach.
+     - serious
+     - The ``workload`` run prints ``FIGURE seed_to_track_cycles`` from probe seeds at the ports (7 cycles, limit 10), and assertions in every unit check that no held bank loads and no held SRAM read is issued in the cycle after the stall is set.
+     - ``tests/latency`` (a design with four more stages fails with 11) and ``tests/stall_reach`` (nine designs with one hold broken each fail)
+   * - P-6
+     - The sign-off configuration said that the placed database stood in for the final one, gave no feed points and no crossing entries.
+     - minor
+     - The configuration reads the final database, the feed points of the chip's TopMetal2 straps and seven ``[[crossing]]`` entries that match the SDC's bound of one core period.
+     - sign-off ``crossings`` (9 of 10 items, the tenth the pending row it removed) and ``ir``
