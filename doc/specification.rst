@@ -501,8 +501,12 @@ Floorplan
 The outline is a landscape rectangle of about 1.6:1, with the data flowing from
 west to east. The seven SRAMs take 580,310 um\ :sup:`2` (five two-port macros of
 702.83 x 136.97 um and two single-port macros of 416.64 x 118.78 um). The core
-is sized from 53% starting utilization, counting the macros and the
-synthesized standard cells, and the outline is fixed at RTL freeze.
+was sized from 53% starting utilization of the first full-size netlist,
+counting the macros and the synthesized standard cells, and the outline is now
+fixed: a die of 1823.52 x 1149.12 um (2,095,443 um\ :sup:`2`) with a core of
+1803.36 x 1126.44 um, inset by 10.08 um at the sides and 11.34 um at the top
+and bottom, whole sites and rows. The netlist of the frozen RTL starts at
+53.4% of that core.
 
 .. list-table:: Regions
    :header-rows: 1
@@ -524,7 +528,9 @@ synthesized standard cells, and the outline is fixed at RTL freeze.
 
 All pins of each SRAM lie on one long edge, so every macro faces its logic.
 Channels between facing macros are at least 100 um wide, and every macro has a
-20 um halo. The stall register sits at the centroid of its loads.
+20 um halo. Each copy of the stall register, each ring head and the matcher's
+arrival register sits at the centroid of its loads, and each register that an
+SRAM output drives sits at that pin, just outside the halo.
 
 Power grid
 ----------
@@ -575,3 +581,10 @@ Budgets
 Idle standard-cell power must be at most 15% of the sustained workload's.
 Idle means out of spill, with the hit and candidate ports quiet and both
 clocks running.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 2fdf797. A later change to ``rtl/`` needs a reason
+from a report, a review or a failing test, named in its commit message, and the
+bench, coverage and mutants are run again on it.
