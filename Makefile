@@ -103,7 +103,7 @@ ci: cases-check
 .PHONY: scan-check-final power-sources-check views-check
 signoff: final views
 	@mkdir -p $(BUILD)
-	$(SIGNOFF) run $(CONFIG) 2>&1 | tee $(BUILD)/signoff.log; \
+	$(SIGNOFF) run $(CONFIG) --record 2>&1 | tee $(BUILD)/signoff.log; \
 	  $(MAKE) -k own-checks scan-check-final power-sources-check views-check; own=$$?; \
 	  grep -q "^SIGNOFF PASS" $(BUILD)/signoff.log && test $$own -eq 0
 

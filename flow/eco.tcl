@@ -40,10 +40,12 @@ proc net_pins {} {
 set routed [net_pins]
 
 # Repair on the extracted wires
-# Fill goes first, to make room for new buffers. Hold is repaired with the test
+# Fill goes first, to make room for new buffers. The slew limit is tightened
+# below the library's, so that nets that detour around an SRAM get buffers. Hold is repaired with the test
 # controls free, so that the shift paths between flops are held too.
 remove_fillers
 global_route -start_incremental
+set_max_transition $eco_max_slew [current_design]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_iterations $eco_setup_iterations -verbose
 unset_case_analysis $test_controls

@@ -55,8 +55,36 @@ foreach inst [$block getInsts] {
   puts "$name placed at the centroid of its $loads loads"
 }
 
+# Put each register that an SRAM output drives at that pin
+# The SRAMs' outputs are weak (64 fF at most), so the capture registers sit
+# just outside the halo, level with their pins.
+set halo [dbu $macro_halo]
+set captures 0
+foreach inst [$block getInsts] {
+  if {![string match $flop_cell_pattern [[$inst getMaster] getName]]} continue
+  set data [$inst findITerm D]
+  if {$data eq "NULL" || [$data getNet] eq "NULL"} continue
+  set driver [[$data getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isBlock]} continue
+  lassign [$driver getAvgXY] found x y
+  set box [[$driver getInst] getBBox]
+  if {$y - [$box yMin] < [$box yMax] - $y} {
+    set y [expr {[$box yMin] - $halo - [[$inst getMaster] getHeight]}]
+  } else {
+    set y [expr {[$box yMax] + $halo}]
+  }
+  $inst setLocation $x $y
+  incr captures
+}
+puts "$captures registers placed at their SRAM output pins"
+
 # Stitch the scan chains by location
 source $flow_scripts/scan_stitch.tcl
+
+# Buffer the ports
+# Each switching port gets a buffer beside its pin, so that the block's timing
+# does not rest on the chip's wire to it. Clock ports are left to the tree.
+buffer_ports -inputs -outputs
 
 # Share the tie cells
 # The floorplan gives every tie load a cell of its own, about 3,900 tie-high cells

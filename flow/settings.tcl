@@ -86,5 +86,6 @@ set route_threads 8
 set eco_setup_margin 0.02
 set eco_hold_margin 0.03
 set eco_slew_margin 10
+set eco_max_slew 0.75
 set eco_cap_margin 10
 set eco_setup_iterations 2000
