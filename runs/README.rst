@@ -49,3 +49,33 @@ of its name.
      - 0
      - not counted
      - not counted
+   * - r04_grt
+     - 2fdf797
+     - global route
+     - -0.784
+     - -63.2
+     - +0.057 fast
+     - 0
+     - not routed
+     - 34,953 at floorplan
+     - 503,710 at floorplan
+   * - r05_eco
+     - a91d4bc RTL, flow 4d65b6f
+     - GDS of r03 after the ECO
+     - -0.703
+     - -3.91
+     - +0.016 fast
+     - 0
+     - 0
+     - not counted
+     - not counted
+   * - r06_final
+     - 2fdf797 RTL, flow 4d65b6f
+     - GDS, views, full sign-off
+     - -0.560 flow, -1.234 sign-off
+     - -6.17 flow
+     - +0.014 sign-off
+     - 0
+     - 0 (sign-off drc passes)
+     - 36,489 final
+     - 644,419 final
