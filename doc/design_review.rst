@@ -102,7 +102,7 @@ structure and three paths of the RTL.
      - Three gate levels in series made insertion long and put the upper gates' clocks early, which shortened every clock-gating check below them.
      - serious
      - Each unit enable is ANDed into the enables of the unit's bank gates, and every gate hangs on its clock port and is placed at its loads, so a register has at most one gate in its clock path. The unit enable still gates the control registers, which keeps the idle power low.
-     - r04 insertion delay; idle ratio from ``make idle-power`` on the final database
+     - r06: insertion delay 1.51 to 2.08 ns at the slow corner over every sink, idle standard-cell power 8.98% of the workload's (``make idle-power``, extracted, slow corner)
    * - P-3
      - The worst path of r03 (-1.393 ns) was a clock-gating check from ``u_stall.stall_table`` to the enable of ``u_candidates.u_cg_head``, because the one stall register drove gate and read enables across the die.
      - serious
