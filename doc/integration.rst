@@ -136,8 +136,8 @@ y = 1119 um, and repeat every 75.6 um for each net.
      - straps
      - x of the strap centres
    * - ``VDD``
-     - 23
-     - 61.48 um + k x 75.6 um, k = 0 to 22
+     - 24
+     - 61.48 um + k x 75.6 um, k = 0 to 23
    * - ``VSS``
      - 24
      - 23.68 um + k x 75.6 um, k = 0 to 23
@@ -160,8 +160,8 @@ and position in the block's coordinates:
      - 112.5 um + k x 150 um
      - 7
 
-This gives 184 feed points on ``VDD`` and 168 on ``VSS``. The static drop at
-the workload's power is |ir_drop_pct| of the supply on the worse rail, against
+This gives 192 feed points on ``VDD`` and 168 on ``VSS``. The static drop at
+the workload's power is 0.18% of the supply on the worse rail (0.177% on VSS, 0.171% on VDD), against
 the specification's limit of 3%, which the block takes whole. The figure comes
 from the sign-off check ``ir`` on the final database. Place each instance so
 that your straps fall on these positions. If your grid has another pitch or
@@ -170,8 +170,8 @@ phase, generate the feed points for it with
 die's lower edge, VSS half a pitch above) and run the check ``ir`` again,
 because a coarser grid raises the drop.
 
-The standard cells draw |workload_power_mw| mW under the sustained workload
-and |idle_power_mw| mW when idle, at the slow corner. Both come from
+The standard cells draw 47.9 mW under the sustained workload
+and 4.3 mW when idle, at the slow corner. Both come from
 ``make idle-power`` on the final database with its parasitics.
 
 Clocks
@@ -195,15 +195,15 @@ balanced by the chip's tree. The measured figures come from
      - max
      - skew at the registers
    * - ``clk``
-     - |clk_latency_min_ns|
-     - |clk_latency_mean_ns|
-     - |clk_latency_max_ns|
-     - |clk_skew_ns|
+     - 1.501 ns
+     - 1.737 ns
+     - 1.961 ns
+     - 0.460 ns
    * - ``cfg_clk``
-     - |cfg_latency_min_ns|
-     - |cfg_latency_mean_ns|
-     - |cfg_latency_max_ns|
-     - |cfg_skew_ns|
+     - 0.874 ns
+     - 0.913 ns
+     - 0.978 ns
+     - 0.104 ns
 
 To balance the four instances, build your tree so that the four ``clk`` pins
 see the same edge time within your skew budget, and time every chip register
@@ -235,7 +235,7 @@ Scan
 
 Every register is on one of eight scan chains. Chains 0 to 6 run on ``clk``
 and chain 7 on ``cfg_clk``. Chain ``n`` runs from ``scan_in[n]`` to
-``scan_out[n]``, and the chain lengths are |scan_chain_lengths|, as stitched
+``scan_out[n]``, and the chain lengths are 647, 648, 648, 647, 648, 648, 648 and 246 flops, as stitched
 in the final database.
 
 .. list-table:: Modes
@@ -272,35 +272,12 @@ outline, and no fill on these layers either. TopMetal2 belongs to the chip and i
 empty in the block. Use it over the block for the supply straps given above,
 and for other wires only where they leave the straps' positions free.
 
-Figures still to be measured
-----------------------------
+Figures
+-------
 
-The figures above that are written as names come from runs on the final routed
-database, which has not been built yet. Each is filled in from the run below.
-
-.. list-table:: Open figures
-   :header-rows: 1
-
-   * - figure
-     - run
-   * - ``ir_drop_pct``
-     - ``signoff run signoff/yildun_btt.toml``, check ``ir``
-   * - ``workload_power_mw``, ``idle_power_mw``
-     - ``make idle-power``
-   * - ``clk_latency_*``, ``cfg_latency_*``, ``clk_skew_ns``, ``cfg_skew_ns``
-     - ``make clock-report``
-   * - ``scan_chain_lengths``
-     - the scan stitching of the final flow
-
-.. |ir_drop_pct| replace:: ``ir_drop_pct``
-.. |workload_power_mw| replace:: ``workload_power_mw``
-.. |idle_power_mw| replace:: ``idle_power_mw``
-.. |clk_latency_min_ns| replace:: ``clk_latency_min_ns``
-.. |clk_latency_mean_ns| replace:: ``clk_latency_mean_ns``
-.. |clk_latency_max_ns| replace:: ``clk_latency_max_ns``
-.. |clk_skew_ns| replace:: ``clk_skew_ns``
-.. |cfg_latency_min_ns| replace:: ``cfg_latency_min_ns``
-.. |cfg_latency_mean_ns| replace:: ``cfg_latency_mean_ns``
-.. |cfg_latency_max_ns| replace:: ``cfg_latency_max_ns``
-.. |cfg_skew_ns| replace:: ``cfg_skew_ns``
-.. |scan_chain_lengths| replace:: ``scan_chain_lengths``
+The figures in these notes come from the full run r07 (commit a01ff04, RTL of
+commit 2fdf797), which built the views: the drop from the sign-off check
+``ir``, the power from ``make idle-power`` at the slow corner with extracted
+parasitics, the insertion delay from ``make clock-report``, and the chain
+lengths from the scan stitching of that run. The block is not signed off: its
+setup, clock-pin slew and electrical misses are listed in the README.

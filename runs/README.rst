@@ -79,3 +79,23 @@ of its name.
      - 0 (sign-off drc passes)
      - 36,489 final
      - 644,419 final
+   * - r07_final
+     - a01ff04, clean checkout
+     - GDS, views, full sign-off, own checks
+     - -0.237 flow, -0.565 sign-off
+     - -2.56 flow
+     - -0.009 sign-off
+     - 0
+     - 0 (sign-off drc passes)
+     - 37,092 final
+     - 649,856 final
+   * - r08_eco_twice
+     - r07 database, second ECO round
+     - ECO (experiment)
+     - -0.176 flow, -0.414 sign-off
+     - -1.46 flow
+     - passes
+     - 0
+     - not run
+     - not counted
+     - not counted

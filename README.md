@@ -7,30 +7,33 @@ around each station-2 hit, fits them in two lanes with coefficient tables, and
 matches the accepted tracks in time against downstream candidates. The chip
 carries four instances.
 
-![Routed layout](runs/r06_final.png)
+![Routed layout](runs/r07_final.png)
 
-The design is not signed off. The table gives the full `make signoff` run r06
-on the frozen RTL (commit 2fdf797, flow of commit 4d65b6f); its record is
-`runs/r06_final.rst`. The RTL is frozen at commit 2fdf797.
+The design is not signed off. The table gives the full `make signoff` run r07
+from a clean checkout of commit a01ff04, on the RTL frozen at commit 2fdf797;
+its record is `runs/r07_final.rst` and its figures are in `runs/signoff.csv`.
 
-| target | limit | measured (r06) | source |
+| target | limit | measured (r07) | source |
 | --- | --- | --- | --- |
 | throughput (`bench_hit_rate`) | 1.0 hit per station per cycle | 1.0 | sign-off `bench`, run `workload` |
 | seed to track (`bench_seed_to_track_cycles`) | at most 10 cycles | 7 | sign-off `bench`, run `workload` |
-| setup, slow corner, `func` | WNS at least 0 | -1.234 ns, 112 of 9994 endpoints (open) | sign-off `slack` |
-| hold, fast corner, both modes | at least 0 | +0.014 ns | sign-off `slack` |
-| clock insertion delay, slow corner | at most 2.7 ns | 1.51 to 2.08 ns, skew 0.57 ns | `make clock-report` |
-| clock-pin slew, typical corner | at most 150 ps | 245 ps on 24 of 4780 pins (open) | sign-off `clocks` |
-| slew, capacitance, port buffers | none over | 10 slew, 12 capacitance, 171 ports unbuffered (open) | sign-off `electrical` |
-| static IR drop | at most 3% per rail | 0.19% (VDD), 0.16% (VSS) | sign-off `ir` |
-| idle standard-cell power | at most 15% of the workload's | 8.98% (4.24 of 47.25 mW, slow corner, extracted) | `make idle-power` |
+| setup, slow corner, `func` | WNS at least 0 | -0.565 ns, 91 of 9994 endpoints (open) | sign-off `slack` |
+| hold, fast corner, both modes | at least 0 | -0.009 ns on 3 station-2 input paths (open) | sign-off `slack` |
+| clock insertion delay, slow corner | at most 2.7 ns | 1.50 to 1.96 ns, skew 0.46 ns | `make clock-report` |
+| port skew | 2% of the period or 300 ps | pass | sign-off `clocks` |
+| clock-pin slew, typical corner | at most 150 ps | 159.8 ps on 6 of 4780 pins (open) | sign-off `clocks` |
+| slew, capacitance, port buffers | none over | 5 SRAM input pins, 1 buffer at 360 fF (open); every port buffered | sign-off `electrical` |
+| static IR drop | at most 3% per rail | 0.177% (VSS), 0.171% (VDD) | sign-off `ir` |
+| idle standard-cell power | at most 15% of the workload's | 9.02% (4.32 of 47.92 mW, slow corner, extracted) | `make idle-power`, `runs/r07_power_*.txt` |
 | DRC, LVS, antennas | none | pass | sign-off `drc`, `lvs`, `antenna` |
 | equivalence, netlist against RTL, gate-level bench | pass | pass | sign-off `equiv`, `rtl`, `gatesim` |
 | clock-domain crossings | every crossing listed and safe | pass, 7 entries | sign-off `crossings` |
 | die area | at most 2,095,500 um2 | 1823.52 x 1149.12 um, 2,095,443 um2 | sign-off `goals` |
-| cells | about 31,000 placed | 36,489 final (34,953 synthesized) | `make utilization` |
+| cells | about 31,000 placed | 37,092 final (34,953 synthesized) | `make utilization` |
 | coverage | 90% lines and branches | pass | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 control | pass, 3 survivors (see Status) | sign-off `mutants` |
+| hand-off views | read back | pass | `make views-check` |
+| scan shift | every chain | pass on the final layout | `make scan-check-final` |
 
 ## What you need
 
@@ -67,9 +70,9 @@ targets and shifts a pattern through every scan chain. CI (`.ci/run`) calls it.
 | `make own-checks-bad` | each own check on a bad input, which it must reject |
 
 Build results go to `build/`. Each flow stage is redone when the content of
-its inputs changes. Stage times of a full run are in `runs/r06_final.rst`:
-about 50 minutes to GDS on 4 threads (8 for routing), and 15 minutes more for
-`signoff run`.
+its inputs changes. Stage times of a full run are in `runs/r07_final.rst`:
+about 53 minutes to the views on 4 threads (8 for routing and the ECO), 16 minutes for
+`signoff run` and 12 for the own checks.
 
 ## Own checks
 
@@ -100,24 +103,24 @@ parasitics), `scripts/power_sources.tcl` (the TopMetal2 feed points),
 
 ## Status
 
-Closed on r06: function (bench, coverage, mutants, gate-level bench,
-equivalence), crossings, hold, clock insertion delay and port skew, IR drop,
-idle power, DRC, LVS, antennas, structure and power.
+Closed on r07: function (bench, coverage, mutants, gate-level bench,
+equivalence), crossings, clock insertion delay and port skew, IR drop, idle
+power, DRC, LVS, antennas, structure, power, port buffers, the views and the
+scan shift on the final layout.
 
 Open, as listed in `signoff/pending`:
 
-- `slack`: setup misses by 1.234 ns at the slow corner. The candidate ring's
-  control nets detour around `u_cand_lo`, and the window's time-flag logic and
-  the stall copies' next value take most of the period.
-- `clocks`: clock-pin slew at the typical corner is over 150 ps on 24 pins of
-  the candidate ring's capture registers.
-- `electrical`: nets that detour around `u_cand_lo`, SRAM output pins driving
-  long wires, and 171 ports without a buffer.
-- `record`: `runs/signoff.csv` has no row until a run with `--record` is
-  committed.
+- `slack`: setup misses by 0.565 ns at the slow corner on 91 endpoints. The
+  combination stall's next value is computed from the window's compare and
+  then crosses the die to the stall copies at the rings. Hold misses by
+  0.009 ns on three station-2 input paths.
+- `clocks`: clock-pin slew at the typical corner is 159.8 ps against 150 ps
+  on six registers of ring 1's write side.
+- `electrical`: five data pins of `u_coef0` see up to 1.02 ns of slew against
+  their 0.595 ns limit, and one repair buffer drives 360 fF against 300 fF.
 
-The next run places every port buffer and every SRAM capture register at its
-pin and repairs the detoured nets after routing (commit a01ff04).
+A second ECO round with a 0.05 ns hold margin (run r08, an experiment not yet
+in the flow) took setup to -0.414 ns and closed hold.
 
 Three mutants survive the bench because they change no output that the
 interface defines: `match_data` loaded while `match_valid` is low, a lost reset
