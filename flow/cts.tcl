@@ -20,18 +20,11 @@ foreach inst [$block getInsts] {
     lappend gates $inst
   }
 }
-set halo [dbu $macro_halo]
 foreach gate $gates {
   set loads [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
   set first [[lindex $loads 0] getInst]
   if {[llength $loads] == 1 && [[$first getMaster] isBlock]} {
-    lassign [[lindex $loads 0] getAvgXY] found x y
-    set box [$first getBBox]
-    if {$y - [$box yMin] < [$box yMax] - $y} {
-      set y [expr {[$box yMin] - $halo - [[$gate getMaster] getHeight]}]
-    } else {
-      set y [expr {[$box yMax] + $halo}]
-    }
+    lassign [beside_macro_pin $gate [lindex $loads 0]] x y
   } else {
     set x 0
     set y 0

@@ -14,13 +14,8 @@ set block [ord::get_db_block]
 set test_controls [get_ports {scan_en scan_mode}]
 
 # Extract the routed wires
-# Extraction annotates no corner by itself, so its SPEF is read back into each.
 define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/6_4_eco_start.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $flow_dir/6_4_eco_start.spef
-}
+report_extracted 6_4_eco_start
 puts "before the repair:"
 report_corners
 
@@ -41,8 +36,9 @@ set routed [net_pins]
 
 # Repair on the extracted wires
 # Fill goes first, to make room for new buffers. The slew limit is tightened
-# below the library's, so that nets that detour around an SRAM get buffers. Hold is repaired with the test
-# controls free, so that the shift paths between flops are held too.
+# below the library's, so that nets that detour around an SRAM get buffers.
+# Hold is repaired with the test controls free, so that the shift paths between
+# flops are held too.
 remove_fillers
 global_route -start_incremental
 set_max_transition $eco_max_slew [current_design]
@@ -100,22 +96,7 @@ for {set attempt 1} {1} {incr attempt} {
 }
 
 # Repair antennas on the new wires
-for {set round 1} {$round <= $antenna_rounds && [check_antennas]} {incr round} {
-  remove_fillers
-  repair_antennas $antenna_cell
-  filler_placement $fill_cells
-  detailed_route -output_drc $drc_report -verbose 1
-}
-check_antennas -report_file $flow_dir/reports/6_4_eco_antennas.rpt
-
-# Count the router's violations
-set violations 0
-if {[file exists $drc_report]} {
-  set file [open $drc_report]
-  set violations [regexp -all -line {^\s*violation type:} [read $file]]
-  close $file
-}
-puts "detailed routing left $violations violations"
+set violations [finish_routing $drc_report $flow_dir/reports/6_4_eco_antennas.rpt]
 
 # Connect every cell to the grid
 connect_supplies
@@ -126,18 +107,7 @@ write_db $flow_dir/6_final.odb
 write_def $flow_dir/6_final.def
 
 # Report timing on the extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/6_final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $flow_dir/6_final.spef
-}
-set report $flow_dir/reports/6_final_timing.rpt
-tee -file $report -quiet [list report_corners]
-tee -file $report -append [list report_clock_latency -scenes slow -digits 3]
-tee -file $report -append -quiet [list report_checks -scenes slow -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 3]
-tee -file $report -append -quiet [list report_checks -scenes fast -path_delay min -group_path_count 5 -sort_by_slack -digits 3]
-tee -file $report -append [list report_check_types -max_slew -max_capacitance -max_fanout -violators]
-tee -file $report -append [list report_design_area]
+report_extracted 6_final
 puts "after the repair:"
 report_corners
 puts "routing violations: $violations"

@@ -58,7 +58,6 @@ foreach inst [$block getInsts] {
 # Put each register that an SRAM output drives at that pin
 # The SRAMs' outputs are weak (64 fF at most), so the capture registers sit
 # just outside the halo, level with their pins.
-set halo [dbu $macro_halo]
 set captures 0
 foreach inst [$block getInsts] {
   if {![string match $flop_cell_pattern [[$inst getMaster] getName]]} continue
@@ -66,14 +65,7 @@ foreach inst [$block getInsts] {
   if {$data eq "NULL" || [$data getNet] eq "NULL"} continue
   set driver [[$data getNet] getFirstOutput]
   if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isBlock]} continue
-  lassign [$driver getAvgXY] found x y
-  set box [[$driver getInst] getBBox]
-  if {$y - [$box yMin] < [$box yMax] - $y} {
-    set y [expr {[$box yMin] - $halo - [[$inst getMaster] getHeight]}]
-  } else {
-    set y [expr {[$box yMax] + $halo}]
-  }
-  $inst setLocation $x $y
+  $inst setLocation {*}[beside_macro_pin $inst $driver]
   incr captures
 }
 puts "$captures registers placed at their SRAM output pins"

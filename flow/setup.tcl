@@ -102,6 +102,59 @@ proc check_macros {} {
   puts "[llength $macros] macros inside the core, on grid, apart"
 }
 
+# Repair antennas after detailed routing and count what the router left
+# The fill is taken out to make room for diodes, put back, and the changed nets
+# routed again.
+proc finish_routing {drc_report antenna_report} {
+  global antenna_rounds antenna_cell fill_cells
+  for {set round 1} {$round <= $antenna_rounds && [check_antennas]} {incr round} {
+    remove_fillers
+    repair_antennas $antenna_cell
+    filler_placement $fill_cells
+    detailed_route -output_drc $drc_report -verbose 1
+  }
+  check_antennas -report_file $antenna_report
+  set violations 0
+  if {[file exists $drc_report]} {
+    set file [open $drc_report]
+    set violations [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+  }
+  puts "detailed routing left $violations violations"
+  return $violations
+}
+
+# Extract the routed wires and report timing on them
+# Extraction annotates no corner by itself, so its SPEF is read back into each.
+proc report_extracted {name} {
+  global flow_dir platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $flow_dir/$name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $flow_dir/$name.spef
+  }
+  set report $flow_dir/reports/${name}_timing.rpt
+  tee -file $report -quiet [list report_corners]
+  tee -file $report -append [list report_clock_latency -scenes slow -digits 3]
+  tee -file $report -append -quiet [list report_checks -scenes slow -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 3]
+  tee -file $report -append -quiet [list report_checks -scenes fast -path_delay min -group_path_count 5 -sort_by_slack -digits 3]
+  tee -file $report -append [list report_check_types -max_slew -max_capacitance -max_fanout -violators]
+  tee -file $report -append [list report_design_area]
+}
+
+# Find a place level with a macro pin, just outside the macro's halo
+proc beside_macro_pin {inst iterm} {
+  global macro_halo
+  lassign [$iterm getAvgXY] found x y
+  set box [[$iterm getInst] getBBox]
+  if {$y - [$box yMin] < [$box yMax] - $y} {
+    set y [expr {[$box yMin] - [dbu $macro_halo] - [[$inst getMaster] getHeight]}]
+  } else {
+    set y [expr {[$box yMax] + [dbu $macro_halo]}]
+  }
+  return [list $x $y]
+}
+
 # Convert microns
 # Join new cells to the grid and check both supplies
 proc connect_supplies {} {

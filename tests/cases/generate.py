@@ -1343,6 +1343,20 @@ SELECT_PATTERNS = [
 ]
 
 
+# Send a burst of at most two combinations a seed, and read the seed and triplet counts soon after it
+def send_counted(case, burst, end, kind):
+    _, results = case.trial(burst)
+    if max(len(result.fits) for result in results) > 2:
+        raise ValueError(f"stress: {kind} seed with more than two combinations")
+    case.send_hits(burst)
+    case.wait(RATE_WAIT)
+    case.read(btt.SEEDS)
+    case.read(btt.TRIPLETS)
+    case.wait(QUIET_WAIT)
+    case.probe(end)
+    case.read_counters()
+
+
 def build_stress(case):
     rng = case.random
     case.configure()
@@ -1353,31 +1367,13 @@ def build_stress(case):
     # and every seed is compared soon after the ports fall quiet.
     start = 1000
     burst, end = sustained_runs(case, start, 1500)
-    _, results = case.trial(burst)
-    if max(len(result.fits) for result in results) > 2:
-        raise ValueError("stress: sustained seed with more than two combinations")
-    case.send_hits(burst)
-    case.wait(RATE_WAIT)
-    case.read(btt.SEEDS)
-    case.read(btt.TRIPLETS)
-    case.wait(QUIET_WAIT)
-    case.probe(end)
-    case.read_counters()
+    send_counted(case, burst, end, "sustained")
 
     # stream ring 2 through one-cycle seed waits
     # The seed count is read as soon after the stream as above, so a seed ring that falls a cycle behind at every
     # wait leaves seeds uncompared.
     burst, end = wide_runs(case, end + 200, 200)
-    _, results = case.trial(burst)
-    if max(len(result.fits) for result in results) > 2:
-        raise ValueError("stress: wide seed with more than two combinations")
-    case.send_hits(burst)
-    case.wait(RATE_WAIT)
-    case.read(btt.SEEDS)
-    case.read(btt.TRIPLETS)
-    case.wait(QUIET_WAIT)
-    case.probe(end)
-    case.read_counters()
+    send_counted(case, burst, end, "wide")
 
     # place shapes of at most two combinations at many window positions
     time = end + 200
