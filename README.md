@@ -12,6 +12,9 @@ carries four instances.
 The design is not signed off. The table gives the full `make signoff` run r07
 from a clean checkout of commit a01ff04, on the RTL frozen at commit 2fdf797;
 its record is `runs/r07_final.rst` and its figures are in `runs/signoff.csv`.
+Later commits share repeated flow steps as procedures without changing them.
+Placement and the clock tree were rebuilt on commit 23ac2bd and gave the same
+reports as r07. Routing and the ECO were not run again.
 
 | target | limit | measured (r07) | source |
 | --- | --- | --- | --- |
