@@ -372,7 +372,10 @@ One stall register keeps a bit for each cause. Each is computed in one cycle
 and holds the block in the next. Each unit region (each ring, the window, the
 selector, each lane and the matcher) has its own copy of the hold signals that
 it uses, loaded from the same next values as the stall register, so that each
-copy drives a short local net. An assertion checks in every cycle that every
+copy drives only its own unit. The copies sit beside the stall decision and
+are clocked about 0.35 ns late, so that the decision's long logic gains time
+and the wire to each unit runs after the copy, where over 2 ns are spare. An
+assertion checks in every cycle that every
 copy agrees with the stall register, and assertions in every unit check that
 in a cycle with the unit's hold set no register bank that the hold covers is
 loaded and no SRAM read is issued.
@@ -528,9 +531,10 @@ and bottom, whole sites and rows. The netlist of the frozen RTL starts at
 
 All pins of each SRAM lie on one long edge, so every macro faces its logic.
 Channels between facing macros are at least 100 um wide, and every macro has a
-20 um halo. Each copy of the stall register, each ring head and the matcher's
-arrival register sits at the centroid of its loads, and each register that an
-SRAM output drives sits at that pin, just outside the halo.
+20 um halo. Each ring head and the matcher's arrival register sits at the
+centroid of its loads, the stall register copies sit at the stall decision, and
+each register that an SRAM output drives sits at that pin, just outside the
+halo.
 
 Power grid
 ----------

@@ -91,6 +91,76 @@ foreach inst [$block getInsts] {
   puts "[$inst getName] drove [llength $loads] loads, now split in runs of $cts_cluster_size"
 }
 
+# Pull each leaf buffer to its registers
+# The tree of the ungated registers is an H-tree of sixteen leaves over the whole
+# die, and r07 left leaf buffers up to 470 um from the middle of their registers,
+# with 160 ps of slew at the far ones. A buffer that drives only registers moves
+# to their centroid, with the tree's dummy loads beside it.
+set leaves 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+  set output [$inst findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+  set sinks {}
+  set dummies {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load [$iterm getInst]
+    if {[string match clkload* [$load getName]]} {
+      lappend dummies $load
+    } elseif {[string match $flop_cell_pattern [[$load getMaster] getName]]} {
+      lappend sinks $iterm
+    } else {
+      set sinks {}
+      break
+    }
+  }
+  if {![llength $sinks]} continue
+  set x 0
+  set y 0
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  set x [expr {$x / [llength $sinks]}]
+  set y [expr {$y / [llength $sinks]}]
+  lassign [$inst getLocation] old_x old_y
+  if {abs($x - $old_x) + abs($y - $old_y) < [dbu $cts_leaf_move_min]} continue
+  foreach cell [list $inst {*}$dummies] {
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+  }
+  incr leaves
+}
+puts "$leaves leaf buffers moved to their registers"
+
+# Clock the stall register copies late
+# Each copy loads the stall decision, the block's longest logic, and drives its
+# unit with over 3 ns to spare (r07). A chain of buffers on each copy's clock pin
+# moves time from the copy's output to its input. Every copy gets the same chain,
+# so paths from one copy to another, and the loop through the window's copy, keep
+# their slack.
+set skewed 0
+foreach inst [$block getInsts] {
+  if {![string match $flop_cell_pattern [[$inst getMaster] getName]]} continue
+  if {![llength [lmap pattern $useful_skew_cells {expr {[string match $pattern [$inst getName]] ? 1 : [continue]}}]]} continue
+  set clock_pin [get_pins [$inst getName]/CLK]
+  lassign [$inst getLocation] x y
+  for {set stage 0} {$stage < $useful_skew_stages} {incr stage} {
+    insert_buffer -buffer_cell $useful_skew_cell -load_pins $clock_pin -location [list [microns $x] [microns $y]] \
+      -buffer_name skew_${skewed}_$stage -net_name skew_net_${skewed}_$stage
+  }
+  [[$inst findITerm CLK] getNet] setSigType CLOCK
+  incr skewed
+}
+foreach net [$block getNets] {
+  if {[string match skew_net_* [$net getName]]} {
+    $net setSigType CLOCK
+  }
+}
+puts "$skewed stall copies clocked through $useful_skew_stages buffers"
+
 # Legalize the tree
 estimate_parasitics -placement
 detailed_placement
@@ -101,6 +171,12 @@ set test_controls [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100 -max_iterations 1000 -verbose
+
+# Take out runs of buffers in series, and repair again without new buffers
+if {[remove_buffer_chains]} {
+  repair_design
+  repair_timing -setup -repair_tns 100 -max_iterations 1000 -skip_buffering -verbose
+}
 
 # Repair hold with the test controls free
 # Shift paths from each flop to the next one's scan input then get repaired too.

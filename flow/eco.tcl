@@ -4,18 +4,23 @@ source [file join [file dirname [info script]] setup.tcl]
 set_thread_count $route_threads
 
 # Read the routed block
-read_db $flow_dir/6_3_route.odb
+# Each round repairs on a fresh extraction of the last one's routes.
+set eco_input $::env(ECO_INPUT)
+set eco_output $::env(ECO_OUTPUT)
+read_db $flow_dir/$eco_input.odb
 set ::clock_tree_built 1
 read_constraints $func_sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
-set_dont_use $dont_use_cells
+# The ECO's new nets have no wire estimate, so the resizer took one-drive
+# buffers for nets of 500 um in r09. Repair here uses stronger ones.
+set_dont_use [concat $dont_use_cells $eco_dont_use_cells]
 set block [ord::get_db_block]
 set test_controls [get_ports {scan_en scan_mode}]
 
 # Extract the routed wires
 define_process_corner -ext_model_index 0 nominal
-report_extracted 6_4_eco_start
+report_extracted ${eco_output}_start
 puts "before the repair:"
 report_corners
 
@@ -44,6 +49,10 @@ global_route -start_incremental
 set_max_transition $eco_max_slew [current_design]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_iterations $eco_setup_iterations -verbose
+if {[remove_buffer_chains]} {
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_iterations $eco_setup_iterations -skip_buffering -verbose
+}
+upsize_violators slow 3
 unset_case_analysis $test_controls
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 set_case_analysis 0 $test_controls
@@ -65,16 +74,16 @@ dict for {name terms} $repaired {
   incr touched
 }
 puts "$touched nets to route again"
-global_route -end_incremental -congestion_report_file $flow_dir/reports/6_4_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $flow_dir/reports/${eco_output}_congestion.rpt
 
 # Route the changed nets
 # The router also refuses some pieces of its own earlier routing at pin access
 # points as non-orthogonal (DRT-1010), without a pattern to strip them by ahead.
 # Their nets are stripped, given guides again and the route is repeated.
 filler_placement $fill_cells
-set drc_report $flow_dir/reports/6_4_eco_drc.rpt
+set drc_report $flow_dir/reports/${eco_output}_drc.rpt
 for {set attempt 1} {1} {incr attempt} {
-  set attempt_log $flow_dir/reports/6_4_eco_route_$attempt.log
+  set attempt_log $flow_dir/reports/${eco_output}_route_$attempt.log
   if {![catch {tee -file $attempt_log [list detailed_route -output_drc $drc_report -verbose 1]} message]} break
   set file [open $attempt_log]
   set refused [lsort -unique [lmap {line name} [regexp -all -inline -line {DRT-1010\].* on net (\S+)$} [read $file]] {set name}]]
@@ -96,18 +105,18 @@ for {set attempt 1} {1} {incr attempt} {
 }
 
 # Repair antennas on the new wires
-set violations [finish_routing $drc_report $flow_dir/reports/6_4_eco_antennas.rpt]
+set violations [finish_routing $drc_report $flow_dir/reports/${eco_output}_antennas.rpt]
 
 # Connect every cell to the grid
 connect_supplies
 check_placement -verbose
 
 # Save before extraction, which drops the router's patches
-write_db $flow_dir/6_final.odb
-write_def $flow_dir/6_final.def
+write_db $flow_dir/$eco_output.odb
+write_def $flow_dir/$eco_output.def
 
 # Report timing on the extracted wires
-report_extracted 6_final
+report_extracted $eco_output
 puts "after the repair:"
 report_corners
 puts "routing violations: $violations"

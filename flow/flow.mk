@@ -13,7 +13,7 @@ ORFS_REPORTS = $(ORFS_WORK)/reports/ihp-sg13g2/yildun_btt/base
 SYNTH_NETLIST = $(FLOW_BUILD)/1_synth.v
 PLACED_ODB = $(FLOW_BUILD)/5_place.odb
 
-FLOW_COMMON = $(FLOW_ROOT)/flow/setup.tcl $(FLOW_ROOT)/flow/settings.tcl
+FLOW_COMMON = $(FLOW_ROOT)/flow/setup.tcl $(FLOW_ROOT)/flow/settings.tcl $(FLOW_ROOT)/flow/spef.tcl
 FLOW_SDC = $(FLOW_ROOT)/sdc/yildun_btt_func.sdc
 FLOW_OPENROAD = cd $(FLOW_ROOT) && FLOW_DIR=$(FLOW_BUILD) $(OPENROAD_EXE) -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
@@ -41,7 +41,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: synth floorplan scan pdn place cts grt route eco gds final views
+.PHONY: synth floorplan scan pdn place cts grt route eco1 eco gds final views
 
 # Synthesis in ORFS
 # ORFS decides by dates, so its work folder is cleared whenever the inputs differ.
@@ -83,10 +83,15 @@ route: grt
 	$(call flow_stage,6_3_route,$(FLOW_BUILD)/6_2_grt.odb $(FLOW_ROOT)/flow/route.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/6_3_route.odb,\
 	  $(FLOW_OPENROAD) flow/route.tcl)
 
-# Repair on the extracted routes, as an ECO on the routed database
-eco: route
-	$(call flow_stage,6_4_eco,$(FLOW_BUILD)/6_3_route.odb $(FLOW_ROOT)/flow/eco.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/6_final.odb,\
-	  $(FLOW_OPENROAD) flow/eco.tcl)
+# Repair on the extracted routes, as an ECO on the routed database, in two rounds
+# The second round sees the first one's buffers and sizes in the extraction.
+eco1: route
+	$(call flow_stage,6_4_eco_1,$(FLOW_BUILD)/6_3_route.odb $(FLOW_ROOT)/flow/eco.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/6_4_eco_1.odb,\
+	  export ECO_INPUT=6_3_route ECO_OUTPUT=6_4_eco_1 && $(FLOW_OPENROAD) flow/eco.tcl)
+
+eco: eco1
+	$(call flow_stage,6_4_eco,$(FLOW_BUILD)/6_4_eco_1.odb $(FLOW_ROOT)/flow/eco.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/6_final.odb,\
+	  export ECO_INPUT=6_4_eco_1 ECO_OUTPUT=6_final && $(FLOW_OPENROAD) flow/eco.tcl)
 
 # Stream with the cells' and the SRAMs' layouts
 FLOW_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -107,6 +112,6 @@ final: gds
 
 # Hand-off views, one session for each corner
 views: gds
-	$(call flow_stage,7_views,$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds $(FLOW_ROOT)/flow/views.tcl $(FLOW_ROOT)/flow/settings.tcl $(FLOW_SDC) $(FLOW_ROOT)/sdc/yildun_btt_shift.sdc,$(FLOW_BUILD)/views/yildun_btt.lef,\
+	$(call flow_stage,7_views,$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds $(FLOW_ROOT)/flow/views.tcl $(FLOW_ROOT)/flow/settings.tcl $(FLOW_ROOT)/flow/spef.tcl $(FLOW_SDC) $(FLOW_ROOT)/sdc/yildun_btt_shift.sdc,$(FLOW_BUILD)/views/yildun_btt.lef,\
 	  export VIEW_CORNER=slow && $(FLOW_OPENROAD) flow/views.tcl && export VIEW_CORNER=fast && $(FLOW_OPENROAD) flow/views.tcl)
 

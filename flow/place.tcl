@@ -27,7 +27,7 @@ if {$place_timing_driven} {
 }
 
 # Put the broadcasting registers at their loads
-# The stall register copies, the ring heads and the matcher's arrival register
+# The window's stall copy, the ring heads and the matcher's arrival register
 # each drive one unit far from where their data comes from, so the long wire is
 # put before them, where the path holds no logic. The legalizer moves them to
 # free sites nearby.
@@ -53,6 +53,61 @@ foreach inst [$block getInsts] {
   }
   $inst setLocation [expr {$x / $loads}] [expr {$y / $loads}]
   puts "$name placed at the centroid of its $loads loads"
+}
+
+# Pull the stall decision to its critical input
+# The gate that drives the stall copies' next value also takes the output and
+# table causes, which have slack to spare and come from the selector. In r09 they
+# pulled it 190 um from the window's combination cause and from the copies, at
+# 0.6 ns. The buffers that placement hung on its output go, and the gate moves to
+# the driver of its input with the least slack.
+estimate_parasitics -placement
+foreach name $decision_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    error "no driven net $name"
+  }
+  set gate [[$net getFirstOutput] getInst]
+  set buffers {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![string match sg13g2_buf_* [[$load getMaster] getName]]} continue
+      lappend buffers [$load getName]
+      lappend nets [[$load findITerm X] getNet]
+    }
+  }
+  if {[llength $buffers]} {
+    remove_buffers {*}[lmap buffer $buffers {get_cells $buffer}]
+  }
+  set worst ""
+  foreach iterm [$gate getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set slack [get_property [get_pins [$gate getName]/[[$iterm getMTerm] getName]] slack_max]
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+      set worst [list $slack [[$iterm getNet] getFirstOutput]]
+    }
+  }
+  $gate setLocation {*}[[[lindex $worst 1] getInst] getLocation]
+  puts "$name: [llength $buffers] buffers removed, [$gate getName] moved to [[[lindex $worst 1] getInst] getName]"
+}
+
+# Put the registers that load a far decision at its driver
+# Their input comes from deep logic and their output has time to spare, so the
+# long wire goes after them.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match $flop_cell_pattern [[$inst getMaster] getName]]} continue
+  if {![llength [lmap pattern $place_at_drivers {expr {[string match $pattern $name] ? 1 : [continue]}}]]} continue
+  set data [$inst findITerm D]
+  set driver [expr {$data eq "NULL" || [$data getNet] eq "NULL" ? "NULL" : [[$data getNet] getFirstOutput]}]
+  if {$driver eq "NULL"} {
+    error "$name has no driver on its data input"
+  }
+  $inst setLocation {*}[[$driver getInst] getLocation]
+  puts "$name placed at its driver [[$driver getInst] getName]"
 }
 
 # Put each register that an SRAM output drives at that pin
@@ -165,6 +220,14 @@ detailed_placement
 set_case_analysis 0 $test_controls
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -verbose
+
+# Take out runs of buffers in series, and repair again without new buffers
+if {[remove_buffer_chains]} {
+  detailed_placement
+  estimate_parasitics -placement
+  repair_design
+  repair_timing -setup -repair_tns 100 -skip_buffering -verbose
+}
 
 # Legalize the repair
 detailed_placement

@@ -59,9 +59,15 @@ set sram_metal5_pitch 25.2
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # Placement
+# At 0.80 the window's compare chains drew closer, but the ECO's incremental
+# global route then failed on congestion (GRT-0232, r10).
 set place_density 0.72
 set place_timing_driven 1
-set place_at_loads {u_hold_* u_station1.head_data* u_station2.head_data* u_station3.head_data* u_match.arrival_*}
+set place_at_loads {u_station1.head_data* u_station2.head_data* u_station3.head_data* u_match.arrival_*}
+# The stall copies sit at the stall decision: in r07 they missed by up to 0.57 ns
+# at their loads, with over 3 ns to spare at their outputs.
+set decision_nets {hold_upstream_next}
+set place_at_drivers {u_hold_*}
 # Tie cells serve up to the library's fanout limit, gathered in columns
 set tie_fanout 8
 set tie_column_width 60.0
@@ -73,6 +79,15 @@ set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 300
 set cts_hold_margin 0.05
+# A leaf buffer moves to its registers when it stands further from their middle
+set cts_leaf_move_min 30.0
+# Stall register copies clocked late, through a chain of buffers each
+# The copies are port registers, since match_ready reaches their next value, so
+# the chain must keep them within 0.5 ns of the mean clock arrival. Five stages
+# put them 0.86 ns after it in r09.
+set useful_skew_cells {u_hold_*}
+set useful_skew_cell sg13g2_buf_1
+set useful_skew_stages 2
 
 # Routing
 # Global-route adjustments by layer, loosest on Metal2
@@ -84,8 +99,9 @@ set route_threads 8
 
 # Repair after routing
 set eco_setup_margin 0.02
-set eco_hold_margin 0.03
+set eco_hold_margin 0.04
 set eco_slew_margin 10
 set eco_max_slew 0.75
 set eco_cap_margin 10
 set eco_setup_iterations 2000
+set eco_dont_use_cells {sg13g2_buf_1 sg13g2_buf_2}

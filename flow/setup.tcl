@@ -6,6 +6,7 @@ set_thread_count 4
 set flow_scripts [file dirname [file normalize [info script]]]
 set flow_root [file dirname $flow_scripts]
 source $flow_scripts/settings.tcl
+source $flow_scripts/spef.tcl
 set flow_dir [file normalize [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "$flow_root/build/flow"}]]
 file mkdir $flow_dir/reports
 set func_sdc $flow_root/sdc/yildun_btt_func.sdc
@@ -125,13 +126,15 @@ proc finish_routing {drc_report antenna_report} {
 }
 
 # Extract the routed wires and report timing on them
-# Extraction annotates no corner by itself, so its SPEF is read back into each.
+# Extraction annotates no corner by itself, so its SPEF is scaled to each corner
+# and read back into it.
 proc report_extracted {name} {
-  global flow_dir platform_dir
+  global flow_dir platform_dir extraction_scale
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $flow_dir/$name.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $flow_dir/$name.spef
+  foreach {corner factor} $extraction_scale {
+    scale_spef $flow_dir/$name.spef $flow_dir/${name}_$corner.spef $factor
+    read_spef -corner $corner $flow_dir/${name}_$corner.spef
   }
   set report $flow_dir/reports/${name}_timing.rpt
   tee -file $report -quiet [list report_corners]
@@ -169,4 +172,73 @@ proc dbu {microns} {
 }
 proc microns {dbu} {
   return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# Take out runs of repair buffers in series
+# repair_timing can leave runs of rebuffer cells each driving only the next one,
+# about 0.11 ns apiece at the slow corner: r07 had 25 in a row on the window's
+# compare path. Every rebuffer cell whose one load is another rebuffer cell, and
+# that one, is removed; a guard keeps remove_buffers from an empty list, on
+# which it would strip every buffer, the clock tree's too.
+proc remove_buffer_chains {} {
+  set block [ord::get_db_block]
+  set chained [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set loads [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+    if {[llength $loads] != 1 || [llength [[$output getNet] getBTerms]]} continue
+    set next [[lindex $loads 0] getInst]
+    if {![string match rebuffer* [$next getName]]} continue
+    dict set chained [$inst getName] 1
+    dict set chained [$next getName] 1
+  }
+  set names [dict keys $chained]
+  puts "[llength $names] repair buffers stand in series"
+  if {[llength $names]} {
+    remove_buffers {*}[lmap name $names {get_cells $name}]
+  }
+  return [llength $names]
+}
+
+# Size up the drivers of slew and capacitance violators
+# With extracted wires the resizer could not buffer some long nets (RSZ-0075), and
+# r07 left SRAM data inputs at 1.0 ns of slew behind one-drive buffers. Each
+# violator's driver takes the next drive strength of its kind, a few rounds.
+proc upsize_violators {scene rounds} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set drivers [dict create]
+    foreach kind {max_slew max_capacitance} {
+      tee -variable log -quiet [list report_check_types -$kind -violators -scenes $scene]
+      foreach line [split $log \n] {
+        if {![regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        if {![llength $pin]} continue
+        if {[get_property $pin direction] ne "output"} {
+          set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+        }
+        foreach driver $pin {
+          dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+        }
+      }
+    }
+    set sized 0
+    foreach name [dict keys $drivers] {
+      set cell [get_cells $name]
+      set master [get_property $cell ref_name]
+      if {![regexp {^(sg13g2_\w+?)_(\d+)$} $master -> kind drive]} continue
+      foreach bigger {2 4 8 16} {
+        if {$bigger <= $drive} continue
+        set lib_cell [get_lib_cells -quiet */${kind}_$bigger]
+        if {[llength $lib_cell]} {
+          replace_cell $cell [lindex $lib_cell 0]
+          incr sized
+          break
+        }
+      }
+    }
+    puts "round $round: [dict size $drivers] violators' drivers, $sized sized up"
+    if {!$sized} break
+  }
 }

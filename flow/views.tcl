@@ -7,6 +7,7 @@ set_thread_count 4
 # loaded, the fast view would get the slow clock-to-output.
 set flow_root [file dirname [file dirname [file normalize [info script]]]]
 source $flow_root/flow/settings.tcl
+source $flow_root/flow/spef.tcl
 set flow_dir [file normalize [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "$flow_root/build/flow"}]]
 set views_dir $flow_dir/views
 file mkdir $views_dir
@@ -39,11 +40,11 @@ set ::timing_model 1
 read_sdc $flow_root/sdc/yildun_btt_func.sdc
 source $platform_dir/setRC.tcl
 
-# Extract the parasitics
-# The platform has one set of extraction rules, so both corners get the same wires.
+# Extract the parasitics and scale them to the corner
 define_process_corner -ext_model_index 0 $corner
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $views_dir/yildun_btt_$corner.spef
+write_spef $flow_dir/views_nominal_$corner.spef
+scale_spef $flow_dir/views_nominal_$corner.spef $views_dir/yildun_btt_$corner.spef [dict get $extraction_scale $corner]
 read_spef $views_dir/yildun_btt_$corner.spef
 
 # Write the timing model
