@@ -34,6 +34,13 @@ stall-reach:
 latency:
 	tests/latency/run.sh
 
+# Proofs that the mutants surviving the bench change no defined output, and the same proofs on mutants that must fail
+mutant-proofs:
+	tests/mutants/run.sh
+
+mutant-proofs-bad:
+	! tests/mutants/run.sh --bad
+
 # Physical flow stages
 -include flow/flow.mk
 
@@ -93,6 +100,8 @@ ci: cases-check
 	scripts/xprop_sim.sh
 	tests/stall_reach/run.sh
 	tests/latency/run.sh
+	$(MAKE) mutant-proofs
+	$(MAKE) mutant-proofs-bad
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) scan-check

@@ -13,8 +13,11 @@ read_constraints $func_sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 # The ECO's new nets have no wire estimate, so the resizer took one-drive
-# buffers for nets of 500 um in r09. Repair here uses stronger ones.
+# buffers for nets of 500 um in r09, and delay cells in r11. Repair here uses
+# stronger buffers, and the delay cells are freed again for hold.
 set_dont_use [concat $dont_use_cells $eco_dont_use_cells]
+set delay_cells [get_lib_cells */sg13g2_dlygate*]
+set_dont_use $delay_cells
 set block [ord::get_db_block]
 set test_controls [get_ports {scan_en scan_mode}]
 
@@ -53,6 +56,7 @@ if {[remove_buffer_chains]} {
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_iterations $eco_setup_iterations -skip_buffering -verbose
 }
 upsize_violators slow 3
+unset_dont_use $delay_cells
 unset_case_analysis $test_controls
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 set_case_analysis 0 $test_controls

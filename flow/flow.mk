@@ -41,7 +41,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: synth floorplan scan pdn place cts grt route eco1 eco gds final views
+.PHONY: synth floorplan scan pdn place cts grt route eco1 eco2 eco gds final views
 
 # Synthesis in ORFS
 # ORFS decides by dates, so its work folder is cleared whenever the inputs differ.
@@ -83,15 +83,20 @@ route: grt
 	$(call flow_stage,6_3_route,$(FLOW_BUILD)/6_2_grt.odb $(FLOW_ROOT)/flow/route.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/6_3_route.odb,\
 	  $(FLOW_OPENROAD) flow/route.tcl)
 
-# Repair on the extracted routes, as an ECO on the routed database, in two rounds
-# The second round sees the first one's buffers and sizes in the extraction.
+# Repair on the extracted routes, as an ECO on the routed database, in three rounds
+# Each round sees the last one's buffers and sizes in the extraction. In r11 the
+# second round took setup from -0.134 to -0.061 ns.
 eco1: route
 	$(call flow_stage,6_4_eco_1,$(FLOW_BUILD)/6_3_route.odb $(FLOW_ROOT)/flow/eco.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/6_4_eco_1.odb,\
 	  export ECO_INPUT=6_3_route ECO_OUTPUT=6_4_eco_1 && $(FLOW_OPENROAD) flow/eco.tcl)
 
-eco: eco1
-	$(call flow_stage,6_4_eco,$(FLOW_BUILD)/6_4_eco_1.odb $(FLOW_ROOT)/flow/eco.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/6_final.odb,\
-	  export ECO_INPUT=6_4_eco_1 ECO_OUTPUT=6_final && $(FLOW_OPENROAD) flow/eco.tcl)
+eco2: eco1
+	$(call flow_stage,6_4_eco_2,$(FLOW_BUILD)/6_4_eco_1.odb $(FLOW_ROOT)/flow/eco.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/6_4_eco_2.odb,\
+	  export ECO_INPUT=6_4_eco_1 ECO_OUTPUT=6_4_eco_2 && $(FLOW_OPENROAD) flow/eco.tcl)
+
+eco: eco2
+	$(call flow_stage,6_4_eco,$(FLOW_BUILD)/6_4_eco_2.odb $(FLOW_ROOT)/flow/eco.tcl $(FLOW_COMMON) $(FLOW_SDC),$(FLOW_BUILD)/6_final.odb,\
+	  export ECO_INPUT=6_4_eco_2 ECO_OUTPUT=6_final && $(FLOW_OPENROAD) flow/eco.tcl)
 
 # Stream with the cells' and the SRAMs' layouts
 FLOW_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2

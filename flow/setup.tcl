@@ -205,7 +205,8 @@ proc remove_buffer_chains {} {
 # Size up the drivers of slew and capacitance violators
 # With extracted wires the resizer could not buffer some long nets (RSZ-0075), and
 # r07 left SRAM data inputs at 1.0 ns of slew behind one-drive buffers. Each
-# violator's driver takes the next drive strength of its kind, a few rounds.
+# violator's driver takes the next drive strength of its kind, a few rounds. A
+# delay cell or a buffer at its largest drive becomes an eight-drive buffer.
 proc upsize_violators {scene rounds} {
   for {set round 1} {$round <= $rounds} {incr round} {
     set drivers [dict create]
@@ -213,29 +214,39 @@ proc upsize_violators {scene rounds} {
       tee -variable log -quiet [list report_check_types -$kind -violators -scenes $scene]
       foreach line [split $log \n] {
         if {![regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> name]} continue
-        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-        if {![llength $pin]} continue
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} {
+          if {[llength [get_ports -quiet $name]]} continue
+          error "violator $name is neither a pin nor a port"
+        }
         if {[get_property $pin direction] ne "output"} {
           set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
         }
         foreach driver $pin {
-          dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+          set cell [get_cells -of_objects $driver]
+          dict set drivers [get_full_name $cell] $cell
         }
       }
     }
     set sized 0
-    foreach name [dict keys $drivers] {
-      set cell [get_cells $name]
+    foreach cell [dict values $drivers] {
       set master [get_property $cell ref_name]
       if {![regexp {^(sg13g2_\w+?)_(\d+)$} $master -> kind drive]} continue
+      set replacement ""
       foreach bigger {2 4 8 16} {
         if {$bigger <= $drive} continue
         set lib_cell [get_lib_cells -quiet */${kind}_$bigger]
         if {[llength $lib_cell]} {
-          replace_cell $cell [lindex $lib_cell 0]
-          incr sized
+          set replacement [lindex $lib_cell 0]
           break
         }
+      }
+      if {$replacement eq "" && ([string match sg13g2_dlygate* $master] || ($kind eq "sg13g2_buf" && $drive < 8))} {
+        set replacement [lindex [get_lib_cells */sg13g2_buf_8] 0]
+      }
+      if {$replacement ne ""} {
+        replace_cell $cell $replacement
+        incr sized
       }
     }
     puts "round $round: [dict size $drivers] violators' drivers, $sized sized up"

@@ -1,0 +1,132 @@
+// Station-3 time flags against offsets
+
+module time_flag_proof (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_en,
+  input  logic        hold,
+  input  logic        flush_active,
+  input  logic        flush_clear,
+  input  logic [7:0]  time_half,
+  input  logic [7:0]  col_half,
+  input  logic [7:0]  row_half,
+  input  logic        seed_head_valid,
+  input  logic [31:0] seed_head_data,
+  input  logic        outer1_head_valid,
+  input  logic [31:0] outer1_head_data,
+  input  logic        outer1_empty,
+  input  logic        outer3_head_valid,
+  input  logic [31:0] outer3_head_data,
+  input  logic        outer3_empty
+);
+
+  localparam int ENTRIES = 17;
+  localparam int AHEAD_LIMIT = 4 * 8000;
+  localparam int STEP_LIMIT = 8000;
+  localparam int RETIRE_LIMIT = -4096;
+
+  logic                     seed_head_pop;
+  logic                     outer1_head_pop;
+  logic                     outer3_head_pop;
+  logic [ENTRIES-1:0][31:0] window1_data;
+  logic [ENTRIES-1:0][31:0] window3_data;
+  logic                     compare_valid;
+  logic [31:0]              compare_seed;
+  logic [ENTRIES-1:0]       compare_match1;
+  logic [ENTRIES-1:0]       compare_match3;
+  logic                     compare_over2;
+  logic                     seed_compared;
+  logic                     busy;
+
+  btt_window u_window (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .test_en           (test_en),
+    .hold              (hold),
+    .flush_active      (flush_active),
+    .flush_clear       (flush_clear),
+    .time_half         (time_half),
+    .col_half          (col_half),
+    .row_half          (row_half),
+    .seed_head_valid   (seed_head_valid),
+    .seed_head_data    (seed_head_data),
+    .seed_head_pop     (seed_head_pop),
+    .outer1_head_valid (outer1_head_valid),
+    .outer1_head_data  (outer1_head_data),
+    .outer1_head_pop   (outer1_head_pop),
+    .outer1_empty      (outer1_empty),
+    .outer3_head_valid (outer3_head_valid),
+    .outer3_head_data  (outer3_head_data),
+    .outer3_head_pop   (outer3_head_pop),
+    .outer3_empty      (outer3_empty),
+    .window1_data      (window1_data),
+    .window3_data      (window3_data),
+    .compare_valid     (compare_valid),
+    .compare_seed      (compare_seed),
+    .compare_match1    (compare_match1),
+    .compare_match3    (compare_match3),
+    .compare_over2     (compare_over2),
+    .seed_compared     (seed_compared),
+    .busy              (busy)
+  );
+
+  // Compare the flags with the signed offset of each hit
+  function automatic logic [2:0] offset_flags(input logic [15:0] time_value, input logic [15:0] reference,
+                                              input logic [7:0] half);
+    logic [15:0]        difference;
+    logic signed [19:0] offset;
+    logic signed [19:0] limit;
+    difference = time_value - reference;
+    offset = 20'(signed'(difference));
+    limit = 20'(half);
+    return {offset < -20'sd4096, offset >= -limit && offset <= limit, offset > limit};
+  endfunction
+
+  logic [15:0] seed_time;
+  logic [15:0] next_seed_time;
+  logic [15:0] head_time;
+  logic        bounds_set;
+
+  assign seed_time = u_window.seed_data[31:16];
+  assign next_seed_time = seed_head_data[31:16];
+  assign head_time = outer3_head_data[31:16];
+  assign bounds_set = u_window.seed_after_bound == {1'b0, seed_time[7:0]} + {1'b0, time_half} + 9'd1
+                    && u_window.seed_before_bound == {1'b0, seed_time[7:0]} + 9'd256 - {1'b0, time_half};
+
+  always_comb begin
+    assert (u_window.gen_station[1].head_next_flags == offset_flags(head_time, next_seed_time, time_half));
+    if (bounds_set) begin
+      assert (u_window.gen_station[1].head_flags == offset_flags(head_time, seed_time, time_half));
+    end
+  end
+
+  // Check the modular identities that the look-ahead proof assumes
+  // The times are free here, so each identity holds for any three 16-bit times.
+  function automatic logic signed [19:0] offset(input logic [15:0] time_value, input logic [15:0] reference);
+    logic [15:0] difference;
+    difference = time_value - reference;
+    return 20'(signed'(difference));
+  endfunction
+
+  logic signed [19:0] difference_sum;
+  logic signed [19:0] step_sum;
+
+  always_comb begin
+    difference_sum = offset(head_time, seed_time) - offset(next_seed_time, seed_time);
+    if (difference_sum >= -20'sd32768 && difference_sum <= 20'sd32767) begin
+      assert (offset(head_time, next_seed_time) == difference_sum);
+    end
+    step_sum = offset(next_seed_time, seed_time) + offset(head_time, next_seed_time);
+    if (step_sum >= -20'sd32768 && step_sum <= 20'sd32767) begin
+      assert (offset(head_time, seed_time) == step_sum);
+    end
+  end
+
+  for (genvar i = 0; i < 17; i++) begin : g_entry
+    always_comb begin
+      assert (u_window.gen_station[1].gen_entry[i].flags
+              == offset_flags(u_window.gen_station[1].data_bits[i][31:16], next_seed_time, time_half));
+    end
+  end
+
+endmodule
