@@ -7,7 +7,8 @@ shown with a failing case. The plan was fixed as stated, and the fix is part of
 the specification (*Yildun-BTT specification*). A second reading of the plan
 and the requirements gave the findings R-1 to R-4. Reading the first routed layout
 (run r03) and its flow gave the findings P-1 to P-6, which changed the clock
-structure and three paths of the RTL.
+structure and three paths of the RTL. The paths of the full sign-off runs r07
+and r09 gave P-7 to P-10, which changed the flow.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -123,3 +124,24 @@ structure and three paths of the RTL.
      - minor
      - The configuration reads the final database, the feed points of the chip's TopMetal2 straps and seven ``[[crossing]]`` entries that match the SDC's bound of one core period.
      - sign-off ``crossings`` (9 of 10 items, the tenth the pending row it removed) and ``ir``
+   * - P-7
+     - The window's valid, coincidence and later bits paths ran through 25 ``rebuffer`` cells in series (2.6 ns), each driving only the next one, left by the placement stage's setup repair.
+     - serious
+     - Every stage that repairs setup removes ``rebuffer`` cells that stand in series and repairs again without buffering.
+     - r09: no such chain after placement, the tree or the ECO; the window's worst path went from -0.33 to -0.15 ns at sign-off
+   * - P-8
+     - The stall copies sat at their loads, so the stall decision's long logic was followed by a wire across the die, while the copies' outputs had over 3 ns to spare (r07, -0.565 ns).
+     - serious
+     - The copies sit at the stall decision, whose last gate moves to its critical input, and are clocked through two buffers. They are port registers, because ``match_ready`` reaches their next value, so the chain is held within the port skew limit of 0.5 ns.
+     - r09 (five stages): the copies passed, but port skew failed at 0.86 ns. r11 (two stages): no stall copy among the misses, port skew 0.32 ns
+   * - P-9
+     - The flow extracted nominal parasitics and read them into both corners, while the sign-off takes 12% more capacitance at the slow corner and 12% less at the fast one. The flow read -0.237 ns where the sign-off read -0.565 ns, and hold passed in the flow but missed by 9 ps at sign-off.
+     - serious
+     - The flow scales its extraction to each corner in the same way before every repair and report, and the views carry the scaled SPEF.
+     - r09: the flow and the sign-off both read -0.206 ns, hold passes at sign-off
+   * - P-10
+     - The ungated registers' tree left leaf buffers up to 470 um from the middle of their registers, which gave 160 ps of clock-pin slew at ring 1's write side.
+     - minor
+     - Each leaf buffer that drives only registers moves to their centroid, with the tree's dummy loads.
+     - r09: worst clock-pin slew 111 ps at the typical corner
+

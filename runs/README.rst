@@ -99,3 +99,33 @@ of its name.
      - not run
      - not counted
      - not counted
+   * - r09_skew_chains
+     - scripts of 0458d98 with five skew stages
+     - GDS, full sign-off (outside the checkout)
+     - -0.206 flow, -0.206 sign-off
+     - -3.20 flow
+     - +0.024 sign-off
+     - 0
+     - 0 (sign-off drc passes)
+     - 37,028 final
+     - 649,412 final
+   * - r10_dense_place
+     - scripts of 0458d98 at density 0.80
+     - first ECO round (failed, GRT-0232)
+     - -0.569 global route
+     - -42.8 global route
+     - +0.040 fast, global route
+     - 0 at global route
+     - not routed to the end
+     - not counted
+     - not counted
+   * - r11_final
+     - 0458d98, clean checkout
+     - GDS, views, full sign-off, own checks
+     - -0.061 flow, -0.061 sign-off
+     - -0.24 sign-off
+     - +0.020 sign-off
+     - 0
+     - 0 (sign-off drc passes)
+     - 37,007 final
+     - 652,324 final

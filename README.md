@@ -7,34 +7,34 @@ around each station-2 hit, fits them in two lanes with coefficient tables, and
 matches the accepted tracks in time against downstream candidates. The chip
 carries four instances.
 
-![Routed layout](runs/r07_final.png)
+![Routed layout](runs/r11_final.png)
 
-The design is not signed off. The table gives the full `make signoff` run r07
-from a clean checkout of commit a01ff04, on the RTL frozen at commit 2fdf797;
-its record is `runs/r07_final.rst` and its figures are in `runs/signoff.csv`.
-Later commits share repeated flow steps as procedures without changing them.
-Placement and the clock tree were rebuilt on commit 23ac2bd and gave the same
-reports as r07. Routing and the ECO were not run again.
+The design is not signed off. The table gives the full `make signoff` run r11
+from a clean checkout of commit 0458d98, on the RTL frozen at commit 2fdf797;
+its record is `runs/r11_final.rst` and its figures are in `runs/signoff.csv`.
+Commit 6f985e2 then added a third ECO round and corrected the violator sizing
+that r11 showed to be at fault; a full run of it is recorded in `runs/` when
+it has completed.
 
-| target | limit | measured (r07) | source |
+| target | limit | measured (r11) | source |
 | --- | --- | --- | --- |
 | throughput (`bench_hit_rate`) | 1.0 hit per station per cycle | 1.0 | sign-off `bench`, run `workload` |
 | seed to track (`bench_seed_to_track_cycles`) | at most 10 cycles | 7 | sign-off `bench`, run `workload` |
-| setup, slow corner, `func` | WNS at least 0 | -0.565 ns, 91 of 9994 endpoints (open) | sign-off `slack` |
-| hold, fast corner, both modes | at least 0 | -0.009 ns on 3 station-2 input paths (open) | sign-off `slack` |
-| clock insertion delay, slow corner | at most 2.7 ns | 1.50 to 1.96 ns, skew 0.46 ns | `make clock-report` |
-| port skew | 2% of the period or 300 ps | pass | sign-off `clocks` |
-| clock-pin slew, typical corner | at most 150 ps | 159.8 ps on 6 of 4780 pins (open) | sign-off `clocks` |
-| slew, capacitance, port buffers | none over | 5 SRAM input pins, 1 buffer at 360 fF (open); every port buffered | sign-off `electrical` |
-| static IR drop | at most 3% per rail | 0.177% (VSS), 0.171% (VDD) | sign-off `ir` |
-| idle standard-cell power | at most 15% of the workload's | 9.02% (4.32 of 47.92 mW, slow corner, extracted) | `make idle-power`, `runs/r07_power_*.txt` |
+| setup, slow corner, `func` | WNS at least 0 | -0.061 ns, 6 of 9994 endpoints (open) | sign-off `slack` |
+| hold, fast corner, both modes | at least 0 | +0.020 ns | sign-off `slack` |
+| clock insertion delay, slow corner | at most 2.7 ns | 1.50 to 2.09 ns, skew 0.58 ns | `make clock-report` |
+| port skew, slow corner | 3% of the period or 500 ps with macros | 0.32 ns | sign-off `clocks` |
+| clock-pin slew, typical corner | at most 150 ps | 119.7 ps | sign-off `clocks` |
+| slew, capacitance, port buffers | none over | 6 coefficient SRAM data pins at up to 1.12 ns (open); every port buffered | sign-off `electrical` |
+| static IR drop | at most 3% per rail | 0.157% (VSS), 0.162% (VDD) | sign-off `ir` |
+| idle standard-cell power | at most 15% of the workload's | 9.07% (4.35 of 47.95 mW, slow corner, extracted) | `make idle-power`, `runs/r11_power_*.txt` |
 | DRC, LVS, antennas | none | pass | sign-off `drc`, `lvs`, `antenna` |
 | equivalence, netlist against RTL, gate-level bench | pass | pass | sign-off `equiv`, `rtl`, `gatesim` |
 | clock-domain crossings | every crossing listed and safe | pass, 7 entries | sign-off `crossings` |
 | die area | at most 2,095,500 um2 | 1823.52 x 1149.12 um, 2,095,443 um2 | sign-off `goals` |
-| cells | about 31,000 placed | 37,092 final (34,953 synthesized) | `make utilization` |
+| cells | about 31,000 placed | 37,007 final (34,953 synthesized) | `make utilization` |
 | coverage | 90% lines and branches | pass | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 control | pass, 3 survivors (see Status) | sign-off `mutants` |
+| mutants | 26 of 30, 14 of 20 control | pass; the 3 survivors proved to change no defined output | sign-off `mutants`, `make mutant-proofs` |
 | hand-off views | read back | pass | `make views-check` |
 | scan shift | every chain | pass on the final layout | `make scan-check-final` |
 
@@ -55,7 +55,9 @@ make ci
 It checks the committed test cases against their generator, runs
 `signoff run signoff/yildun_btt.toml --only lock,design,bench,coverage,mutants`,
 the four-state simulation, the stall-reach assertions and the seed-to-track
-figure on designs that must fail them, takes the flow through placement, runs
+figure on designs that must fail them, the proofs of the surviving mutants
+(and the same proofs on mutants that must fail them), takes the flow through
+placement, runs
 `signoff run --early` on the placed database, holds it to the floorplan
 targets and shifts a pattern through every scan chain. CI (`.ci/run`) calls it.
 
@@ -66,16 +68,17 @@ targets and shifts a pattern through every scan chain. CI (`.ci/run`) calls it.
 | `make cases` | generate the test cases from the model |
 | `make bench` | run the bench on the RTL through `signoff` |
 | `make place` | synthesis, floorplan, scan replacement, power grid, placement |
-| `make eco` | clock tree, global and detailed routing, and the repair on the extracted routes |
+| `make eco` | clock tree, global and detailed routing, and three rounds of repair on the extracted routes |
 | `make views` | GDS, LEF, slow and fast Liberty, netlist, SPEF and the SDC of each mode |
 | `make signoff` | the whole flow, the views, `signoff run --record` and the own checks |
 | `make own-checks` | four-state simulation, clock report, utilization and idle power |
 | `make own-checks-bad` | each own check on a bad input, which it must reject |
 
 Build results go to `build/`. Each flow stage is redone when the content of
-its inputs changes. Stage times of a full run are in `runs/r07_final.rst`:
-about 53 minutes to the views on 4 threads (8 for routing and the ECO), 16 minutes for
-`signoff run` and 12 for the own checks.
+its inputs changes. Stage times of a full run are in `runs/r11_final.rst`:
+`make signoff` took 85 minutes on 4 threads (8 for routing and the ECO) with
+two ECO rounds, of which about 14 for `signoff run` and 12 for the own checks.
+A third ECO round adds about 20 minutes.
 
 ## Own checks
 
@@ -87,7 +90,8 @@ sink of each clock), `scripts/utilization.tcl`, `scripts/idle_power.sh` (idle
 against workload standard-cell power on the final netlist with its
 parasitics), `scripts/power_sources.tcl` (the TopMetal2 feed points),
 `scripts/check_views.tcl` and `scripts/check_gds.py` (each view read back),
-`tests/stall_reach/run.sh` and `tests/latency/run.sh`.
+`tests/stall_reach/run.sh`, `tests/latency/run.sh` and `tests/mutants/run.sh`
+(Yosys proofs that the mutants surviving the bench change no defined output).
 
 ## Layout of the repository
 
@@ -106,26 +110,26 @@ parasitics), `scripts/power_sources.tcl` (the TopMetal2 feed points),
 
 ## Status
 
-Closed on r07: function (bench, coverage, mutants, gate-level bench,
-equivalence), crossings, clock insertion delay and port skew, IR drop, idle
-power, DRC, LVS, antennas, structure, power, port buffers, the views and the
-scan shift on the final layout.
+Closed on r11: function (bench, coverage, mutants, gate-level bench,
+equivalence), hold in both modes, crossings, clock insertion delay, port skew
+and clock-pin slew, IR drop, idle power, DRC, LVS, antennas, structure, power,
+port buffers, the views and the scan shift on the final layout.
 
 Open, as listed in `signoff/pending`:
 
-- `slack`: setup misses by 0.565 ns at the slow corner on 91 endpoints. The
-  combination stall's next value is computed from the window's compare and
-  then crosses the die to the stall copies at the rings. Hold misses by
-  0.009 ns on three station-2 input paths.
-- `clocks`: clock-pin slew at the typical corner is 159.8 ps against 150 ps
-  on six registers of ring 1's write side.
-- `electrical`: five data pins of `u_coef0` see up to 1.02 ns of slew against
-  their 0.595 ns limit, and one repair buffer drives 360 fF against 300 fF.
+- `slack`: setup misses by 0.061 ns at the slow corner on 6 endpoints, the
+  window's compare of every entry with the next seed (ring-2 head to the
+  window's valid bits, about 30 gate levels). The second ECO round took them
+  from -0.134 ns; commit 6f985e2 adds a third.
+- `electrical`: data pins 3 to 6 of both coefficient SRAMs see up to 1.12 ns
+  of slew against their 0.595 ns limit. The nets run to both SRAMs from a
+  delay cell that the ECO took as a buffer; commit 6f985e2 keeps delay cells
+  for hold and sizes such drivers up.
 
-A second ECO round with a 0.05 ns hold margin (run r08, an experiment not yet
-in the flow) took setup to -0.414 ns and closed hold.
-
-Three mutants survive the bench because they change no output that the
-interface defines: `match_data` loaded while `match_valid` is low, a lost reset
-on a stall copy that reloads every cycle while the core is in reset, and a
-window count term that in-order hits never reach.
+Three mutants survive the bench. `make mutant-proofs` proves with Yosys that
+none of them changes an output that the interface defines, under assumptions
+that `tests/mutants/README.rst` lists with their sources. The proof for mutant
+95 assumes that an admitted hit is at most 4 x 8000 + `T_HALF` LSB ahead of its
+seed. A hit that waits in its ring with no seed, as at the start of a spill,
+can break that bound, and the RTL and the reference model may then disagree;
+that case was not simulated.
