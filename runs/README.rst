@@ -129,3 +129,13 @@ of its name.
      - 0 (sign-off drc passes)
      - 37,007 final
      - 652,324 final
+   * - r12_eco_rounds
+     - 6f985e2, clean checkout
+     - GDS, views, full sign-off (own checks not finished)
+     - -0.091 flow, -0.091 sign-off
+     - -0.36 sign-off
+     - +0.015 sign-off
+     - 0
+     - 0 (sign-off drc passes)
+     - not counted
+     - not counted

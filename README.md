@@ -13,8 +13,10 @@ The design is not signed off. The table gives the full `make signoff` run r11
 from a clean checkout of commit 0458d98, on the RTL frozen at commit 2fdf797;
 its record is `runs/r11_final.rst` and its figures are in `runs/signoff.csv`.
 Commit 6f985e2 then added a third ECO round and corrected the violator sizing
-that r11 showed to be at fault; a full run of it is recorded in `runs/` when
-it has completed.
+that r11 showed to be at fault. Its clean-checkout run r12
+(`runs/r12_eco_rounds.rst`) met every electrical limit and kept hold and the
+clocks, with DRC, LVS and the rest passing, but read -0.091 ns of setup on 10
+endpoints; its own checks had not finished when the session stopped.
 
 | target | limit | measured (r11) | source |
 | --- | --- | --- | --- |
@@ -117,14 +119,14 @@ port buffers, the views and the scan shift on the final layout.
 
 Open, as listed in `signoff/pending`:
 
-- `slack`: setup misses by 0.061 ns at the slow corner on 6 endpoints, the
-  window's compare of every entry with the next seed (ring-2 head to the
-  window's valid bits, about 30 gate levels). The second ECO round took them
-  from -0.134 ns; commit 6f985e2 adds a third.
-- `electrical`: data pins 3 to 6 of both coefficient SRAMs see up to 1.12 ns
-  of slew against their 0.595 ns limit. The nets run to both SRAMs from a
-  delay cell that the ECO took as a buffer; commit 6f985e2 keeps delay cells
-  for hold and sizes such drivers up.
+- `slack`: setup misses at the slow corner on the window's compare of every
+  entry with the next seed (ring-2 head to the window's coincidence and valid
+  bits, about 30 gate levels): -0.061 ns on 6 endpoints in r11, -0.091 ns on
+  10 in r12. A second ECO round helped, a third did not, and a denser
+  placement left the ECO unroutable (r10).
+
+The electrical misses of r11 (six coefficient SRAM data pins) are closed by
+commit 6f985e2, as r12 shows, and their pending row is removed.
 
 Three mutants survive the bench. `make mutant-proofs` proves with Yosys that
 none of them changes an output that the interface defines, under assumptions
