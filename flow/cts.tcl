@@ -151,7 +151,6 @@ foreach inst [$block getInsts] {
     insert_buffer -buffer_cell $useful_skew_cell -load_pins $clock_pin -location [list [microns $x] [microns $y]] \
       -buffer_name skew_${skewed}_$stage -net_name skew_net_${skewed}_$stage
   }
-  [[$inst findITerm CLK] getNet] setSigType CLOCK
   incr skewed
 }
 foreach net [$block getNets] {
