@@ -5,9 +5,11 @@ r12: three ECO rounds and corrected violator sizing, from a clean checkout
 shared folder, on 4 threads (8 for detailed routing and the ECO). Placement,
 the tree and global routing repeat r11. The ECO keeps delay cells for hold,
 sizes up the drivers of slew and capacitance violators by their unescaped pin
-names, and runs three rounds. The sign-off finished; the own checks were still
-running when the session stopped and are not recorded. ``runs/signoff.csv``
-stays r11's.
+names, and runs three rounds. The sign-off finished. Of the own checks, xprop,
+the clock report (insertion 1.504 to 2.081 ns), utilization and idle power
+passed; the scan shift on the final layout, the feed-point comparison and the
+views check were still running when the session stopped and are not recorded.
+``runs/signoff.csv`` stays r11's.
 
 .. image:: r12_final.png
 

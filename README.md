@@ -16,7 +16,7 @@ Commit 6f985e2 then added a third ECO round and corrected the violator sizing
 that r11 showed to be at fault. Its clean-checkout run r12
 (`runs/r12_eco_rounds.rst`) met every electrical limit and kept hold and the
 clocks, with DRC, LVS and the rest passing, but read -0.091 ns of setup on 10
-endpoints; its own checks had not finished when the session stopped.
+endpoints; its scan-shift, feed-point and views checks were still running when the session stopped.
 
 | target | limit | measured (r11) | source |
 | --- | --- | --- | --- |
