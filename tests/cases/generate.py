@@ -1075,6 +1075,52 @@ def build_noise(case):
     case.probe(start)
     case.flush()
     case.read_counters()
+    coincidence_edges(case)
+
+
+# coincidence window edges
+
+def coincidence_edges(case):
+    case.configure(spread=0xFFFF)
+    half = case.model.config.t_half
+    start = 40000
+
+    # outer hits at the edges of the next seed's window
+    # Seeds stand closer than the window, so an edge hit enters the window before its own seed loads. The
+    # out-of-box hits behind it set which of the newest entries holds it at that moment, and the uneven seed
+    # spacing varies the low bits of the difference.
+    for station in (0, 2):
+        burst = Burst()
+        time = start
+        inside = 0
+        place = 0
+        edges = [(offset, between) for offset in (-half - 1, -half - 2, -half - 3, -half - 4, -half, half, half + 1)
+                 for between in range(6)]
+        for offset, between in edges * 4:
+            column, row = 60 + 60 * (place % 3), 70 + 80 * (place // 3 % 2)
+            jitter = [0, 0, 0]
+            jitter[station] = offset
+            jitter[2 - station] = case.random.randint(-2, 2)
+            burst.particle(time, column, row, case.random.randint(-4, 4), case.random.randint(-3, 3),
+                           case.random.choice((-4, -3, -2, 2, 3, 4)), jitter)
+            for position in range(between):
+                step = position + 1 if offset < 0 else -(position + 1)
+                burst.hit(station, time + offset + step, (column + 90) % 256, row)
+            inside += abs(offset) <= half
+            place += 1
+            time += half + 10 + case.random.randint(0, 7)
+        case.close(burst, time + 3 * half)
+        model, results = case.trial(burst)
+        paired = sum(1 for result in results if result.fits)
+        if paired != inside:
+            raise ValueError("%s: %d seeds pair, %d edge hits are inside" % (case.name, paired, inside))
+        case.send_hits(burst)
+        case.wait(QUIET_WAIT)
+        case.probe(start)
+        case.read_counters()
+        start = time + 400
+    case.flush()
+    case.read_counters()
 
 
 # time wrap
