@@ -1,6 +1,8 @@
-// Station-3 look-ahead count invariant
+// Look-ahead count invariant of one window
 
-module ahead_count_proof (
+module ahead_count_proof #(
+  parameter int STATION = 3
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_en,
@@ -24,6 +26,13 @@ module ahead_count_proof (
   localparam int AHEAD_LIMIT = 4 * 8000;
   localparam int STEP_LIMIT = 8000;
   localparam int RETIRE_LIMIT = -4096;
+
+  // Station 1 is window 0 of btt_window, station 3 is window 1
+  localparam int WINDOW = STATION == 1 ? 0 : 1;
+
+  if (STATION != 1 && STATION != 3) begin : g_station_check
+    $error("STATION must be 1 or 3");
+  end
 
   logic                     seed_head_pop;
   logic                     outer1_head_pop;
@@ -70,7 +79,7 @@ module ahead_count_proof (
     .busy              (busy)
   );
 
-  // Name the station-3 window state
+  // Name the window state and the head of its ring
   logic               seed_valid;
   logic [15:0]        seed_time;
   logic [8:0]         after_bound;
@@ -78,16 +87,24 @@ module ahead_count_proof (
   logic [ENTRIES-1:0] valid;
   logic [ENTRIES-1:0] later;
   logic [15:0]        entry_time [ENTRIES];
+  logic               head_valid;
+  logic [15:0]        head_time;
+  logic               head_pop;
+  logic               head_empty;
 
   assign seed_valid = u_window.seed_valid;
   assign seed_time = u_window.seed_data[31:16];
   assign after_bound = u_window.seed_after_bound;
   assign before_bound = u_window.seed_before_bound;
-  assign valid = u_window.gen_station[1].valid_bits;
-  assign later = u_window.gen_station[1].later_bits;
+  assign valid = u_window.gen_station[WINDOW].valid_bits;
+  assign later = u_window.gen_station[WINDOW].later_bits;
+  assign head_valid = STATION == 1 ? outer1_head_valid : outer3_head_valid;
+  assign head_time = STATION == 1 ? outer1_head_data[31:16] : outer3_head_data[31:16];
+  assign head_pop = STATION == 1 ? outer1_head_pop : outer3_head_pop;
+  assign head_empty = STATION == 1 ? outer1_empty : outer3_empty;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
-    assign entry_time[i] = u_window.gen_station[1].data_bits[i][31:16];
+    assign entry_time[i] = u_window.gen_station[WINDOW].data_bits[i][31:16];
   end
 
   // Offsets as signed differences modulo 2^16, widened so that sums do not wrap
@@ -111,9 +128,9 @@ module ahead_count_proof (
       entry_offset[i] = offset(entry_time[i], seed_time);
       next_offset[i] = offset(entry_time[i], seed_head_data[31:16]);
     end
-    head_next_offset = offset(outer3_head_data[31:16], seed_head_data[31:16]);
-    head_offset = offset(outer3_head_data[31:16], seed_time);
-    head_step = offset(outer3_head_data[31:16], entry_time[0]);
+    head_next_offset = offset(head_time, seed_head_data[31:16]);
+    head_offset = offset(head_time, seed_time);
+    head_step = offset(head_time, entry_time[0]);
     seed_step = offset(seed_head_data[31:16], seed_time);
     head_true_offset = valid[0] ? entry_offset[0] + head_step : head_offset;
     half = 20'(time_half);
@@ -133,15 +150,15 @@ module ahead_count_proof (
                     && before_bound == {1'b0, seed_time[7:0]} + 9'd256 - {1'b0, time_half};
 
   always_comb begin
-    assume (u_window.gen_station[1].head_next_flags == offset_flags(head_next_offset, time_half));
+    assume (u_window.gen_station[WINDOW].head_next_flags == offset_flags(head_next_offset, time_half));
     if (bounds_set) begin
-      assume (u_window.gen_station[1].head_flags == offset_flags(head_offset, time_half));
+      assume (u_window.gen_station[WINDOW].head_flags == offset_flags(head_offset, time_half));
     end
   end
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_flags
     always_comb begin
-      assume (u_window.gen_station[1].gen_entry[i].flags == offset_flags(next_offset[i], time_half));
+      assume (u_window.gen_station[WINDOW].gen_entry[i].flags == offset_flags(next_offset[i], time_half));
     end
   end
 
@@ -184,7 +201,7 @@ module ahead_count_proof (
       offset_before[i] <= entry_offset[i];
       next_offset_before[i] <= next_offset[i];
     end
-    head_time_before <= outer3_head_data[31:16];
+    head_time_before <= head_time;
     seed_time_before <= seed_time;
     next_seed_time_before <= seed_head_data[31:16];
     head_offset_before <= head_offset;
@@ -247,12 +264,12 @@ module ahead_count_proof (
     end
 
     // Show a head only on a ring that holds a word
-    if (outer3_head_valid) begin
-      assume (!outer3_empty);
+    if (head_valid) begin
+      assume (!head_empty);
     end
 
-    // Take station-3 hits in time order, at most 8000 apart
-    if (valid[0] && outer3_head_valid) begin
+    // Take the station's hits in time order, at most 8000 apart
+    if (valid[0] && head_valid) begin
       assume (head_step >= 0 && head_step <= STEP_LIMIT);
     end
 
@@ -262,29 +279,35 @@ module ahead_count_proof (
     end
 
     // Admit no hit more than 4 * 8000 + T_HALF ahead of its seed
-    if (outer3_head_pop) begin
+    if (head_pop) begin
       assume (head_true_offset <= AHEAD_LIMIT + half);
     end
   end
 
   // Check the window against its seed
   // Each bit of holds is one group of the invariant. run.sh proves the groups one at a time: all of them in the
-  // first cycle after reset, and each group in a cycle that follows one in which all of them hold. Groups 1 and
-  // 4 are proven entry by entry, through detail1 and detail4, because the solver takes too long on them whole.
+  // first cycle after reset, and each group in a cycle that follows one in which all of them hold. Groups 1 to 4
+  // are proven entry by entry, through detail1 to detail4, because the solver takes far longer on them whole.
   (* keep *) logic [6:0]         holds;
   (* keep *) logic [ENTRIES-1:0] detail1;
+  (* keep *) logic [ENTRIES-1:0] detail2;
+  (* keep *) logic [ENTRIES-1:0] detail3;
   (* keep *) logic [ENTRIES-2:0] detail4;
 
   always_comb begin
     holds = '1;
     detail1 = '1;
+    detail2 = '1;
+    detail3 = '1;
     detail4 = '1;
     if (seed_valid && !bounds_set) holds[0] = 1'b0;
     for (int i = 0; i < ENTRIES; i++) begin
       if (valid[i] && entry_offset[i] < RETIRE_LIMIT) holds[1] = 1'b0;
       if (valid[i] && entry_offset[i] < RETIRE_LIMIT) detail1[i] = 1'b0;
       if (seed_valid && later[i] != (valid[i] && entry_offset[i] > half)) holds[2] = 1'b0;
+      if (seed_valid && later[i] != (valid[i] && entry_offset[i] > half)) detail2[i] = 1'b0;
       if (valid[i] && i >= 4 && entry_offset[i] > half) holds[3] = 1'b0;
+      if (valid[i] && i >= 4 && entry_offset[i] > half) detail3[i] = 1'b0;
     end
     for (int i = 0; i < ENTRIES - 1; i++) begin
       if (valid[i + 1] && !(valid[i] && entry_offset[i] >= entry_offset[i + 1])) holds[4] = 1'b0;

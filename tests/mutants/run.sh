@@ -2,7 +2,9 @@
 # Proofs for the mutants that survive the bench
 #
 # Usage: tests/mutants/run.sh [--bad]
-# With --bad each mutant is replaced by a mutation that changes a defined output, and every mutant must then fail.
+# With --bad each mutant is replaced by a mutation that changes a defined output, and every mutant must then fail
+# with a counterexample. The bad run exits with 1 only in that case, and with 0 if any proof passes or ends without
+# a result, because make mutant-proofs-bad inverts its exit code.
 
 set -u
 
@@ -16,25 +18,39 @@ elif [ $# -gt 0 ]; then
   exit 2
 fi
 
-work=$(mktemp -d "${TMPDIR:-/tmp}/yildun-mutants.XXXXXX")
+mutants="5 13 94 19 23"
+
+# Stop a run that cannot start
+# A bad run that cannot run must not look like one in which every mutant failed, so it exits with 0.
+give_up() {
+  local number
+  echo "run.sh: $1" >&2
+  for number in $mutants; do
+    echo "FAIL mutant $number: not run"
+  done
+  if [ "$variant" = bad ]; then
+    echo "run.sh: bad run not complete, so it does not count as failing"
+    exit 0
+  fi
+  exit 1
+}
+
+work=$(mktemp -d "${TMPDIR:-/tmp}/yildun-mutants.XXXXXX") || give_up "no work folder under ${TMPDIR:-/tmp}"
 seconds=${PROOF_SECONDS:-1200}
 jobs_max=4
 echo "run.sh: $variant mutants, work folder $work, at most $seconds s per proof"
 
 for tool in yosys python3 timeout; do
   if ! command -v "$tool" > /dev/null; then
-    echo "run.sh: $tool not found" >&2
-    echo "FAIL mutant 5"; echo "FAIL mutant 13"; echo "FAIL mutant 95"
-    exit 1
+    give_up "$tool not found"
   fi
 done
 
 # Write the mutant sources
 cd "$here"
-for number in 5 13 95; do
+for number in $mutants; do
   if ! python3 mutate.py "$number" "$variant" "$work"; then
-    echo "FAIL mutant $number: no mutant source"
-    exit 1
+    give_up "no source for mutant $number"
   fi
 done
 
@@ -43,7 +59,8 @@ cell="$here/clock_gate_cell.sv $rtl/btt_clock_gate.sv"
 
 # Prepare a unit for a single-clock proof
 # Every clock gate must become an enable on clk, and every latch must go, or the proof would treat gated registers
-# as loading in every cycle.
+# as loading in every cycle. A script that proves the asserts also checks that some are left, because sat reports
+# success when it finds none.
 unit_passes() {
   cat << EOF
 hierarchy -top $1
@@ -60,11 +77,13 @@ EOF
 
 # Output register of the matcher (mutant 5)
 {
-  echo "read_slang $cell $rtl/btt_match.sv $work/btt_match_mutant.sv $here/output_load_proof.sv --top output_load_proof"
+  echo "read_slang $cell $rtl/btt_match.sv $work/btt_match_mutant5.sv $here/output_load_proof.sv" \
+       "--top output_load_proof"
   unit_passes output_load_proof
   echo "async2sync"
   echo "opt_clean"
   echo "chformal -lower"
+  echo "select -assert-min 1 t:\$assert"
   echo "sat -tempinduct -prove-asserts -set-assumes -maxsteps 2 -timeout $seconds -verify"
 } > "$work/output_load.ys"
 
@@ -95,84 +114,126 @@ EOF
 
 # Matcher and its stall copy (mutant 13)
 {
-  echo "read_slang $cell $rtl/btt_match.sv $rtl/btt_stall_copy.sv $work/btt_stall_copy_mutant.sv" \
+  echo "read_slang $cell $rtl/btt_match.sv $rtl/btt_stall_copy.sv $work/btt_stall_copy_mutant13.sv" \
        "$here/stall_copy_proof.sv --top stall_copy_proof"
   unit_passes stall_copy_proof
   echo "async2sync"
   echo "opt_clean"
   echo "chformal -lower"
+  echo "select -assert-min 1 t:\$assert"
   echo "sat -tempinduct -prove-asserts -set-assumes -maxsteps 2 -timeout $seconds -verify"
 } > "$work/stall_copy.ys"
 
-# Time flags of the station-3 window (mutant 95, lemma)
-{
-  echo "read_slang $cell $rtl/btt_window.sv $here/time_flag_proof.sv --top time_flag_proof"
-  unit_passes time_flag_proof
-  echo "async2sync"
-  echo "opt_clean"
-  echo "chformal -lower"
-  echo "sat -seq 1 -prove-asserts -set-assumes -timeout $seconds -verify"
-} > "$work/time_flags.ys"
+# Time flags of each window (mutants 94, 19 and 23, lemma)
+# Each flag set and identity is proven on its own, because the solver is far slower on all of them at once.
+for station in 1 3; do
+  targets="head_agrees[0] head_agrees[1] identities[0] identities[1]"
+  targets="$targets $(for entry in $(seq 0 16); do echo "entry_agrees[$entry]"; done)"
+  {
+    echo "read_slang $cell $rtl/btt_window.sv $here/time_flag_proof.sv --top time_flag_proof -G STATION=$station"
+    unit_passes time_flag_proof
+    echo "async2sync"
+    echo "opt_clean"
+    for target in $targets; do
+      echo "sat -seq 1 -prove $target 1 -timeout $seconds -verify"
+    done
+  } > "$work/time_flags$station.ys"
+done
 
-# Look-ahead invariant of the station-3 window (mutant 95)
+# Look-ahead invariant of each window (mutants 94, 19 and 23)
 # The base proves every group of the invariant in the first cycle, which is in reset. Each step proves one group
-# after a cycle in which every group holds, from any state, so the init value of first is dropped there.
+# after a cycle in which every group holds, from any state, so the init value of first is dropped there. The time
+# flags of the window are cut, and so is the other window.
 ahead_prologue() {
-  flags="w:u_window.gen_station?1?.gen_entry?*?.flags w:u_window.gen_station?1?.head_flags"
-  flags="$flags w:u_window.gen_station?1?.head_next_flags"
-  station0="w:u_window.gen_station?0?.data_bits w:u_window.gen_station?0?.valid_bits"
-  station0="$station0 w:u_window.gen_station?0?.later_bits w:u_window.gen_station?0?.coincident_bits"
-  station0="$station0 w:u_window.gen_station?0?.seed_col_* w:u_window.gen_station?0?.seed_row_*"
-  unused="w:u_window.gen_station?1?.coincident_bits w:u_window.gen_station?1?.seed_col_*"
-  unused="$unused w:u_window.gen_station?1?.seed_row_* w:u_window.compare_match? w:u_window.compare_seed"
-  echo "read_slang $cell $rtl/btt_window.sv $here/ahead_count_proof.sv --top ahead_count_proof"
+  local station=$1
+  local window=$(( station == 1 ? 0 : 1 ))
+  local other=$(( 1 - window ))
+  local flags="w:u_window.gen_station?$window?.gen_entry?*?.flags w:u_window.gen_station?$window?.head_flags"
+  flags="$flags w:u_window.gen_station?$window?.head_next_flags"
+  local cut="w:u_window.gen_station?$other?.data_bits w:u_window.gen_station?$other?.valid_bits"
+  cut="$cut w:u_window.gen_station?$other?.later_bits w:u_window.gen_station?$other?.coincident_bits"
+  cut="$cut w:u_window.gen_station?$other?.seed_col_* w:u_window.gen_station?$other?.seed_row_*"
+  local unused="w:u_window.gen_station?$window?.coincident_bits w:u_window.gen_station?$window?.seed_col_*"
+  unused="$unused w:u_window.gen_station?$window?.seed_row_* w:u_window.compare_match? w:u_window.compare_seed"
+  echo "read_slang $cell $rtl/btt_window.sv $here/ahead_count_proof.sv --top ahead_count_proof -G STATION=$station"
   unit_passes ahead_count_proof
   echo "select -assert-count 19 $flags"
   echo "cutpoint $flags"
-  echo "cutpoint $station0 $unused"
+  echo "cutpoint $cut $unused"
   echo "async2sync"
   echo "opt_clean"
   echo "chformal -lower"
 }
 
-{
-  ahead_prologue
-  echo "sat -seq 1 -set-assumes -prove holds 7'b1111111 -timeout $seconds -verify"
-} > "$work/ahead_base.ys"
-
-for group in 0 1 2 3 4 5 6; do
-  case $group in
-    1) targets=$(for entry in $(seq 0 16); do echo "detail1[$entry]"; done) ;;
-    4) targets=$(for entry in $(seq 0 15); do echo "detail4[$entry]"; done) ;;
-    *) targets="holds[$group]" ;;
-  esac
+for station in 1 3; do
   {
-    ahead_prologue
-    echo "setattr -unset init w:first"
-    for target in $targets; do
-      echo "sat -seq 2 -set-assumes -set-at 1 holds 7'b1111111 -prove $target 1 -prove-skip 1" \
-           "-timeout $seconds -verify"
-    done
-  } > "$work/ahead_step$group.ys"
+    ahead_prologue $station
+    echo "sat -seq 1 -set-assumes -prove holds 7'b1111111 -timeout $seconds -verify"
+  } > "$work/ahead${station}_base.ys"
+
+  for group in 0 1 2 3 4 5 6; do
+    case $group in
+      1) targets=$(for entry in $(seq 0 16); do echo "detail1[$entry]"; done) ;;
+      2) targets=$(for entry in $(seq 0 16); do echo "detail2[$entry]"; done) ;;
+      3) targets=$(for entry in $(seq 4 16); do echo "detail3[$entry]"; done) ;;
+      4) targets=$(for entry in $(seq 0 15); do echo "detail4[$entry]"; done) ;;
+      *) targets="holds[$group]" ;;
+    esac
+    {
+      ahead_prologue $station
+      echo "setattr -unset init w:first"
+      for target in $targets; do
+        echo "sat -seq 2 -set-assumes -set-at 1 holds 7'b1111111 -prove $target 1 -prove-skip 1" \
+             "-timeout $seconds -verify"
+      done
+    } > "$work/ahead${station}_step$group.ys"
+  done
 done
 
-# Look-ahead flag against the mutant (mutant 95)
+# Look-ahead flag against the mutant (mutant 94)
 {
-  echo "read_slang $cell $rtl/btt_window.sv $work/btt_window_mutant.sv $here/window_link_proof.sv" \
+  echo "read_slang $cell $rtl/btt_window.sv $work/btt_window_mutant94.sv $here/window_link_proof.sv" \
        "--top window_link_proof"
   unit_passes window_link_proof
   echo "async2sync"
   echo "opt_clean"
   echo "chformal -lower"
+  echo "select -assert-min 1 t:\$assert"
   echo "sat -seq 1 -prove-asserts -set-assumes -timeout $seconds -verify"
 } > "$work/window_link.ys"
 
+# Later flag of one entry against the mutant (mutants 19 and 23)
+flag_link() {
+  local station=$1
+  local entry=$2
+  local number=$3
+  {
+    echo "read_slang $cell $rtl/btt_window.sv $work/btt_window_mutant$number.sv $here/flag_link_proof.sv" \
+         "--top flag_link_proof -G STATION=$station -G ENTRY=$entry"
+    unit_passes flag_link_proof
+    echo "async2sync"
+    echo "opt_clean"
+    echo "chformal -lower"
+    echo "select -assert-min 1 t:\$assert"
+    echo "sat -seq 1 -prove-asserts -set-assumes -timeout $seconds -verify"
+  } > "$work/flag_link$station.ys"
+}
+
+flag_link 3 15 19
+flag_link 1 10 23
+
 # Run the proofs, four at a time
-# The lemmas and the look-ahead invariant read no mutant, so the bad run leaves them out.
-ahead="ahead_base ahead_step0 ahead_step1 ahead_step2 ahead_step3 ahead_step4 ahead_step5 ahead_step6"
-proofs="output_load reset_outputs stall_copy time_flags window_link $ahead"
+# The two longest proofs start first. The lemmas and the look-ahead invariants read no mutant, so the bad run
+# leaves them out.
+proofs="stall_copy output_load reset_outputs time_flags1 time_flags3 window_link flag_link1 flag_link3"
+for station in 1 3; do
+  proofs="$proofs ahead${station}_base"
+  for group in 0 1 2 3 4 5 6; do
+    proofs="$proofs ahead${station}_step$group"
+  done
+done
 if [ "$variant" = bad ]; then
-  proofs="output_load stall_copy window_link"
+  proofs="stall_copy output_load window_link flag_link1 flag_link3"
 fi
 for proof in $proofs; do
   while [ "$(jobs -rp | wc -l)" -ge "$jobs_max" ]; do
@@ -189,11 +250,15 @@ done
 wait
 
 # Judge each proof
-# A proof passes only on exit code 0 and a SUCCESS line; a failure, time-out or crash fails it.
+# A proof passes only on exit code 0 and one SUCCESS line for each sat command. A failure, time-out or crash fails it.
 verdict() {
   local proof=$1
   local line
-  if [ "$(cat "$work/$proof.rc" 2> /dev/null)" = "0" ] && grep -q "SUCCESS!" "$work/$proof.log"; then
+  local expected
+  local found
+  expected=$(grep -c "^sat " "$work/$proof.ys")
+  found=$(grep -c "SUCCESS!" "$work/$proof.log" 2> /dev/null)
+  if [ "$(cat "$work/$proof.rc" 2> /dev/null)" = "0" ] && [ "$found" = "$expected" ]; then
     line=$(grep "SUCCESS!" "$work/$proof.log" | tail -1)
     echo "run.sh: $proof proven: $line"
     return 0
@@ -208,6 +273,22 @@ verdict() {
   return 1
 }
 
+# Judge a bad proof
+# It fails as expected only with a counterexample, so a crash or a time-out leaves the bad run incomplete.
+incomplete=0
+counterexample() {
+  local proof=$1
+  local line
+  line=$(grep -hE "model found.*FAIL!" "$work/$proof.log" 2> /dev/null | tail -1)
+  if [ "$(cat "$work/$proof.rc" 2> /dev/null)" = "1" ] && [ -n "$line" ]; then
+    echo "run.sh: $proof has a counterexample: $line"
+    return 0
+  fi
+  echo "run.sh: $proof gave no counterexample"
+  incomplete=1
+  return 1
+}
+
 failures=0
 report() {
   local number=$1
@@ -215,7 +296,12 @@ report() {
   local proof
   local passed=1
   for proof in "$@"; do
-    verdict "$proof" || passed=0
+    if ! verdict "$proof"; then
+      passed=0
+      if [ "$variant" = bad ]; then
+        counterexample "$proof"
+      fi
+    fi
   done
   if [ "$passed" = 1 ]; then
     echo "PASS mutant $number"
@@ -225,15 +311,29 @@ report() {
   fi
 }
 
+ahead1="ahead1_base ahead1_step0 ahead1_step1 ahead1_step2 ahead1_step3 ahead1_step4 ahead1_step5 ahead1_step6"
+ahead3="ahead3_base ahead3_step0 ahead3_step1 ahead3_step2 ahead3_step3 ahead3_step4 ahead3_step5 ahead3_step6"
 if [ "$variant" = bad ]; then
   report 5 output_load
   report 13 stall_copy
-  report 95 window_link
+  report 94 window_link
+  report 19 flag_link3
+  report 23 flag_link1
 else
   report 5 output_load
   report 13 reset_outputs stall_copy
-  report 95 time_flags window_link $ahead
+  report 94 time_flags3 window_link $ahead3
+  report 19 time_flags3 flag_link3 $ahead3
+  report 23 time_flags1 flag_link1 $ahead1
 fi
 
-echo "run.sh: $failures of 3 mutants failed ($variant), logs in $work"
+count=$(echo $mutants | wc -w)
+echo "run.sh: $failures of $count mutants failed ($variant), logs in $work"
+if [ "$variant" = bad ]; then
+  if [ "$failures" = "$count" ] && [ "$incomplete" = 0 ]; then
+    exit 1
+  fi
+  echo "run.sh: bad run not complete, or a bad mutant passed, so it does not count as failing"
+  exit 0
+fi
 [ "$failures" = 0 ]

@@ -1,6 +1,8 @@
-// Station-3 time flags against offsets
+// Time flags of one window against offsets
 
-module time_flag_proof (
+module time_flag_proof #(
+  parameter int STATION = 3
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_en,
@@ -24,6 +26,13 @@ module time_flag_proof (
   localparam int AHEAD_LIMIT = 4 * 8000;
   localparam int STEP_LIMIT = 8000;
   localparam int RETIRE_LIMIT = -4096;
+
+  // Station 1 is window 0 of btt_window, station 3 is window 1
+  localparam int WINDOW = STATION == 1 ? 0 : 1;
+
+  if (STATION != 1 && STATION != 3) begin : g_station_check
+    $error("STATION must be 1 or 3");
+  end
 
   logic                     seed_head_pop;
   logic                     outer1_head_pop;
@@ -89,15 +98,25 @@ module time_flag_proof (
 
   assign seed_time = u_window.seed_data[31:16];
   assign next_seed_time = seed_head_data[31:16];
-  assign head_time = outer3_head_data[31:16];
+  assign head_time = STATION == 1 ? outer1_head_data[31:16] : outer3_head_data[31:16];
   assign bounds_set = u_window.seed_after_bound == {1'b0, seed_time[7:0]} + {1'b0, time_half} + 9'd1
                     && u_window.seed_before_bound == {1'b0, seed_time[7:0]} + 9'd256 - {1'b0, time_half};
 
+  // Check the flags one set at a time
+  // run.sh proves each bit of head_agrees and entry_agrees on its own, because the solver takes minutes on all of
+  // them at once and about a second on each.
+  (* keep *) logic [1:0]         head_agrees;
+  (* keep *) logic [ENTRIES-1:0] entry_agrees;
+
   always_comb begin
-    assert (u_window.gen_station[1].head_next_flags == offset_flags(head_time, next_seed_time, time_half));
-    if (bounds_set) begin
-      assert (u_window.gen_station[1].head_flags == offset_flags(head_time, seed_time, time_half));
-    end
+    head_agrees[0] = u_window.gen_station[WINDOW].head_next_flags == offset_flags(head_time, next_seed_time, time_half);
+    head_agrees[1] = !bounds_set
+                  || u_window.gen_station[WINDOW].head_flags == offset_flags(head_time, seed_time, time_half);
+  end
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    assign entry_agrees[i] = u_window.gen_station[WINDOW].gen_entry[i].flags
+                          == offset_flags(u_window.gen_station[WINDOW].data_bits[i][31:16], next_seed_time, time_half);
   end
 
   // Check the modular identities that the look-ahead proof assumes
@@ -108,25 +127,19 @@ module time_flag_proof (
     return 20'(signed'(difference));
   endfunction
 
-  logic signed [19:0] difference_sum;
-  logic signed [19:0] step_sum;
+  function automatic logic in_range(input logic signed [19:0] value);
+    return value >= -20'sd32768 && value <= 20'sd32767;
+  endfunction
+
+  logic signed [19:0]    difference_sum;
+  logic signed [19:0]    step_sum;
+  (* keep *) logic [1:0] identities;
 
   always_comb begin
     difference_sum = offset(head_time, seed_time) - offset(next_seed_time, seed_time);
-    if (difference_sum >= -20'sd32768 && difference_sum <= 20'sd32767) begin
-      assert (offset(head_time, next_seed_time) == difference_sum);
-    end
     step_sum = offset(next_seed_time, seed_time) + offset(head_time, next_seed_time);
-    if (step_sum >= -20'sd32768 && step_sum <= 20'sd32767) begin
-      assert (offset(head_time, seed_time) == step_sum);
-    end
-  end
-
-  for (genvar i = 0; i < 17; i++) begin : g_entry
-    always_comb begin
-      assert (u_window.gen_station[1].gen_entry[i].flags
-              == offset_flags(u_window.gen_station[1].data_bits[i][31:16], next_seed_time, time_half));
-    end
+    identities[0] = !in_range(difference_sum) || offset(head_time, next_seed_time) == difference_sum;
+    identities[1] = !in_range(step_sum) || offset(head_time, seed_time) == step_sum;
   end
 
 endmodule
