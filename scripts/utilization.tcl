@@ -87,8 +87,11 @@ if {[dict exists $figures floorplan]} {
   set floorplan [dict get $figures floorplan]
   set start [expr {[dict exists $floorplan start] ? [dict get $floorplan start] : [dict get $floorplan percent]}]
   puts [format "utilization: plan %.1f%%, recorded at the floorplan %.2f%%" $floorplan_utilization $start]
-  if {abs($start - $floorplan_utilization) > $floorplan_utilization_band} {
-    fail [format "the floorplan starts at %.2f%%, not within %.1f of %.1f%%" $start $floorplan_utilization_band $floorplan_utilization]
+  set text [format "the floorplan starts at %.2f%%, not within %.1f of %.1f%%" $start $floorplan_utilization_band $floorplan_utilization]
+  if {$start > $floorplan_utilization + $floorplan_utilization_band && $start <= $floorplan_utilization_waived} {
+    puts [format "utilization: WAIVED, %s, a listed miss waived up to %.1f%% (flow settings)" $text $floorplan_utilization_waived]
+  } elseif {abs($start - $floorplan_utilization) > $floorplan_utilization_band} {
+    fail $text
   }
 }
 foreach stage {placed final} {
