@@ -109,7 +109,7 @@ ci: cases-check
 # Full sign-off, outside CI
 # The own checks read the parasitics that the sign-off run extracts, so they come
 # after it, and run whatever its verdict.
-.PHONY: scan-check-final power-sources-check views-check
+.PHONY: scan-check-final power-sources-check views-check ir-map
 signoff: final views
 	@mkdir -p $(BUILD)
 	$(SIGNOFF) run $(CONFIG) --record 2>&1 | tee $(BUILD)/signoff.log; \
@@ -128,6 +128,11 @@ views-check: views
 power-sources-check: final
 	SOURCES_DB=$(FLOW_BUILD)/6_final.odb SOURCES_OUT=$(BUILD)/power-sources.toml $(OWN_OPENROAD) scripts/power_sources.tcl
 	diff <(grep -v "^#" signoff/yildun_btt.power.toml) <(grep -v "^#" $(BUILD)/power-sources.toml) && echo "power sources: the committed feed points match the final grid"
+
+# Map of the sign-off IR drop, both rails on one scale
+ir-map:
+	$(PYTHON) scripts/ir_map.py --vdd $(BUILD)/signoff/yildun_btt/ir/VDD.voltage.csv \
+	  --vss $(BUILD)/signoff/yildun_btt/ir/VSS.voltage.csv --out $(BUILD)/ir_map.png
 
 clean:
 	rm -rf $(BUILD)/*
