@@ -8,7 +8,8 @@ the specification (*Yildun-BTT specification*). A second reading of the plan
 and the requirements gave the findings R-1 to R-4. Reading the first routed layout
 (run r03) and its flow gave the findings P-1 to P-6, which changed the clock
 structure and three paths of the RTL. The paths of the full sign-off runs r07
-and r09 gave P-7 to P-10, which changed the flow.
+and r09 gave P-7 to P-10, which changed the flow, and those of r11 and r12 gave
+P-11, which changed the window's compare logic after the RTL freeze.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -144,4 +145,8 @@ and r09 gave P-7 to P-10, which changed the flow.
      - minor
      - Each leaf buffer that drives only registers moves to their centroid, with the tree's dummy loads.
      - r09: worst clock-pin slew 111 ps at the typical corner
-
+   * - P-11
+     - The window's compare of every entry with the next seed missed setup at sign-off by 0.061 ns (r11) and 0.091 ns (r12). The low-byte difference was compared with the half-width only after the subtraction's carry, and synthesis shared one high-byte subtractor whose carry-in waited for the borrow, so three carry chains ran in series.
+     - serious
+     - The low byte is compared with each bound in one carry-save sum of hit, inverted seed and inverted bound, and each high-byte difference gets its own flags before the borrow selects between them. A Yosys SAT miter, run once on the change and not kept in CI, proved the new flag functions equal to the old ones for every input.
+     - r13: the seed-compare paths hold +0.209 ns at global route (r12: -0.625 ns) and setup passes at sign-off by +0.025 ns; the noise run's edge hits catch a bound bit stuck in one entry

@@ -139,3 +139,13 @@ of its name.
      - 0 (sign-off drc passes)
      - not counted
      - not counted
+   * - r13_compare_rewrite
+     - 5b0b468, clean checkout
+     - GDS, views, full sign-off, own checks
+     - +0.025 flow, +0.025 sign-off
+     - 0 sign-off
+     - +0.040 sign-off
+     - 0
+     - 0 (sign-off drc passes)
+     - 41,644 final
+     - 686,861 final
