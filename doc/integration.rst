@@ -161,7 +161,7 @@ and position in the block's coordinates:
      - 7
 
 This gives 192 feed points on ``VDD`` and 168 on ``VSS``. The static drop at
-the workload's power is 0.16% of the supply on the worse rail (0.157% on VSS, 0.162% on VDD), against
+the workload's power is 0.16% of the supply on the worse rail (0.162% on VSS, 0.159% on VDD), against
 the specification's limit of 3%, which the block takes whole. The figure comes
 from the sign-off check ``ir`` on the final database. Place each instance so
 that your straps fall on these positions. If your grid has another pitch or
@@ -170,8 +170,8 @@ phase, generate the feed points for it with
 die's lower edge, VSS half a pitch above) and run the check ``ir`` again,
 because a coarser grid raises the drop.
 
-The standard cells draw 47.9 mW under the sustained workload
-and 4.3 mW when idle, at the slow corner, and the SRAMs 23.8 mW under the
+The standard cells draw 50.3 mW under the sustained workload
+and 4.1 mW when idle, at the slow corner, and the SRAMs 23.8 mW under the
 workload. Both come from
 ``make idle-power`` on the final database with its parasitics.
 
@@ -196,18 +196,18 @@ balanced by the chip's tree. The measured figures come from
      - max
      - skew at the registers
    * - ``clk``
-     - 1.504 ns
-     - 1.760 ns
-     - 2.087 ns
-     - 0.583 ns
+     - 1.512 ns
+     - 1.736 ns
+     - 2.054 ns
+     - 0.542 ns
    * - ``cfg_clk``
-     - 0.871 ns
-     - 0.915 ns
-     - 0.961 ns
-     - 0.090 ns
+     - 0.898 ns
+     - 0.952 ns
+     - 1.008 ns
+     - 0.110 ns
 
 The latest ``clk`` sinks are the stall register copies, which are clocked about
-0.35 ns late on purpose. Port registers stay within 0.32 ns of the mean at the
+0.3 ns late on purpose. Port registers stay within 0.31 ns of the mean at the
 slow corner.
 
 To balance the four instances, build your tree so that the four ``clk`` pins
@@ -280,9 +280,9 @@ and for other wires only where they leave the straps' positions free.
 Figures
 -------
 
-The figures in these notes come from the full run r11 (commit 0458d98, RTL of
-commit 2fdf797), which built the views: the drop from the sign-off check
-``ir``, the power from ``make idle-power`` at the slow corner with extracted
-parasitics, the insertion delay from ``make clock-report``, and the chain
-lengths from the scan stitching of that run. The block is not signed off: its
-setup and electrical misses are listed in the README.
+The figures in these notes come from the full run r15 of release 1.0 (a clean
+checkout of commit 7704ee4), which built the views: the drop from the sign-off
+check ``ir``, the power from ``make idle-power`` at the slow corner with
+extracted parasitics, the insertion delay from ``make clock-report``, and the
+chain lengths from the scan stitching of that run. The block is signed off:
+``signoff`` gave SIGNOFF PASS on that run.

@@ -508,8 +508,11 @@ was sized from 53% starting utilization of the first full-size netlist,
 counting the macros and the synthesized standard cells, and the outline is now
 fixed: a die of 1823.52 x 1149.12 um (2,095,443 um\ :sup:`2`) with a core of
 1803.36 x 1126.44 um, inset by 10.08 um at the sides and 11.34 um at the top
-and bottom, whole sites and rows. The netlist of the frozen RTL starts at
-53.4% of that core.
+and bottom, whole sites and rows. The netlist of the frozen RTL started at
+53.4% of that core. The window compare was rewritten after the freeze to meet
+setup (design review P-11), and its netlist starts at 54.98%. The outline
+stays as fixed at the freeze, and the utilization and floorplan checks report
+that figure as a waived miss up to 55.0%.
 
 .. list-table:: Regions
    :header-rows: 1

@@ -149,3 +149,13 @@ of its name.
      - 0 (sign-off drc passes)
      - 41,644 final
      - 686,861 final
+   * - r15_release
+     - 7704ee4, clean checkout
+     - GDS, views, full sign-off (SIGNOFF PASS), own checks
+     - +0.025 flow, +0.025 sign-off
+     - 0 sign-off
+     - +0.040 sign-off
+     - 0
+     - 0 (sign-off drc passes)
+     - 41,644 final
+     - 686,861 final

@@ -6,16 +6,16 @@ yildun_btt,bench_idle_end_ns,14930.4
 yildun_btt,bench_seed_to_track_cycles,7
 yildun_btt,bench_workload_begin_ns,13473.4
 yildun_btt,bench_workload_end_ns,29185.8
-yildun_btt,cell_area_um2,652324
+yildun_btt,cell_area_um2,686861
 yildun_btt,core_area_um2,2.03138e+06
 yildun_btt,die_area_um2,2.09544e+06
-yildun_btt,excepted_endpoints,3320
+yildun_btt,excepted_endpoints,3338
 yildun_btt,exceptions,16
-yildun_btt,hold_slack_ns,0.019552
+yildun_btt,hold_slack_ns,0.040295
 yildun_btt,max_delays_ns,47.142
 yildun_btt,period_ns,7.142
-yildun_btt,power_mw,85.9042
-yildun_btt,setup_slack_ns,-0.061454
-yildun_btt,synth_cells,37459
-yildun_btt,timed_endpoints,21803
-yildun_btt,wire_length_um,2.13821e+06
+yildun_btt,power_mw,88.7233
+yildun_btt,setup_slack_ns,0.024648
+yildun_btt,synth_cells,42950
+yildun_btt,timed_endpoints,21812
+yildun_btt,wire_length_um,2.2838e+06
