@@ -8,7 +8,9 @@ report (design review P-11): the window compares every entry with the next
 seed through one carry-save sum per bound, and each high-byte difference gets
 its own flags before the borrow selects. The flow scripts are those of r12.
 
-.. image:: r13_final.png
+.. image:: r15_final.png
+
+The picture is r15's, whose layout file is byte for byte the one r13 made.
 
 Stage times
 -----------
