@@ -10,6 +10,8 @@ and the requirements gave the findings R-1 to R-4. Reading the first routed layo
 structure and three paths of the RTL. The paths of the full sign-off runs r07
 and r09 gave P-7 to P-10, which changed the flow, and those of r11 and r12 gave
 P-11, which changed the window's compare logic after the RTL freeze.
+Testing the spill start of the released block gave E-1, which release 1.1
+fixes by a functional ECO on the routed release 1.0 block.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -150,3 +152,8 @@ P-11, which changed the window's compare logic after the RTL freeze.
      - serious
      - The low byte is compared with each bound in one carry-save sum of hit, inverted seed and inverted bound, and each high-byte difference gets its own flags before the borrow selects between them. A Yosys SAT miter, run once on the change and not kept in CI, proved the new flag functions equal to the old ones for every input.
      - r13: the seed-compare paths hold +0.209 ns at global route (r12: -0.625 ns) and setup passes at sign-off by +0.025 ns; the noise run's edge hits catch a bound bit stuck in one entry
+   * - E-1
+     - At a spill start stations 1 and 3 delivered while station 2 was quiet, until the oldest waiting hit lay more than 2\ :sup:`15` LSB before the first seed. Its signed difference read as later, so the first seeds of the spill were compared with empty windows and lost their tracks. With station 1 quiet instead, old seeds waited until station-1 hits far after them arrived, which read as stale and were dropped. Release 1.0's specification excluded the case only by an assumption that its operating conditions do not imply.
+     - serious
+     - With no seed in the block, a ring head four or more blocks of 4096 LSB behind the newest hit of its station (always from 16384 LSB on) is retired without entering the window, and an empty outer ring completes a seed four or more blocks behind the newest seed. A first version compared full 16-bit differences and missed setup by 1.1 ns after repair on the routed block, so the rules compare block numbers (*Yildun-BTT specification*, *Spill start*). Made as a functional ECO on the routed release 1.0 block, release 1.1.
+     - the ``wrap`` run's five spill-start spills, which fail on release 1.0 (r16) and pass on release 1.1; sign-off of release 1.1 (r17)

@@ -306,6 +306,10 @@ Where requests meet
      - A candidate meets the store as it stands in the cycle of its compare, which comes at least 6 cycles after the candidate's transfer. A track enters the store 6 cycles after its seed's compare when nothing stalls. If the station ports have been idle for 64 cycles before the candidate's transfer and no flush runs, the candidate meets exactly the newest 12 tracks of the seeds compared so far. Otherwise a track accepted within that time may or may not be met. In every case a record pairs the candidate with a track that is in range and was accepted in the current spill, each candidate gives at most one record, and records keep the candidates' order.
    * - a flush and traffic
      - The ready outputs fall in the cycle after the flush request reaches the core. Words transferred before that belong to the ending spill and are processed. Station-1 and station-3 hits still in their rings when the pipeline has drained are discarded, because no seed of this spill can pair with them.
+   * - outer hits waiting with no seed, at a spill start
+     - While the seed register and ring 2 are empty, a station-1 or station-3 hit at its ring's head that lies four or more blocks of 4096 LSB behind the newest hit accepted on its station is retired (always from 16384 LSB behind on, never below 12289 LSB): it is counted in HITS1 or HITS3, forms no triplet and is never taken for a later hit. Hits behind it are kept. Which old hits are retired can depend on when the first seed arrives, but within the operating conditions the triplets, tracks and records cannot (*Yildun-BTT specification*, *Spill start*).
+   * - seeds waiting with no outer hit, at a spill start
+     - A seed whose outer station has an empty ring is compared without waiting for that station's later hit once the newest seed accepted lies four or more blocks of 4096 LSB after it. It is counted in SEEDS and pairs only with the hits already in the window.
    * - a configuration access and a core reset
      - Configuration-side registers answer as usual. A core-side access that the core has not yet served when its reset starts is not acknowledged until the reset has ended. One that the core served just before its reset may be acknowledged during it, with the value from before the reset. A table write that meets the start of a core reset may be carried out twice, which leaves the same contents. A counter read served after the reset returns the count since the reset.
    * - a configuration access and a configuration reset

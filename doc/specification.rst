@@ -53,9 +53,7 @@ keeps to them.
 * The hits of each station arrive in time order, so ``diff(next, previous) >= 0``.
 * Within a spill, two consecutive hits of one station are at most 8000 LSB
   (800 ns) apart, and hits that reach the block within 64 cycles of each other
-  lie within 8000 LSB of each other. With four look-ahead entries, a window
-  entry then never lies more than ``4 * 8000 + T_HALF`` LSB ahead of its seed,
-  which is less than 32768.
+  lie within 8000 LSB of each other.
 * Candidates arrive in time order, and within 8000 LSB of the tracks that they
   are meant to meet.
 * A spill ends with a flush (CTRL.FLUSH). The next spill may start at any time
@@ -75,9 +73,10 @@ are the outer stations. For a seed ``s`` and an outer station, a hit ``h`` is
 
 The outer hits that can pair with seed ``s`` are the ``WINDOW_DEPTH`` newest
 hits of that station that are not later than ``s``, counting only hits that
-arrived since the last flush. Because the hits are in time order, this set
-depends only on the three hit sequences, never on back-pressure, stalls or
-arrival cycles.
+arrived since the last flush and were not retired at a spill start (see
+*Spill start* below). Because the hits are in time order, this set depends
+only on the three hit sequences, never on back-pressure, stalls or arrival
+cycles, except through that retirement.
 
 An outer hit ``h`` matches seed ``s`` when all of these hold:
 
@@ -210,6 +209,61 @@ it depends only on the times, never on stall timing. With seeds at
 most 8000 LSB apart, an entry is retired before its difference can reach
 -32768. A flush empties the windows and the track store as well.
 
+Spill start
+~~~~~~~~~~~
+
+Nothing orders the first hits of the three stations in a spill. Stations 1
+and 3 can deliver while station 2 is quiet, so that their hits wait in the
+rings for the first seed, and seeds can wait in ring 2 while station 1 or 3 is
+quiet. The waiting side can then lie more than 2\ :sup:`15` LSB behind the
+other, where its signed difference has the wrong sign, and an old hit would be
+taken for a later one. Two rules keep such a hit or seed from being compared
+across the wrap. Both count blocks of 4096 LSB, the time's bits 15 to 12, and
+``blocks(a, b) = (a[15:12] - b[15:12]) mod 16`` is the number of blocks by
+which time ``a`` lies after time ``b``:
+
+* While no seed is in the block (the seed register and ring 2 are empty), the
+  head hit of ring 1 or ring 3 is retired when
+  ``blocks(t_newest, t_head) >= 4``, where ``t_newest`` is the newest hit
+  accepted on its station. A retired hit leaves the ring without entering the
+  window, so it forms no triplet, takes no window place and is never taken for
+  a later hit. HITS1 and HITS3 count it as accepted.
+* An outer station is also complete for the seed in the seed register when its
+  ring is empty and ``blocks(t_newest_seed, t_seed) >= 4``, where
+  ``t_newest_seed`` is the newest station-2 hit accepted. The test is
+  registered, so it applies from the seed's second cycle in the register and
+  uses the newest seed of one cycle before. The seed is then compared with the
+  window as it stands.
+
+A hit or seed that lies 16384 LSB or more behind the newest is therefore always
+retired or completed, one that lies less than 12289 LSB behind never, and one
+in between according to its block. Only the block numbers are compared, so that
+each test is a 4-bit subtraction, and the seed test is registered because the
+seed completion is on the block's critical path.
+
+Within the operating conditions neither rule changes a triplet that could
+form. A retired hit lies at least 12289 LSB behind a hit of its station that
+reached the block before every seed still to come, and a seed that reaches the
+block within 64 cycles of that hit, or of a later one of the station, lies at
+most 8000 LSB before it, so more than ``T_HALF`` after the retired hit.
+Likewise, an outer hit that reaches the block within 64 cycles of the newest
+seed, or of a later one, is later than a seed that lies 12289 LSB behind it. No
+hit behind a retired one is lost, because retirement stops at the first head
+hit whose block lies less than four blocks behind the newest, and the hits that
+stay lie at most 16383 LSB behind the newest.
+
+The operating conditions relate hits only where they reach the block within 64
+cycles of each other. Where a seed reaches the block while its outer station
+has delivered nothing for 64 cycles and delivers nothing for 64 cycles after
+it, or an outer station's first hit comes more than 64 cycles away from every
+seed, the block compares them by their signed 16-bit differences as usual. A
+hit and a seed that then lie more than 2\ :sup:`15` LSB apart are still
+compared across the wrap. The same holds for a hit that follows four
+look-ahead entries spaced 8000 LSB apart, which can lie more than
+2\ :sup:`15` LSB ahead of its seed. Release 1.0 has neither rule, and there
+the first seeds of a spill lose their tracks once the oldest waiting hit lies
+more than 2\ :sup:`15` LSB behind them (run r16).
+
 Flush
 ~~~~~
 
@@ -289,7 +343,9 @@ can pair with. Each window holds ``N = D + A + 1`` entries, where
 Each window is a shift register, position 0 newest. An outer hit moves from
 its ring's head into its window, at most one per cycle, when all of these hold:
 the seed register is full, the upstream hold is low, and either the hit is not
-later than the seed, or fewer than ``A`` valid entries are later than the seed. With
+later than the seed, or fewer than ``A`` valid entries are later than the seed.
+While no seed is in the block, the head hit can instead be retired as
+*Spill start* describes, and then leaves its ring without entering. With
 ``later[i]`` the later flag of position ``i``, which is 0 for an empty or
 retired entry, only the ``D`` newest entries that are not later take part in the
 compare, which reduces to
@@ -302,8 +358,9 @@ so an entry beyond them, including the spare one, never matches.
 
 A seed is compared in the first cycle in which both outer stations are
 complete. An outer station is complete when its window holds a hit later than
-the seed, when its head hit is later than the seed, or when a flush is running
-and its ring is empty. The first condition matters for a sparse station whose
+the seed, when its head hit is later than the seed, when a flush is running and
+its ring is empty, or when its ring is empty and the newest seed lies four or
+more blocks of 4096 LSB after the seed. The first condition matters for a sparse station whose
 later hit has already moved into the window as a look-ahead entry, leaving
 its ring empty.
 
