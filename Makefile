@@ -44,6 +44,10 @@ mutant-proofs-bad:
 # Physical flow stages
 -include flow/flow.mk
 
+# Release 1.1, a functional ECO on the release 1.0 block
+ECO1_CONFIG := signoff/yildun_btt_eco1.toml
+-include flow/eco1.mk
+
 # Checks on the placed database
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB)
@@ -105,16 +109,55 @@ ci: cases-check
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) scan-check
+	$(MAKE) ci-eco1
+
+# The same checks on the patched sources of release 1.1
+.PHONY: ci-eco1
+ci-eco1: eco1-source
+	cd $(ECO1_SOURCE) && $(FLOW_ROOT)/scripts/check_cases.sh
+	$(SIGNOFF) run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants
+	XPROP_RTL=$(ECO1_SOURCE)/rtl XPROP_OUT=$(BUILD)/eco1/xprop scripts/xprop_sim.sh
+	$(ECO1_SOURCE)/tests/stall_reach/run.sh
+	$(ECO1_SOURCE)/tests/latency/run.sh
+	$(ECO1_SOURCE)/tests/mutants/run.sh
+	! $(ECO1_SOURCE)/tests/mutants/run.sh --bad
 
 # Full sign-off, outside CI
-# The own checks read the parasitics that the sign-off run extracts, so they come
-# after it, and run whatever its verdict.
-.PHONY: scan-check-final power-sources-check views-check ir-map
-signoff: final views
+# Release 1.0 is rebuilt and signed off, then the release 1.1 ECO is made on its
+# routed block and signed off. The own checks read the parasitics that each
+# sign-off run extracts, so they come after it, and run whatever its verdict.
+.PHONY: scan-check-final power-sources-check views-check ir-map signoff-1.0 signoff-eco1 eco1-own-checks
+signoff:
+	$(MAKE) -k signoff-1.0 signoff-eco1; status=$$?; \
+	  grep -H "^SIGNOFF" $(BUILD)/signoff.log $(BUILD)/eco1/signoff.log; exit $$status
+
+signoff-1.0: final views
 	@mkdir -p $(BUILD)
 	$(SIGNOFF) run $(CONFIG) --record 2>&1 | tee $(BUILD)/signoff.log; \
 	  $(MAKE) -k own-checks scan-check-final power-sources-check views-check; own=$$?; \
 	  grep -q "^SIGNOFF PASS" $(BUILD)/signoff.log && test $$own -eq 0
+
+signoff-eco1: eco1-final eco1-views
+	@mkdir -p $(BUILD)/eco1
+	$(SIGNOFF) run $(ECO1_CONFIG) --record 2>&1 | tee $(BUILD)/eco1/signoff.log; \
+	  $(MAKE) -k eco1-own-checks; own=$$?; \
+	  grep -q "^SIGNOFF PASS" $(BUILD)/eco1/signoff.log && test $$own -eq 0
+
+# Own checks on the release 1.1 block
+# The idle and workload runs of the bench are the same in both releases, so the
+# idle power is simulated with the release 1.0 bench on the ECO netlist.
+ECO1_SIGNOFF = $(BUILD)/signoff/yildun_btt_eco1
+eco1-own-checks:
+	XPROP_RTL=$(BUILD)/eco1/src/rtl XPROP_OUT=$(BUILD)/eco1/xprop scripts/xprop_sim.sh
+	CLOCK_DB=$(BUILD)/eco1/flow/6_final.odb CLOCK_SPEF=$(ECO1_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(OWN_OPENROAD) scripts/clock_report.tcl
+	UTIL_PLACED=$(FLOW_BUILD)/5_place.odb UTIL_FINAL=$(BUILD)/eco1/flow/6_final.odb $(OWN_OPENROAD) scripts/utilization.tcl
+	POWER_DB=$(BUILD)/eco1/flow/6_final.odb POWER_SPEF=$(ECO1_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	  POWER_OUT=$(BUILD)/eco1/power POWER_WORK=$(BUILD)/eco1/power-work scripts/idle_power.sh
+	scripts/scan_shift_sim.sh $(BUILD)/eco1/flow/6_final.odb $(BUILD)/eco1/flow/scan_chains.txt $(BUILD)/eco1/flow/scan_sim_final
+	SOURCES_DB=$(BUILD)/eco1/flow/6_final.odb SOURCES_OUT=$(BUILD)/eco1/power-sources.toml $(OWN_OPENROAD) scripts/power_sources.tcl
+	diff <(grep -v "^#" signoff/yildun_btt.power.toml) <(grep -v "^#" $(BUILD)/eco1/power-sources.toml) && echo "power sources: the committed feed points match the release 1.1 grid"
+	VIEWS_DIR=$(abspath $(BUILD)/eco1/flow/views) $(OWN_OPENROAD) scripts/check_views.tcl
+	$${PYTHON_EXE:-python3} scripts/check_gds.py $(BUILD)/eco1/flow/views/yildun_btt.gds
 
 scan-check-final: final
 	scripts/scan_shift_sim.sh $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/scan_chains.txt $(FLOW_BUILD)/scan_sim_final
