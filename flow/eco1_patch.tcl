@@ -375,6 +375,15 @@ dict for {group members} $groups {
   }
   set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
   set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+
+  # Put one station's retire logic beside its admit driver
+  # The stall copy's hold arrives late and passes through this logic into the
+  # ring's pop, so its wires must be short there rather than at the registers.
+  foreach station {1 3} {
+    if {[lsort $group] eq [list station${station}_pop station${station}_pop_n]} {
+      lassign [[[[lindex [dict get $admit $station] 0] getFirstOutput] getInst] getLocation] x y
+    }
+  }
   puts "[llength $members] cells of group {$group} at ([microns $x], [microns $y]) um, from [llength $xs] cells"
   foreach inst $members {
     lappend changes "added [$inst getName] ([master_of $inst]): gate of eco/eco1_logic.v for {$group}"
