@@ -38,8 +38,15 @@ module eco1_logic (
   wire       seed_far;
   wire       seed_loaded;
   wire       seed_absent = ~seed_valid & ~|seed_held;
-  wire       station1_retire = seed_absent & ~hold & station1_head_valid & (station1_lag[3] | station1_lag[2]);
-  wire       station3_retire = seed_absent & ~hold & station3_head_valid & (station3_lag[3] | station3_lag[2]);
+  wire       station1_due = seed_absent & station1_head_valid & (station1_lag[3] | station1_lag[2]);
+  wire       station3_due = seed_absent & station3_head_valid & (station3_lag[3] | station3_lag[2]);
+  wire       station1_retire;
+  wire       station3_retire;
+
+  // Take the hold last
+  // The stall copy's hold arrives late, so it enters one gate beside each pop.
+  sg13g2_nor2b_2 u_station1_retire (.A(hold), .B_N(station1_due), .Y(station1_retire));
+  sg13g2_nor2b_2 u_station3_retire (.A(hold), .B_N(station3_due), .Y(station3_retire));
 
   // Join the retire terms at the admit nets
   // The admit signals arrive late, so each enters only the last gate.

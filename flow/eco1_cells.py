@@ -23,7 +23,7 @@ for number, (cell_name, cell) in enumerate(sorted(module["cells"].items())):
         if isinstance(bit, str):
             sys.exit("eco1_cells: constant %s on %s/%s, which the netlist change cannot take" % (bit, cell["type"], pin))
         pins += [pin, names.get(bit, "net%d" % bit)]
-    # Registers keep the names written in the gate list, which are those of the RTL's synthesis
+    # Named cells keep the names written in the gate list, registers those of the RTL's synthesis
     name = "eco1_%03d" % number if cell["hide_name"] else cell_name
     cells.append("{{%s} %s {%s}}" % (name, cell["type"], " ".join("{%s}" % item for item in pins)))
 
