@@ -123,23 +123,24 @@ ci-eco1: eco1-source
 	! $(ECO1_SOURCE)/tests/mutants/run.sh --bad
 
 # Full sign-off, outside CI
-# Release 1.0 is rebuilt and signed off, then the release 1.1 ECO is made on its
-# routed block and signed off. The own checks read the parasitics that each
-# sign-off run extracts, so they come after it, and run whatever its verdict.
+# Release 1.0 is rebuilt and signed off, and the release 1.1 ECO is made on its
+# routed block beside that sign-off and then signed off itself. The own checks
+# read the parasitics that each sign-off run extracts, so they come after it,
+# and run whatever its verdict. The two runs take turns at the record file.
 .PHONY: scan-check-final power-sources-check views-check ir-map signoff-1.0 signoff-eco1 eco1-own-checks
 signoff:
-	$(MAKE) -k signoff-1.0 signoff-eco1; status=$$?; \
+	$(MAKE) -k -j2 signoff-1.0 signoff-eco1; status=$$?; \
 	  grep -H "^SIGNOFF" $(BUILD)/signoff.log $(BUILD)/eco1/signoff.log; exit $$status
 
 signoff-1.0: final views
 	@mkdir -p $(BUILD)
-	$(SIGNOFF) run $(CONFIG) --record 2>&1 | tee $(BUILD)/signoff.log; \
+	flock $(BUILD)/record.lock $(SIGNOFF) run $(CONFIG) --record 2>&1 | tee $(BUILD)/signoff.log; \
 	  $(MAKE) -k own-checks scan-check-final power-sources-check views-check; own=$$?; \
 	  grep -q "^SIGNOFF PASS" $(BUILD)/signoff.log && test $$own -eq 0
 
 signoff-eco1: eco1-final eco1-views
 	@mkdir -p $(BUILD)/eco1
-	$(SIGNOFF) run $(ECO1_CONFIG) --record 2>&1 | tee $(BUILD)/eco1/signoff.log; \
+	flock $(BUILD)/record.lock $(SIGNOFF) run $(ECO1_CONFIG) --record 2>&1 | tee $(BUILD)/eco1/signoff.log; \
 	  $(MAKE) -k eco1-own-checks; own=$$?; \
 	  grep -q "^SIGNOFF PASS" $(BUILD)/eco1/signoff.log && test $$own -eq 0
 
