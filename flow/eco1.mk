@@ -10,7 +10,7 @@ ECO1_SOURCES = $(subst $(FLOW_ROOT)/rtl/,$(ECO1_SOURCE)/rtl/,$(FLOW_SOURCES))
 ECO1_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 ECO1_OPENROAD = cd $(FLOW_ROOT) && FLOW_DIR=$(ECO1_FLOW) $(OPENROAD_EXE) -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
-.PHONY: eco1-source eco1-synth eco1-cells eco1-patch eco1-repair eco1-gds eco1-final eco1-views
+.PHONY: eco1-source eco1-synth eco1-cells eco1-patch eco1-repair1 eco1-repair eco1-gds eco1-final eco1-views
 
 # Patched copy of the sources
 # The release 1.0 files stay as they are, so that make still rebuilds the
@@ -55,15 +55,22 @@ eco1-patch: final eco1-cells
 	$(call flow_stage,8_1_patch,$(abspath $(FLOW_DIR))/6_final.odb $(ECO1_FLOW)/eco1_cells.tcl $(FLOW_ROOT)/flow/eco1_patch.tcl $(FLOW_COMMON) $(FLOW_SDC),$(ECO1_FLOW)/8_1_patch.odb,\
 	  export ECO_BASE=$(abspath $(FLOW_DIR))/6_final.odb ECO_CELLS=$(ECO1_FLOW)/eco1_cells.tcl ECO_OUTPUT=8_1_patch && $(ECO1_OPENROAD) flow/eco1_patch.tcl)
 
-# Repair on the extracted routes, one round of the release 1.0 repair
+# Repair on the extracted routes, two rounds of the release 1.0 repair
+# In r17 one round left one endpoint at -0.003 ns, on a release 1.0 path that
+# the new load of the seed pop had slowed.
+eco1-repair1: private FLOW_BUILD = $(ECO1_FLOW)
+eco1-repair1: eco1-patch
+	$(call flow_stage,8_2_repair,$(ECO1_FLOW)/8_1_patch.odb $(FLOW_ROOT)/flow/eco.tcl $(FLOW_COMMON) $(FLOW_SDC),$(ECO1_FLOW)/8_2_repair.odb,\
+	  export ECO_INPUT=8_1_patch ECO_OUTPUT=8_2_repair && $(ECO1_OPENROAD) flow/eco.tcl)
+
 eco1-repair: private FLOW_BUILD = $(ECO1_FLOW)
-eco1-repair: eco1-patch
-	$(call flow_stage,8_2_repair,$(ECO1_FLOW)/8_1_patch.odb $(FLOW_ROOT)/flow/eco.tcl $(FLOW_COMMON) $(FLOW_SDC),$(ECO1_FLOW)/6_final.odb,\
-	  export ECO_INPUT=8_1_patch ECO_OUTPUT=6_final && $(ECO1_OPENROAD) flow/eco.tcl)
+eco1-repair: eco1-repair1
+	$(call flow_stage,8_3_repair,$(ECO1_FLOW)/8_2_repair.odb $(FLOW_ROOT)/flow/eco.tcl $(FLOW_COMMON) $(FLOW_SDC),$(ECO1_FLOW)/6_final.odb,\
+	  export ECO_INPUT=8_2_repair ECO_OUTPUT=6_final && $(ECO1_OPENROAD) flow/eco.tcl)
 
 eco1-gds: private FLOW_BUILD = $(ECO1_FLOW)
 eco1-gds: eco1-repair
-	$(call flow_stage,8_3_gds,$(ECO1_FLOW)/6_final.def $(FLOW_ROOT)/flow/gds.py,$(ECO1_FLOW)/6_final.gds,\
+	$(call flow_stage,8_4_gds,$(ECO1_FLOW)/6_final.def $(FLOW_ROOT)/flow/gds.py,$(ECO1_FLOW)/6_final.gds,\
 	  klayout -b -r $(FLOW_ROOT)/flow/gds.py -rd top_name=yildun_btt -rd def_file=$(ECO1_FLOW)/6_final.def \
 	    -rd lef_files="$(FLOW_LEFS)" -rd gds_files="$(FLOW_GDS)" -rd allow_empty="RM_IHPSG13_[12]P_BITKIT_" \
 	    -rd lyt_file=$(FLOW_PLATFORM)/sg13g2.lyt -rd map_file=$(FLOW_PLATFORM)/sg13g2.map -rd lyp_file=$(FLOW_PLATFORM)/sg13g2.lyp \
@@ -75,5 +82,5 @@ eco1-final: eco1-gds eco1-synth
 
 eco1-views: private FLOW_BUILD = $(ECO1_FLOW)
 eco1-views: eco1-final
-	$(call flow_stage,8_4_views,$(ECO1_FLOW)/6_final.odb $(ECO1_FLOW)/6_final.gds $(FLOW_ROOT)/flow/views.tcl $(FLOW_ROOT)/flow/settings.tcl $(FLOW_ROOT)/flow/spef.tcl $(FLOW_SDC) $(FLOW_ROOT)/sdc/yildun_btt_shift.sdc,$(ECO1_FLOW)/views/yildun_btt.lef,\
+	$(call flow_stage,8_5_views,$(ECO1_FLOW)/6_final.odb $(ECO1_FLOW)/6_final.gds $(FLOW_ROOT)/flow/views.tcl $(FLOW_ROOT)/flow/settings.tcl $(FLOW_ROOT)/flow/spef.tcl $(FLOW_SDC) $(FLOW_ROOT)/sdc/yildun_btt_shift.sdc,$(ECO1_FLOW)/views/yildun_btt.lef,\
 	  export VIEW_CORNER=slow && $(ECO1_OPENROAD) flow/views.tcl && export VIEW_CORNER=fast && $(ECO1_OPENROAD) flow/views.tcl)
