@@ -34,7 +34,8 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [power]
 mode = "func"
-workload = "test=workload,cases=build/eco1/src/tests/cases"
+# signoff names a run after its plusargs, with the last folder of a path
+workload = "test=workload,cases=cases"
 from_ns = "workload_begin_ns"
 to_ns = "workload_end_ns"
 
