@@ -238,7 +238,9 @@ interface document, section *Where requests meet*.
 Scan
 ----
 
-Every register is on one of eight scan chains. Chains 0 to 6 run on ``clk``
+Every register but two is on one of eight scan chains. The two registers that
+release 1.1 adds (``u_window.seed_far`` and ``u_window.seed_loaded``) are on no
+chain. Chains 0 to 6 run on ``clk``
 and chain 7 on ``cfg_clk``. Chain ``n`` runs from ``scan_in[n]`` to
 ``scan_out[n]``, and the chain lengths are 647, 648, 648, 647, 648, 648, 648 and 246 flops, as stitched
 in the final database.
@@ -277,6 +279,52 @@ outline, and no fill on these layers either. TopMetal2 belongs to the chip and i
 empty in the block. Use it over the block for the supply straps given above,
 and for other wires only where they leave the straps' positions free.
 
+Release 1.1
+-----------
+
+Release 1.1 changes the logic of the window only, as a functional ECO on the
+routed release 1.0 block (*Yildun-BTT specification*, *Spill start*). For the
+chip this means:
+
+* The pins, their layers and positions, the outline and the supply straps are
+  unchanged; the sign-off check ``frozen`` compares them with the release 1.0
+  database, and r17's LEF of release 1.1 is byte for byte that of release 1.0.
+* The GDS, netlist, SPEF, Liberty views and SDC are rebuilt from the ECO's
+  database (``make eco1-views``, in ``build/eco1/flow/views``). Replace all of
+  them; the release 1.0 views do not describe the new logic.
+* The clock tree is release 1.0's. Its only change is two new sinks at one
+  leaf of the window's unit clock.
+* The port timing, the drivers and loads, the scan ports and the modes are
+  those of release 1.0. The figures that moved are in the table.
+
+.. list-table:: Release 1.0 and 1.1
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (r15, r17)
+     - release 1.1 (r17)
+   * - worst setup, slow corner, ``func``
+     - +0.025 ns
+     - +0.033 ns, no endpoint missing
+   * - worst hold, fast corner
+     - +0.040 ns
+     - +0.036 ns
+   * - clock insertion delay, ``clk``
+     - 1.51 to 2.05 ns
+     - 1.51 to 2.05 ns, skew 0.54 ns
+   * - standard-cell power, workload, slow corner
+     - 50.29 mW
+     - 50.35 mW
+   * - idle power against workload
+     - 8.07%
+     - 8.09%
+   * - static IR drop, worse rail
+     - 0.162% (VSS)
+     - 0.164% (VSS)
+   * - placed cells
+     - 41,644
+     - 41,742
+
 Figures
 -------
 
@@ -284,5 +332,8 @@ The figures in these notes come from the full run r15 of release 1.0 (a clean
 checkout of commit 7704ee4), which built the views: the drop from the sign-off
 check ``ir``, the power from ``make idle-power`` at the slow corner with
 extracted parasitics, the insertion delay from ``make clock-report``, and the
-chain lengths from the scan stitching of that run. The block is signed off:
-``signoff`` gave SIGNOFF PASS on that run.
+chain lengths from the scan stitching of that run. Release 1.0 is signed off:
+``signoff`` gave SIGNOFF PASS on that run and again on r17. The release 1.1
+column comes from run r17, which built both releases' views. Release 1.1
+passed every sign-off check there but its own goal on rerouted nets (13,476
+against 800), so it is not signed off.

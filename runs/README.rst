@@ -159,3 +159,23 @@ of its name.
      - 0 (sign-off drc passes)
      - 41,644 final
      - 686,861 final
+   * - r16_spill_start
+     - release 1.0 RTL with the release 1.1 bench
+     - bench only
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not counted
+     - not counted
+   * - r17_release_1_1
+     - faee5f8 for the release 1.0 stages, then caa0a7d; clean clone
+     - release 1.0 and the release 1.1 ECO to GDS, views, both sign-offs, own checks
+     - +0.025 (1.0), +0.033 (1.1) sign-off
+     - 0 sign-off
+     - +0.040 (1.0), +0.036 (1.1) sign-off
+     - 0
+     - 0 (sign-off drc passes)
+     - 41,742 final
+     - 688,177 final

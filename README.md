@@ -1,4 +1,4 @@
-# Yildun-BTT, release 1.0
+# Yildun-BTT, release 1.1
 
 Yildun-BTT is the beam-track time-tagger of the kaon beam-line trigger
 processor, built as one flat hard macro, `yildun_btt`, on IHP SG13G2 at
@@ -7,19 +7,65 @@ around each station-2 hit, fits them in two lanes with coefficient tables, and
 matches the accepted tracks in time against downstream candidates. The chip
 carries four instances.
 
-![Routed layout](runs/r15_final.png)
+![Routed layout of release 1.1](runs/r17_final.png)
 
-Release 1.0 is signed off. The table gives the full `make signoff` run r15
-from a clean checkout of commit 7704ee4, in which `signoff` gave SIGNOFF PASS
-for `yildun_btt` in both modes. Its record is `runs/r15_release.rst` and its
-figures are in `runs/signoff.csv`. `signoff/pending` has no rows.
+Release 1.1 is a functional ECO on the routed block of release 1.0. It fixes
+the spill-start case (design review E-1): when one side waits at a spill start
+for more than 2<sup>15</sup> LSB, release 1.0 loses the first tracks of the
+spill (run r16). Release 1.1 retires a waiting outer hit four blocks of 4096
+LSB behind the newest hit of its station while no seed is in the block, and
+completes a seed four blocks behind the newest seed when an outer ring is
+empty (*Yildun-BTT specification*, *Spill start*). `rtl/` and the flow scripts
+of release 1.0 are unchanged, so `make` rebuilds the 1.0 block as released.
+The RTL and test change is `eco/release_1_1.patch`, which make applies to a
+copy in `build/eco1/src`. The ECO is the stage `flow/eco1_patch.tcl` on the
+1.0 routed database, with the gates of `eco/eco1_logic.v`, followed by two
+rounds of the 1.0 repair on the extracted routes.
 
-| target | limit | measured (r15) | source |
+Both releases come from run r17 (`runs/r17_release_1_1.rst`), a clean clone
+whose build started empty and ended at commit caa0a7d. `signoff` gave SIGNOFF
+PASS for `yildun_btt` (release 1.0). For `yildun_btt_eco1` (release 1.1) every
+sign-off check passed but one of the ECO's own goals: 13,476 nets were
+rerouted against the goal of 800 set before the run, so release 1.1 is not
+signed off. That miss stands in `signoff/pending`, with which the
+configuration reads SIGNOFF OPEN. Every own check passed on both final
+layouts. The figures are in `runs/signoff.csv`.
+
+## Release 1.1 (r17, `signoff/yildun_btt_eco1.toml`)
+
+| target | limit | measured (r17) | source |
 | --- | --- | --- | --- |
 | throughput (`bench_hit_rate`) | 1.0 hit per station per cycle | 1.0 | sign-off `bench`, run `workload` |
 | seed to track (`bench_seed_to_track_cycles`) | at most 10 cycles | 7 | sign-off `bench`, run `workload` |
+| spill start, both sides, across the wrap | tracks as in a spill of their own | pass (five spills in run `wrap`) | sign-off `bench`, `gatesim` |
+| setup, slow corner, `func` | WNS at least 0 | +0.033 ns, no endpoint missing | sign-off `slack` |
+| setup, slow corner, `shift` at 40 ns | WNS at least 0 | +25.639 ns (recovery +25.358 ns) | sign-off `slack` |
+| hold, fast corner, both modes | at least 0 | +0.036 ns | sign-off `slack` |
+| clock insertion delay, slow corner | at most 2.7 ns | 1.51 to 2.05 ns, skew 0.54 ns | `make eco1-own-checks` |
+| port skew, clock-pin slew, electrical | as release 1.0 | pass | sign-off `clocks`, `electrical` |
+| static IR drop | at most 3% per rail | 0.164% (VSS), 0.160% (VDD) | sign-off `ir` |
+| idle standard-cell power | at most 15% of the workload's | 8.09% (4.07 of 50.35 mW, slow corner, extracted) | `make eco1-own-checks` |
+| DRC, LVS, antennas | none | pass | sign-off `drc`, `lvs`, `antenna` |
+| equivalence with the patched RTL's synthesis, netlist against the patched RTL, gate-level bench | pass | pass | sign-off `equiv`, `rtl`, `gatesim` |
+| pins, outline, clock tree of release 1.0 | unchanged | unchanged (0 changes; the two new registers join a unit-clock leaf) | sign-off `frozen` |
+| ECO size | at most 100 cells added, 10 removed, 800 nets rerouted | 78 cells added, 3 removed, 29 resized, 138 moved; **13,476 nets rerouted, a miss** (see Status) | sign-off `goals` |
+| mutants | 26 of 30, 14 of 20 control | pass; the 5 survivors proved | sign-off `mutants`, `tests/mutants` in the patched copy |
+| hand-off views, scan shift, feed points | read back, every chain | pass | `make eco1-own-checks` |
+
+## Release 1.0 (r15, and again in r17)
+
+Release 1.0 was signed off in run r15 from a clean checkout of commit 7704ee4
+(`runs/r15_release.rst`), and r17 rebuilt it with the same figures. Its one
+listed miss is the spill-start case above, which the release 1.0 RTL fails
+(`runs/r16_spill_start.rst`), and which release 1.1 fixes.
+
+| target | limit | measured (r15, r17) | source |
+| --- | --- | --- | --- |
+| throughput (`bench_hit_rate`) | 1.0 hit per station per cycle | 1.0 | sign-off `bench`, run `workload` |
+| seed to track (`bench_seed_to_track_cycles`) | at most 10 cycles | 7 | sign-off `bench`, run `workload` |
+| spill start | tracks as in a spill of their own | **miss**: the first seeds lose their tracks (r16) | the release 1.1 bench on the 1.0 RTL |
 | setup, slow corner, `func` | WNS at least 0 | +0.025 ns, no endpoint missing | sign-off `slack` |
-| setup, slow corner, `shift` at 40 ns | WNS at least 0 | +25.3 ns | sign-off `slack` |
+| setup, slow corner, `shift` at 40 ns | WNS at least 0 | +25.636 ns (recovery +25.349 ns) | sign-off `slack` |
 | hold, fast corner, both modes | at least 0 | +0.040 ns | sign-off `slack` |
 | clock insertion delay, slow corner | at most 2.7 ns | 1.51 to 2.05 ns, skew 0.54 ns | `make clock-report` |
 | port skew, slow corner | 3% of the period or 500 ps with macros | 0.31 ns | sign-off `clocks` |
@@ -43,7 +89,7 @@ figures are in `runs/signoff.csv`. `signoff/pending` has no rows.
 The project needs these installed tools: the `signoff` command (the project's
 sign-off), OpenROAD, OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, Verilator,
 Icarus Verilog, KLayout (with its Python module in `$PYTHON_EXE`), Python 3 and
-the IHP SG13G2 kit in `$PDK_ROOT`. Only a `signoff` verdict of SIGNOFF PASS
+the IHP SG13G2 kit in `$PDK_ROOT`, and `patch` and `flock`. Only a `signoff` verdict of SIGNOFF PASS
 counts as signed off.
 
 ## Test command
@@ -59,7 +105,9 @@ figure on designs that must fail them, the proofs of the surviving mutants
 (and the same proofs on mutants that must fail them), takes the flow through
 placement, runs
 `signoff run --early` on the placed database, holds it to the floorplan
-targets and shifts a pattern through every scan chain. CI (`.ci/run`) calls it.
+targets and shifts a pattern through every scan chain. It then makes the
+patched copy of release 1.1 and runs the same checks on it, from the cases to
+the mutant proofs, with `signoff/yildun_btt_eco1.toml`. CI (`.ci/run`) calls it.
 
 ## Make targets
 
@@ -70,15 +118,20 @@ targets and shifts a pattern through every scan chain. CI (`.ci/run`) calls it.
 | `make place` | synthesis, floorplan, scan replacement, power grid, placement |
 | `make eco` | clock tree, global and detailed routing, and three rounds of repair on the extracted routes |
 | `make views` | GDS, LEF, slow and fast Liberty, netlist, SPEF and the SDC of each mode |
-| `make signoff` | the whole flow, the views, `signoff run --record` and the own checks |
+| `make eco1-final` | release 1.1: the patched copy, its synthesis, the netlist change on the 1.0 routed block, two repair rounds and the GDS |
+| `make eco1-views` | the hand-off views of release 1.1 |
+| `make signoff` | both releases: the whole flow, the ECO, the views, `signoff run --record` of each configuration and the own checks of each |
+| `make eco1-own-checks` | the own checks on the release 1.1 block |
 | `make own-checks` | four-state simulation, clock report, utilization and idle power |
 | `make own-checks-bad` | each own check on a bad input, which it must reject |
 | `make ir-map` | the sign-off IR drop of both rails as `build/ir_map.png` |
 
-Build results go to `build/`. Each flow stage is redone when the content of
-its inputs changes. Stage times of a full run are in `runs/r15_release.rst`:
-`make signoff` took about 120 minutes on 4 threads (8 for routing and the ECO), beside another full run,
-of which about 16 for `signoff run` and 7 for the own checks.
+Build results go to `build/`, release 1.1's to `build/eco1/`. Each flow stage
+is redone when the content of its inputs changes. Stage times are in
+`runs/r15_release.rst` and `runs/r17_release_1_1.rst`: the release 1.0 flow
+takes about 100 minutes on 4 threads (8 for routing and repair), and the ECO
+about 70 minutes beside the 1.0 sign-off, with about 25 minutes for each
+`signoff run`.
 
 ## Own checks
 
@@ -97,7 +150,8 @@ parasitics), `scripts/power_sources.tcl` (the TopMetal2 feed points),
 
 | folder | contents |
 | --- | --- |
-| `rtl/` | SystemVerilog, one module per file |
+| `rtl/` | SystemVerilog, one module per file, as in release 1.0 |
+| `eco/` | release 1.1: the patch of the RTL, model, cases and proofs, and the gate list of the ECO |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-exact reference model |
 | `tests/` | generated test cases, and the inputs of the own checks |
@@ -110,43 +164,57 @@ parasitics), `scripts/power_sources.tcl` (the TopMetal2 feed points),
 
 ## Status
 
-Closed on r15: every sign-off check, with setup, hold, electrical limits and
-the clocks in both modes at the locked limits, and every own check. The last
-setup misses (r11 and r12, the window's compare of every entry with the next
-seed) were closed by rewriting that compare after the RTL freeze, with its
-reason from r12's setup report (design review P-11, `runs/r13_compare_rewrite.rst`).
-The worst setup path is now the selector's pick of the second station-3 match
-into lane 1, at +0.025 ns.
+Release 1.0 was signed off on r15 and again on r17. Release 1.1 passed every
+sign-off check and every own check on r17 except the goal on rerouted nets,
+and is not signed off. There is no `tool:` row.
 
-`signoff/pending` has no rows, and there is no `tool:` row.
+Open, in `signoff/pending`:
+
+- `yildun_btt_eco1:goals:nets_rerouted`. The goal of 800 was derived before
+  the run from the change alone, which routed 418 nets in its trial on r15's
+  database. The two rounds of the release 1.0 repair that follow it rerouted
+  the wires of about 13,000 nets that the change did not touch, so r17 counts
+  13,476. Meeting it needs repair rounds whose routing keeps untouched nets,
+  or a second derivation made before the next run; neither was done.
 
 Waived, with its reason:
 
 - Starting utilization. The outline was fixed at the RTL freeze from a netlist
-  that started at 53.4% of the core. The compare rewrite added 5,491
-  synthesized cells, and the netlist now starts at 54.98%. The outline stays
-  fixed, so `make utilization` and `make check-floorplan` print the figure as
-  a waived miss up to 55.0% (`floorplan_utilization_waived` in the flow
-  settings) and fail above it. The final design uses 62.38% of the core and
-  routes without DRC violations.
+  that started at 53.4% of the core. The compare rewrite of release 1.0 added
+  5,491 synthesized cells, and the netlist now starts at 54.98%. The outline
+  stays fixed, so `make utilization` and `make check-floorplan` print the
+  figure as a waived miss up to 55.0% (`floorplan_utilization_waived` in the
+  flow settings) and fail above it. The final release 1.1 design uses 62.44%
+  of the core and routes without DRC violations.
 
 Weaknesses:
 
-- The placed cell count, 41,644, is a third above the 31,000 that the
-  requirements expect; registers added by the timing fixes before the freeze
-  and the compare rewrite after it account for the difference.
-- Setup holds by only 25 ps at the slow corner, on the selector's path into
-  lane 1.
-- Five mutants survive the bench. `make mutant-proofs` proves with Yosys that
-  none of them changes an output that the interface defines, under assumptions
-  that `tests/mutants/README.rst` lists with their sources. The proofs for
-  mutants 94, 19 and 23 assume that an admitted hit is at most 4 x 8000 +
-  `T_HALF` LSB ahead of its seed. A hit that waits in its ring with no seed, as
-  at the start of a spill, can break that bound, and the RTL and the reference
-  model may then disagree; that case was not simulated. That only the later
-  flags loaded at a seed load read the flags that 19 and 23 change comes from
-  reading the RTL and is not proved.
-- The equivalence of the rewritten compare with the old one was proved once
-  with a Yosys SAT miter over every input and is not repeated in CI; the
-  sign-off checks `equiv`, `rtl` and `gatesim` compare the netlist with the
-  new RTL.
+- The spill-start rules decide from arrival. Where a seed reaches the block
+  while its outer station delivers nothing within 64 cycles of it, or an outer
+  station's first hit comes more than 64 cycles away from every seed, the
+  operating conditions relate nothing, and the block still compares by signed
+  16-bit differences across the wrap (*Yildun-BTT specification*, *Spill
+  start*). A hit that follows four look-ahead entries spaced 8000 LSB apart can
+  also lie more than 2<sup>15</sup> LSB ahead of its seed. None of these was
+  simulated.
+- The mutant proofs of 94, 19 and 23 rest on a weaker bound than in release
+  1.0, which the operating conditions imply except in the three sequences that
+  `tests/mutants/README.rst` (in the patched copy) lists under *Limits*.
+- The reference model applies the retire rule only to hits given to it in a
+  call without seeds, while the RTL retires whenever no seed is in the block.
+  The cases are written so that the two agree, and within the operating
+  conditions the rule changes no result.
+- The two new registers of the seed test are on no scan chain, so their
+  faults are not covered in test.
+- The placed cell count, 41,742 in release 1.1, is a third above the 31,000
+  that the requirements expect; registers added by the timing fixes before the
+  freeze and the compare rewrite after it account for the difference.
+- Setup holds by 33 ps at the slow corner in release 1.1, and by 25 ps
+  in release 1.0, on paths into the window and the selector.
+- r17 is one clean clone with an empty build, but not one invocation: the
+  release 1.0 stages ran first at commit faee5f8, the checkout then moved to
+  later commits that change no input of those stages, and `make signoff` ran
+  four times as the ECO stages and the release 1.1 configuration were
+  corrected (`runs/r17_release_1_1.rst`).
+- The equivalence of release 1.0's rewritten compare with the old one was
+  proved once with a Yosys SAT miter and is not repeated in CI.
