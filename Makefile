@@ -122,6 +122,12 @@ ci-eco1: eco1-source
 	$(ECO1_SOURCE)/tests/mutants/run.sh
 	! $(ECO1_SOURCE)/tests/mutants/run.sh --bad
 
+# Probes of the mutant proofs' limits, on both releases
+# Three of the four probes fail, as listed misses, so CI does not run them.
+.PHONY: limits
+limits:
+	tests/limits/run.sh
+
 # Full sign-off, outside CI
 # Release 1.0 is rebuilt and signed off, and the release 1.1 ECO is made on its
 # routed block beside that sign-off and then signed off itself. The own checks

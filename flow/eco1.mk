@@ -10,7 +10,7 @@ ECO1_SOURCES = $(subst $(FLOW_ROOT)/rtl/,$(ECO1_SOURCE)/rtl/,$(FLOW_SOURCES))
 ECO1_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 ECO1_OPENROAD = cd $(FLOW_ROOT) && FLOW_DIR=$(ECO1_FLOW) $(OPENROAD_EXE) -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
-.PHONY: eco1-source eco1-synth eco1-cells eco1-patch eco1-repair1 eco1-repair eco1-gds eco1-final eco1-views
+.PHONY: eco1-source eco1-synth eco1-cells eco1-patch eco1-repair eco1-gds eco1-final eco1-views
 
 # Patched copy of the sources
 # The release 1.0 files stay as they are, so that make still rebuilds the
@@ -52,21 +52,18 @@ eco1-cells:
 # Change the netlist of the routed release 1.0 block
 eco1-patch: private FLOW_BUILD = $(ECO1_FLOW)
 eco1-patch: final eco1-cells
-	$(call flow_stage,8_1_patch,$(abspath $(FLOW_DIR))/6_final.odb $(ECO1_FLOW)/eco1_cells.tcl $(FLOW_ROOT)/flow/eco1_patch.tcl $(FLOW_COMMON) $(FLOW_SDC),$(ECO1_FLOW)/8_1_patch.odb,\
+	$(call flow_stage,8_1_patch,$(abspath $(FLOW_DIR))/6_final.odb $(ECO1_FLOW)/eco1_cells.tcl $(FLOW_ROOT)/flow/eco1_patch.tcl $(FLOW_ROOT)/flow/eco1_route.tcl $(FLOW_COMMON) $(FLOW_SDC),$(ECO1_FLOW)/8_1_patch.odb,\
 	  export ECO_BASE=$(abspath $(FLOW_DIR))/6_final.odb ECO_CELLS=$(ECO1_FLOW)/eco1_cells.tcl ECO_OUTPUT=8_1_patch && $(ECO1_OPENROAD) flow/eco1_patch.tcl)
 
-# Repair on the extracted routes, two rounds of the release 1.0 repair
-# In r17 one round left one endpoint at -0.003 ns, on a release 1.0 path that
-# the new load of the seed pop had slowed.
-eco1-repair1: private FLOW_BUILD = $(ECO1_FLOW)
-eco1-repair1: eco1-patch
-	$(call flow_stage,8_2_repair,$(ECO1_FLOW)/8_1_patch.odb $(FLOW_ROOT)/flow/eco.tcl $(FLOW_COMMON) $(FLOW_SDC),$(ECO1_FLOW)/8_2_repair.odb,\
-	  export ECO_INPUT=8_1_patch ECO_OUTPUT=8_2_repair && $(ECO1_OPENROAD) flow/eco.tcl)
+# Repair on the extracted routes
+# The round extracts in a session of its own and repairs in the next. Only new
+# and resized cells move, and only nets whose pins changed are routed again.
+ECO1_REPAIR = $(FLOW_ROOT)/flow/eco1_extract.tcl $(FLOW_ROOT)/flow/eco1_repair.tcl $(FLOW_ROOT)/flow/eco1_route.tcl $(FLOW_COMMON) $(FLOW_SDC)
 
 eco1-repair: private FLOW_BUILD = $(ECO1_FLOW)
-eco1-repair: eco1-repair1
-	$(call flow_stage,8_3_repair,$(ECO1_FLOW)/8_2_repair.odb $(FLOW_ROOT)/flow/eco.tcl $(FLOW_COMMON) $(FLOW_SDC),$(ECO1_FLOW)/6_final.odb,\
-	  export ECO_INPUT=8_2_repair ECO_OUTPUT=6_final && $(ECO1_OPENROAD) flow/eco.tcl)
+eco1-repair: eco1-patch
+	$(call flow_stage,8_2_repair,$(ECO1_FLOW)/8_1_patch.odb $(ECO1_REPAIR),$(ECO1_FLOW)/6_final.odb,\
+	  export ECO_INPUT=8_1_patch ECO_OUTPUT=6_final && $(ECO1_OPENROAD) flow/eco1_extract.tcl && $(ECO1_OPENROAD) flow/eco1_repair.tcl)
 
 eco1-gds: private FLOW_BUILD = $(ECO1_FLOW)
 eco1-gds: eco1-repair
@@ -76,9 +73,12 @@ eco1-gds: eco1-repair
 	    -rd lyt_file=$(FLOW_PLATFORM)/sg13g2.lyt -rd map_file=$(FLOW_PLATFORM)/sg13g2.map -rd lyp_file=$(FLOW_PLATFORM)/sg13g2.lyp \
 	    -rd out_file=$(ECO1_FLOW)/6_final.gds -rd png_file=$(ECO1_FLOW)/6_final.png)
 
-# The scan chains are those of release 1.0, since the change adds no flop
+# The scan chains are those of release 1.0, since the two new registers join none
+# Every net whose pins or metal differ from release 1.0 is listed with its reason.
 eco1-final: eco1-gds eco1-synth
 	cp $(abspath $(FLOW_DIR))/scan_chains.txt $(ECO1_FLOW)/scan_chains.txt
+	$(PYTHON) $(FLOW_ROOT)/flow/eco1_nets.py $(abspath $(FLOW_DIR))/6_final.def $(ECO1_FLOW)/6_final.def $(ECO1_FLOW)/reports/eco1_nets.rpt \
+	  $(ECO1_FLOW)/reports/8_1_patch_stripped.rpt $(ECO1_FLOW)/reports/6_final_stripped.rpt
 
 eco1-views: private FLOW_BUILD = $(ECO1_FLOW)
 eco1-views: eco1-final

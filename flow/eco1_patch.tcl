@@ -1,6 +1,7 @@
 # Release 1.1 netlist change on the routed release 1.0 block
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] eco1_route.tcl]
 set_thread_count $route_threads
 
 # Read the release 1.0 block and the gate list
@@ -126,20 +127,6 @@ proc register_q {name} {
     error "eco1: $name has no connected Q"
   }
   return [$iterm getNet]
-}
-
-# Note every net's pins as routed
-proc net_pins {} {
-  set pins [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set terms [lmap iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
-    }]
-    dict set pins [$net getName] [lsort $terms]
-  }
-  return $pins
 }
 
 remove_fillers
@@ -405,63 +392,17 @@ foreach inst $added {
 }
 
 # Legalize the new cells alone
-# Every other cell is locked for the legalizer and given its status back after.
-set statuses [dict create]
+set kept [dict create]
 foreach inst [$block getInsts] {
-  if {[dict exists $new_cells [$inst getName]]} continue
-  set status [$inst getPlacementStatus]
-  if {$status eq "PLACED"} {
-    dict set statuses [$inst getName] $status
-    $inst setPlacementStatus LOCKED
+  if {![dict exists $new_cells [$inst getName]]} {
+    dict set kept [$inst getName] 1
   }
 }
-detailed_placement
-dict for {name status} $statuses {
-  [$block findInst $name] setPlacementStatus $status
-}
-check_placement -verbose
+legalize_changed $kept
 
-# Take the wires off every net whose pins changed
-set changed [net_pins]
-set touched 0
-dict for {name terms} $changed {
-  if {[dict exists $routed $name] && [dict get $routed $name] eq $terms} continue
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr touched
-}
-puts "$touched nets to route"
-global_route -end_incremental -congestion_report_file $flow_dir/reports/${eco_output}_congestion.rpt
-
-# Route the changed nets
-filler_placement $fill_cells
-set drc_report $flow_dir/reports/${eco_output}_drc.rpt
-for {set attempt 1} {1} {incr attempt} {
-  set attempt_log $flow_dir/reports/${eco_output}_route_$attempt.log
-  if {![catch {tee -file $attempt_log [list detailed_route -output_drc $drc_report -verbose 1]} message]} break
-  set file [open $attempt_log]
-  set refused [lsort -unique [lmap {line name} [regexp -all -inline -line {DRT-1010\].* on net (\S+)$} [read $file]] {set name}]]
-  close $file
-  if {![llength $refused] || $attempt == 3} {
-    error "detailed routing failed: $message"
-  }
-  puts "attempt $attempt: the router refused the wires of [llength $refused] nets, routing them again"
-  remove_fillers
-  global_route -start_incremental
-  foreach name $refused {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  filler_placement $fill_cells
-}
-set violations [finish_routing $drc_report $flow_dir/reports/${eco_output}_antennas.rpt]
-connect_supplies
-check_placement -verbose
+# Route the nets whose pins changed
+strip_changed $routed $flow_dir/reports/${eco_output}_stripped.rpt
+set violations [route_changed $eco_output]
 
 # Save the changed block and the list of changes
 write_db $flow_dir/$eco_output.odb

@@ -1,0 +1,367 @@
+#!/usr/bin/env python3
+# Limit probe cases
+
+import argparse
+import json
+import os
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(os.path.dirname(HERE))
+
+parser = argparse.ArgumentParser(description="Generate the limit probe cases from the patched reference model.")
+parser.add_argument("--src", default=os.path.join(ROOT, "build", "eco1", "src"),
+                    help="patched copy of the sources (default: build/eco1/src)")
+parser.add_argument("--out", required=True, help="folder for the case folders")
+ARGS = parser.parse_args()
+
+sys.path.insert(0, os.path.join(ARGS.src, "tests", "cases"))
+import generate as gen  # noqa: E402
+
+btt = gen.btt
+
+LEAD_WAIT = 100     # cycles between phases, beyond the 64-cycle rule
+STEP_WAIT = 70      # cycles between hits that must not arrive within 64 cycles of each other
+COINC_T16 = 0x00101010
+
+
+# The model's matches of each compared seed, kept for the check of the run
+
+_matches = btt.Window.matches
+_compare = btt.Model.compare
+
+
+def matches(self, seed, config):
+    found = _matches(self, seed, config)
+    self.last_found = list(found)
+    return found
+
+
+def compare(self, serial, seed):
+    result = _compare(self, serial, seed)
+    result.m1 = self.windows[0].last_found
+    result.m3 = self.windows[1].last_found
+    return result
+
+
+btt.Window.matches = matches
+btt.Model.compare = compare
+
+
+class Probe(gen.Case):
+    def __init__(self, name, number, title):
+        super().__init__(name, 0x11A0 + number, gen.make_table(0), None)
+        self.title = title
+        self.spill = 0
+        self.sent = [[], [], []]      # (time before the wrap, word, spill, phase) of every hit, per station
+        self.phase = "setup"
+        self.particles = []           # (phase, seed time, station-1 time, station-3 time) meant to pair
+        self.phases = []
+        self.spill_tracks = []        # time before the wrap of every track of the spill, in order of acceptance
+        self.unanswered = []          # (phase, time) of particles whose candidate the model answers with no record
+
+    def new_spill(self):
+        super().new_spill()
+        self.spill = getattr(self, "spill", 0) + 1
+        self.spill_tracks = []
+
+    def note_seeds(self, results):
+        for result in results:
+            seed_time = self.sent[1][result.serial][0]
+            self.spill_tracks.extend(gen.unwrap(btt.track_time(track), seed_time) for track in result.tracks)
+        return super().note_seeds(results)
+
+    def probe_tracks(self, particles=()):
+        # Candidates at the live tracks of the store that lie within 20000 LSB of the newest track, at the given
+        # particles (whose tracks lie at their seed times, since their hits share one time), and one after them
+        # that meets none; the model gives the records
+        half = self.model.config.match_half
+        entries = self.model.store.entries
+        recent = self.spill_tracks[len(self.spill_tracks) - len(entries):] if entries else []
+        times = [hits[1][1] for hits in particles]
+        for (track, retired), time in zip(entries, recent):
+            if not retired and time >= max(recent) - 20000:
+                times.append(time + self.random.randint(-half, half))
+        if recent or times:
+            times.append(max(recent + times) + 2 * half + 40)
+        floor = self.last_candidate if self.last_candidate is not None else -(1 << 40)
+        records = self.send_candidates(sorted(set(time for time in times if time >= floor)))
+        answered = set(record >> 80 for record in records)
+        for hits in particles:
+            if hits[1][1] & 0xFFFF not in answered:
+                self.unanswered.append((self.phase, hits[1][1]))
+        return records
+
+    def begin(self, phase):
+        self.phase = phase
+        self.phases.append(phase)
+
+    def send(self, hits):
+        # hits: (station 0 to 2, time, column, row); one SEND_HITS, each station's hits in consecutive cycles
+        burst = gen.Burst()
+        for station, time, column, row in hits:
+            burst.hit(station, time, column, row)
+        for station, stream in enumerate(burst.streams()):
+            for _, time, word, _ in stream:
+                self.sent[station].append((time, word, self.spill, self.phase))
+        return self.send_hits(burst)
+
+    def particle(self, time):
+        # Three hits at one time whose track the windows accept
+        rng = self.random
+        for _ in range(200):
+            column, row = rng.randint(50, 205), rng.randint(50, 205)
+            dcol, drow = rng.randint(-6, 6), rng.randint(-4, 4)
+            bend = rng.choice((-6, -4, -3, -2, -1, 1, 2, 3, 4, 6))
+            rows = (row, row + drow + bend, row + 2 * drow)
+            hits = [(station, time, column + station * dcol, rows[station]) for station in range(3)]
+            words = [btt.hit_word(t, c, r) for _, t, c, r in hits]
+            if btt.Fit(words[0], words[1], words[2], self.table, self.model.config).accepted:
+                return hits
+        raise ValueError("%s: no accepted particle at %d" % (self.name, time))
+
+    def lone(self, station, time):
+        # A hit in a corner of its own station, more than 16 columns or rows from every particle and from the
+        # corners of the other stations, so that it pairs with nothing
+        column, row = ((10, 10), (235, 10), (10, 235))[station]
+        return (station, time, column + self.random.randint(0, 10), row + self.random.randint(0, 10))
+
+    def intend(self, hits):
+        self.particles.append((self.phase, hits[1][1], hits[0][1], hits[2][1]))
+
+    def start(self, coinc=gen.COINC_DEFAULT):
+        # as the other cases: configuration and table after the bench's reset, then a flush
+        self.begin("setup")
+        self.configure(coinc=coinc)
+        self.load_table()
+        self.flush()
+        self.read_counters()
+
+    def finish(self, reference, count=20):
+        # Ordinary particles after the sequence, more than a window holds, so that a block that lost tracks shows
+        # whether it comes back; then the records of the tracks and the flush
+        self.begin("after")
+        burst = gen.Burst(rate=30)
+        time = reference
+        for _ in range(count):
+            hits = self.particle(time)
+            for hit in hits:
+                burst.hit(*hit)
+            self.intend(hits)
+            time += self.random.randint(45, 120)
+        for station in (0, 2):
+            burst.hit(*self.lone(station, time + 40))
+        for station, stream in enumerate(burst.streams()):
+            for _, hit_time, word, _ in stream:
+                self.sent[station].append((hit_time, word, self.spill, self.phase))
+        self.send_hits(burst)
+        self.wait(gen.QUIET_WAIT)
+        self.read_counters()
+        self.probe_tracks()
+        self.begin("flush")
+        self.flush()
+        self.read_counters()
+
+    def save(self, base):
+        self.command(gen.END)
+        folder = os.path.join(base, self.name)
+        os.makedirs(folder, exist_ok=True)
+        files = {
+            "script.hex": [word for command in self.commands for word in command],
+            "table.hex": self.table,
+            "st1.hex": [word for entry in self.hits[0] for word in entry],
+            "st2.hex": [word for entry in self.hits[1] for word in entry],
+            "st3.hex": [word for entry in self.hits[2] for word in entry],
+            "cand.hex": [part for gap, word in self.candidates for part in (gap, word >> 32, word & 0xFFFFFFFF)],
+            "expect.hex": [part for record in self.expected
+                           for part in (record >> 64, (record >> 32) & 0xFFFFFFFF, record & 0xFFFFFFFF)],
+            "tracks.hex": self.model.tracks,
+        }
+        files["sizes.hex"] = [len(self.commands), len(self.hits[0]), len(self.hits[1]), len(self.hits[2]),
+                              len(self.candidates), len(self.expected), len(self.model.tracks)]
+        for name, words in files.items():
+            with open(os.path.join(folder, name), "w") as handle:
+                handle.write("// generated by tests/limits/generate.py from the patched reference model; do not edit\n")
+                for word in list(words) + [0]:
+                    handle.write("%08x\n" % (word & 0xFFFFFFFF))
+        seeds = []
+        for result in self.seed_results:
+            seeds.append(dict(seed="%08x" % result.seed, m1=["%08x" % word for word in result.m1],
+                              m3=["%08x" % word for word in result.m3],
+                              tracks=["%08x" % track for track in result.tracks]))
+        probe = dict(name=self.name, title=self.title, config=self.model.config.registers[btt.COINC],
+                     phases=self.phases,
+                     hits=[[dict(time=time, word="%08x" % word, spill=spill, phase=phase)
+                            for time, word, spill, phase in station] for station in self.sent],
+                     particles=[dict(phase=phase, seed=seed, st1=st1, st3=st3)
+                                for phase, seed, st1, st3 in self.particles],
+                     unanswered=[dict(phase=phase, time=time) for phase, time in self.unanswered],
+                     model_seeds=seeds)
+        with open(os.path.join(folder, "probe.json"), "w") as handle:
+            json.dump(probe, handle, indent=1)
+            handle.write("\n")
+
+
+# Limits, first case: the outer stations start far ahead of the seeds
+
+def build_far_ahead(case):
+    # Stations 1 and 3 deliver hits at t + 30000 and t + 38000 more than 64 cycles before the first seeds, t and
+    # t + 1. The two outer hits are those of particles whose seeds come once station 2 has caught up, in steps of
+    # at most 8000 LSB with the outer stations quiet; then the spill goes on as usual.
+    t = 5000
+    case.start()
+    first, second = case.particle(t + 30000), case.particle(t + 38000)
+    case.begin("outer lead")
+    case.send([first[0], first[2], second[0], second[2]])
+    case.wait(LEAD_WAIT)
+    case.begin("first seeds")
+    case.send([case.lone(1, t), case.lone(1, t + 1)])
+    case.wait(LEAD_WAIT)
+    case.read_counters()
+    case.begin("seeds catch up")
+    for time in (t + 8001, t + 16001, t + 24001):
+        case.send([case.lone(1, time)])
+        case.wait(LEAD_WAIT)
+    case.send([first[1]])
+    case.intend(first)
+    case.wait(LEAD_WAIT)
+    case.send([second[1]] + [case.lone(station, t + 38040) for station in (0, 2)])
+    case.intend(second)
+    case.wait(gen.QUIET_WAIT)
+    case.read_counters()
+    case.probe_tracks([first, second])
+    case.finish(t + 38200)
+
+
+def build_seed_far_ahead(case):
+    # The same with the first seed more than 32768 LSB ahead of the first outer hits: stations 1 and 3 deliver
+    # hits at t - 38000 and t - 30000, and more than 64 cycles later the seeds t and t + 1 arrive. The outer
+    # stations then catch up in steps of 8000 LSB with station 2 quiet, and the spill goes on with particles from
+    # t + 500.
+    t = 40000
+    case.start()
+    case.begin("outer lead")
+    case.send([case.lone(station, time) for time in (t - 38000, t - 30000) for station in (0, 2)])
+    case.wait(LEAD_WAIT)
+    case.begin("first seeds")
+    case.send([case.lone(1, t), case.lone(1, t + 1)])
+    case.wait(LEAD_WAIT)
+    case.read_counters()
+    case.begin("outer catch up")
+    for time in (t - 22000, t - 14000, t - 6000):
+        case.send([case.lone(station, time) for station in (0, 2)])
+        case.wait(LEAD_WAIT)
+    case.read_counters()
+    case.finish(t + 500)
+
+
+# Limits, second case: close seeds fill the look-ahead under a long output stall
+
+def build_stall_lookahead(case):
+    # T_HALF 16. A first particle gives a track, and a candidate for it puts a record in the output buffer while
+    # match_ready is low. Station 2 then delivers seeds s to s + 4, and the three stations deliver particles at
+    # s + 16 and every 8000 LSB up to s + 40016, 70 cycles apart, all before match_ready rises.
+    s = 20000
+    case.start(coinc=COINC_T16)
+    case.begin("record")
+    early = case.particle(s - 300)
+    case.send(early + [case.lone(station, s - 260) for station in (0, 2)])
+    case.intend(early)
+    case.wait(gen.QUIET_WAIT)
+    times = [gen.unwrap(btt.track_time(track), s) for track in case.model.store.live()]
+    if len(times) != 1:
+        raise ValueError("%s: %d tracks before the stall" % (case.name, len(times)))
+    case.begin("stall")
+    low = 700
+    case.ready_mode(3, low)
+    records = case.send_candidates(times, expect=False)
+    if len(records) != 1:
+        raise ValueError("%s: the candidate before the stall meets no track" % case.name)
+    case.wait(30)
+    case.send([case.lone(1, s + k) for k in range(5)])
+    case.wait(STEP_WAIT)
+    groups = []
+    for k in range(6):
+        hits = case.particle(s + 16 + 8000 * k)
+        case.send(hits)
+        case.intend(hits)
+        groups.append(hits)
+        case.wait(STEP_WAIT)
+    stalled = 30 + 1 + STEP_WAIT + 6 * (1 + STEP_WAIT)
+    if stalled >= low:
+        raise ValueError("%s: the hits take %d cycles, the stall %d" % (case.name, stalled, low))
+    case.expect(records)
+    case.ready_mode(0)
+    case.begin("close")
+    case.send([case.lone(station, s + 40056) for station in (0, 2)])
+    case.wait(gen.QUIET_WAIT)
+    case.read_counters()
+    case.probe_tracks(groups)
+    case.finish(s + 40200)
+
+
+# Limits, third case: a retire falls between entry 0 and the head
+
+def build_retire_gap(case):
+    # s a multiple of 4096. Seed s arrives with the station-1 and station-3 hits of a particle at s + 8000, which
+    # enter as later entries. Station 1 then delivers the hits of particles at s + 16000 to s + 56000, 70 cycles
+    # apart, with stations 2 and 3 quiet; the retire keeps the two newest. The next seed is s + 1. Then the seeds
+    # and station-3 hits of the particles at s + 8000 to s + 56000 follow, 70 cycles apart, so that every particle
+    # has its three hits.
+    s = 3 * 4096
+    case.start()
+    particles = [case.particle(s + 8000 * k) for k in range(1, 8)]
+    case.begin("first seed")
+    case.send([case.lone(1, s), particles[0][0], particles[0][2]])
+    case.wait(LEAD_WAIT)
+    case.begin("station 1 alone")
+    for hits in particles[1:]:
+        case.send([hits[0]])
+        case.wait(STEP_WAIT)
+    case.wait(LEAD_WAIT - STEP_WAIT)
+    case.begin("next seed")
+    case.send([case.lone(1, s + 1)])
+    case.wait(LEAD_WAIT)
+    case.read_counters()
+    case.begin("seeds catch up")
+    case.send([particles[0][1]])
+    case.intend(particles[0])
+    case.wait(STEP_WAIT)
+    for hits in particles[1:]:
+        case.send([hits[1], hits[2]])
+        case.intend(hits)
+        case.wait(STEP_WAIT)
+    case.send([case.lone(station, s + 56040) for station in (0, 2)])
+    case.wait(gen.QUIET_WAIT)
+    case.read_counters()
+    case.probe_tracks(particles)
+    case.finish(s + 56200)
+
+
+BUILDERS = [
+    ("limit_far_ahead", build_far_ahead,
+     "outer stations start far ahead of the seeds (hits at t+30000, t+38000; seeds t, t+1)"),
+    ("limit_seed_far_ahead", build_seed_far_ahead,
+     "first seed more than 32768 LSB ahead of the first outer hits (hits at t-38000, t-30000; seeds t, t+1)"),
+    ("limit_stall_lookahead", build_stall_lookahead,
+     "close seeds fill the look-ahead under a long output stall (T_HALF 16, seeds s..s+4, hits s+16..s+40016)"),
+    ("limit_retire_gap", build_retire_gap,
+     "a retire falls between entry 0 and the head (seed s, station 1 alone up to s+56000, next seed s+1)"),
+]
+
+
+def main():
+    print("generating %d limit probes in %s" % (len(BUILDERS), os.path.relpath(ARGS.out, ROOT)))
+    for number, (name, builder, title) in enumerate(BUILDERS):
+        case = Probe(name, number, title)
+        builder(case)
+        case.save(ARGS.out)
+        figures = case.summary()
+        print("%-22s hits %3d %3d %3d  seeds %3d  triplets %3d  tracks %3d  candidates %3d  records %3d"
+              % (name, figures["hits1"], figures["hits2"], figures["hits3"], figures["seeds"], figures["triplets"],
+                 figures["tracks"], figures["candidates"], figures["records"]))
+    print("done")
+
+
+if __name__ == "__main__":
+    main()
