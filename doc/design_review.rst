@@ -11,7 +11,9 @@ structure and three paths of the RTL. The paths of the full sign-off runs r07
 and r09 gave P-7 to P-10, which changed the flow, and those of r11 and r12 gave
 P-11, which changed the window's compare logic after the RTL freeze.
 Testing the spill start of the released block gave E-1, which release 1.1
-fixes by a functional ECO on the routed release 1.0 block.
+fixes by a functional ECO on the routed release 1.0 block. Simulating the
+sequences that the mutant proofs of release 1.1 list as their limits gave E-2,
+which is open.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -157,3 +159,8 @@ fixes by a functional ECO on the routed release 1.0 block.
      - serious
      - With no seed in the block, a ring head four or more blocks of 4096 LSB behind the newest hit of its station (always from 16384 LSB on) is retired without entering the window, and an empty outer ring completes a seed four or more blocks behind the newest seed. A first version compared full 16-bit differences and missed setup by 1.1 ns after repair on the routed block, so the rules compare block numbers and the seed test is registered (*Yildun-BTT specification*, *Spill start*). Made as a functional ECO on the routed release 1.0 block, release 1.1.
      - the ``wrap`` run's five spill-start spills, which fail on release 1.0 (r16) and pass on release 1.1; r17, in which release 1.1 passes every sign-off check but its own goal on rerouted nets
+   * - E-2
+     - Three sequences within the operating conditions still lose tracks on both releases. The first seed arrives more than 32768 LSB after the first outer hits, and the oldest outer hit then stays in the window as a later entry, so the next 16 seeds are compared before their partners enter. Five close seeds under a long output stall fill the look-ahead, and a hit 40016 LSB after the first seed enters valid behind them and is retired at the next seed load. A retire between entry 0 and the head leaves hits far ahead of the next seed, which read as behind it, and there the reference model itself forms none of seven in-time triplets.
+     - serious
+     - None yet. Each station's hits would need a time that cannot wrap between the stations, or a rule that ties the stations' arrivals beyond the 64-cycle rule, with a look-ahead bound that counts the head's own step. Neither is in the specification.
+     - ``make limits`` (``tests/limits``): three of its four probes fail on release 1.0 and release 1.1, listed as misses

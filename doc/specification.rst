@@ -264,6 +264,16 @@ look-ahead entries spaced 8000 LSB apart, which can lie more than
 the first seeds of a spill lose their tracks once the oldest waiting hit lies
 more than 2\ :sup:`15` LSB behind them (run r16).
 
+Three such sequences are simulated by the limit probes (``make limits``), and
+in each the block loses tracks that could form. Where the first seed lies more
+than 2\ :sup:`15` LSB after the first outer hits, the oldest outer hit stays
+in the window as a later entry until 16 more seeds have been compared, and
+those seeds form no triplet. Where five close seeds fill the look-ahead during
+a long output stall, a hit more than 2\ :sup:`15` LSB after the first seed
+enters behind them and is retired at the next seed load. Where the retire
+leaves only hits far ahead of the next seed, they read as behind it. These are
+open faults of both releases (design review E-2).
+
 Flush
 ~~~~~
 

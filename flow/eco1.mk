@@ -74,10 +74,10 @@ eco1-gds: eco1-repair
 	    -rd out_file=$(ECO1_FLOW)/6_final.gds -rd png_file=$(ECO1_FLOW)/6_final.png)
 
 # The scan chains are those of release 1.0, since the two new registers join none
-# Every net whose pins or metal differ from release 1.0 is listed with its reason.
+# Every net and cell that differs from release 1.0 is listed with its reason.
 eco1-final: eco1-gds eco1-synth
 	cp $(abspath $(FLOW_DIR))/scan_chains.txt $(ECO1_FLOW)/scan_chains.txt
-	$(PYTHON) $(FLOW_ROOT)/flow/eco1_nets.py $(abspath $(FLOW_DIR))/6_final.def $(ECO1_FLOW)/6_final.def $(ECO1_FLOW)/reports/eco1_nets.rpt \
+	$(PYTHON) $(FLOW_ROOT)/flow/eco1_nets.py --cells $(ECO1_FLOW)/reports/eco1_cells.rpt $(abspath $(FLOW_DIR))/6_final.def $(ECO1_FLOW)/6_final.def $(ECO1_FLOW)/reports/eco1_nets.rpt \
 	  $(ECO1_FLOW)/reports/8_1_patch_stripped.rpt $(ECO1_FLOW)/reports/6_final_stripped.rpt
 
 eco1-views: private FLOW_BUILD = $(ECO1_FLOW)

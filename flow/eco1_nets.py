@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Release 1.1 rerouted nets, each with its reason"""
+"""Release 1.1 changed nets and cells, each with its reason"""
 import re
 import sys
 
@@ -114,12 +114,60 @@ def read_stripped(reports):
     return stripped
 
 
+# Name the step that made a cell from the name that it was given
+# The patch names its cells after the gate list, the resizer and the antenna
+# repair by the kind of repair.
+CELL_REASONS = [
+    (r"^(eco\d+_|u_station\d_(pop|pop_n|retire)$|u_window\.seed_(far|loaded))", "gate of eco/eco1_logic.v, placed by the patch"),
+    (r"^ANTENNA_", "antenna diode from the antenna repair"),
+    (r"^hold\d+$", "hold repair buffer"),
+    (r"^(rebuffer|split)\d+$", "setup repair buffer"),
+    (r"^(fanout|load_slew|max_cap|max_length|wire)\d+$", "slew, capacitance or wire-length repair buffer"),
+]
+
+
+def cell_reason(name):
+    for pattern, reason in CELL_REASONS:
+        if re.search(pattern, name):
+            return reason
+    return "no known repair names it"
+
+
+# List the cells that differ, filler left out
+def write_cells(start_places, final_places, report):
+    rows = []
+    for name in sorted(start_places.keys() | final_places.keys()):
+        if name.startswith("FILLER"):
+            continue
+        start = start_places.get(name)
+        final = final_places.get(name)
+        if start is None:
+            rows.append(f"added {name} ({final[0]}): {cell_reason(name)}")
+        elif final is None:
+            rows.append(f"removed {name} ({start[0]}): see the patch's change list")
+        elif start[0] != final[0]:
+            rows.append(f"resized {name} from {start[0]} to {final[0]}" + ("" if start[1:] == final[1:] else ", and moved") + ": timing repair")
+        elif start[1:] != final[1:]:
+            rows.append(f"moved {name} ({final[0]}): " + ("its name passed to another diode, renamed into a freed name or named by count" if name.startswith("ANTENNA_") else "legalized beside a new or resized cell"))
+    with open(report, "w") as file:
+        file.write(f"# {len(rows)} cells added, removed, resized or moved\n")
+        file.write("\n".join(rows) + "\n")
+    print(f"eco1_nets: {len(rows)} cells changed, list in {report}")
+
+
 def main():
-    if len(sys.argv) < 4:
-        sys.exit("usage: eco1_nets.py START.def FINAL.def REPORT [STAGE_stripped.rpt ...]")
+    arguments = sys.argv[1:]
+    cells = None
+    if arguments[:1] == ["--cells"]:
+        cells, arguments = arguments[1], arguments[2:]
+    if len(arguments) < 3:
+        sys.exit("usage: eco1_nets.py [--cells CELL_REPORT] START.def FINAL.def REPORT [STAGE_stripped.rpt ...]")
+    sys.argv[1:] = arguments
     start_places, start_nets = read_def(sys.argv[1])
     final_places, final_nets = read_def(sys.argv[2])
     stripped = read_stripped(sys.argv[4:])
+    if cells:
+        write_cells(start_places, final_places, cells)
     print(f"eco1_nets: {len(start_nets)} nets in {sys.argv[1]}, {len(final_nets)} in {sys.argv[2]}")
 
     # Classify every net whose pins or wires differ
