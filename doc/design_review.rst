@@ -158,7 +158,7 @@ which is open.
      - At a spill start stations 1 and 3 delivered while station 2 was quiet, until the oldest waiting hit lay more than 2\ :sup:`15` LSB before the first seed. Its signed difference read as later, so the first seeds of the spill were compared with empty windows and lost their tracks. With station 1 quiet instead, old seeds waited until station-1 hits far after them arrived, which read as stale and were dropped. Release 1.0's specification excluded the case only by an assumption that its operating conditions do not imply.
      - serious
      - With no seed in the block, a ring head four or more blocks of 4096 LSB behind the newest hit of its station (always from 16384 LSB on) is retired without entering the window, and an empty outer ring completes a seed four or more blocks behind the newest seed. A first version compared full 16-bit differences and missed setup by 1.1 ns after repair on the routed block, so the rules compare block numbers and the seed test is registered (*Yildun-BTT specification*, *Spill start*). Made as a functional ECO on the routed release 1.0 block, release 1.1.
-     - the ``wrap`` run's five spill-start spills, which fail on release 1.0 (r16) and pass on release 1.1; r17, in which release 1.1 passes every sign-off check but its own goal on rerouted nets
+     - the ``wrap`` run's five spill-start spills, which fail on release 1.0 (r16) and pass on release 1.1; r18, in which release 1.1 is signed off
    * - E-2
      - Three sequences within the operating conditions still lose tracks on both releases. The first seed arrives more than 32768 LSB after the first outer hits, and the oldest outer hit then stays in the window as a later entry, so the next 16 seeds are compared before their partners enter. Five close seeds under a long output stall fill the look-ahead, and a hit 40016 LSB after the first seed enters valid behind them and is retired at the next seed load. A retire between entry 0 and the head leaves hits far ahead of the next seed, which read as behind it, and there the reference model itself forms none of seven in-time triplets.
      - serious

@@ -288,7 +288,8 @@ chip this means:
 
 * The pins, their layers and positions, the outline and the supply straps are
   unchanged; the sign-off check ``frozen`` compares them with the release 1.0
-  database, and r17's LEF of release 1.1 is byte for byte that of release 1.0.
+  database, and the LEF of release 1.1 is byte for byte that of release 1.0
+  (r17 and r18).
 * The GDS, netlist, SPEF, Liberty views and SDC are rebuilt from the ECO's
   database (``make eco1-views``, in ``build/eco1/flow/views``). Replace all of
   them; the release 1.0 views do not describe the new logic.
@@ -301,29 +302,32 @@ chip this means:
    :header-rows: 1
 
    * - figure
-     - release 1.0 (r15, r17)
-     - release 1.1 (r17)
+     - release 1.0 (r15, r17, r18)
+     - release 1.1 (r18)
    * - worst setup, slow corner, ``func``
      - +0.025 ns
-     - +0.033 ns, no endpoint missing
+     - +0.032 ns, no endpoint missing
    * - worst hold, fast corner
      - +0.040 ns
-     - +0.036 ns
+     - +0.040 ns
+   * - port skew, ``clk``, slow corner
+     - 0.31 ns
+     - 0.32 ns
    * - clock insertion delay, ``clk``
      - 1.51 to 2.05 ns
-     - 1.51 to 2.05 ns, skew 0.54 ns
+     - 1.51 to 2.07 ns, skew 0.56 ns
    * - standard-cell power, workload, slow corner
      - 50.29 mW
      - 50.35 mW
    * - idle power against workload
      - 8.07%
-     - 8.09%
+     - 8.08%
    * - static IR drop, worse rail
      - 0.162% (VSS)
-     - 0.164% (VSS)
+     - 0.163% (VSS)
    * - placed cells
      - 41,644
-     - 41,742
+     - 41,717
 
 Figures
 -------
@@ -333,7 +337,6 @@ checkout of commit 7704ee4), which built the views: the drop from the sign-off
 check ``ir``, the power from ``make idle-power`` at the slow corner with
 extracted parasitics, the insertion delay from ``make clock-report``, and the
 chain lengths from the scan stitching of that run. Release 1.0 is signed off:
-``signoff`` gave SIGNOFF PASS on that run and again on r17. The release 1.1
-column comes from run r17, which built both releases' views. Release 1.1
-passed every sign-off check there but its own goal on rerouted nets (13,476
-against 800), so it is not signed off.
+``signoff`` gave SIGNOFF PASS on that run and again on r17 and r18. The release 1.1
+column comes from run r18, which built both releases' views, and in which
+``signoff`` gave SIGNOFF PASS for both releases.

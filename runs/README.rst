@@ -179,3 +179,13 @@ of its name.
      - 0 (sign-off drc passes)
      - 41,742 final
      - 688,177 final
+   * - r18_release_1_1
+     - 4f156a0 for the release 1.0 stages, then 94d1962; clean clone
+     - release 1.0 and the release 1.1 ECO to GDS, views, both sign-offs, own checks
+     - +0.025 (1.0), +0.032 (1.1) sign-off
+     - 0 sign-off
+     - +0.040 (1.0), +0.040 (1.1) sign-off
+     - 0
+     - 0 (sign-off drc passes)
+     - 41,717 final
+     - 687,937 final

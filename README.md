@@ -7,7 +7,7 @@ around each station-2 hit, fits them in two lanes with coefficient tables, and
 matches the accepted tracks in time against downstream candidates. The chip
 carries four instances.
 
-![Routed layout of release 1.1](runs/r17_final.png)
+![Routed layout of release 1.1](runs/r18_final.png)
 
 Release 1.1 is a functional ECO on the routed block of release 1.0. It fixes
 the spill-start case (design review E-1): when one side waits at a spill start
@@ -19,51 +19,55 @@ empty (*Yildun-BTT specification*, *Spill start*). `rtl/` and the flow scripts
 of release 1.0 are unchanged, so `make` rebuilds the 1.0 block as released.
 The RTL and test change is `eco/release_1_1.patch`, which make applies to a
 copy in `build/eco1/src`. The ECO is the stage `flow/eco1_patch.tcl` on the
-1.0 routed database, with the gates of `eco/eco1_logic.v`, followed by two
-rounds of the 1.0 repair on the extracted routes.
+1.0 routed database, with the gates of `eco/eco1_logic.v`, followed by one
+repair round on the extracted routes (`flow/eco1_repair.tcl`), which extracts
+in a session of its own and routes only the nets whose pins changed.
 
-Both releases come from run r17 (`runs/r17_release_1_1.rst`), a clean clone
-whose build started empty and ended at commit caa0a7d. `signoff` gave SIGNOFF
-PASS for `yildun_btt` (release 1.0). For `yildun_btt_eco1` (release 1.1) every
-sign-off check passed but one of the ECO's own goals: 13,476 nets were
-rerouted against the goal of 800 set before the run, so release 1.1 is not
-signed off. That miss stands in `signoff/pending`, with which the
-configuration reads SIGNOFF OPEN. Every own check passed on both final
-layouts. The figures are in `runs/signoff.csv`.
+Both releases come from run r18 (`runs/r18_release_1_1.rst`), a clean clone
+whose build started empty: the release 1.0 stages ran at commit 4f156a0, and
+one `make signoff` at commit 94d1962 ran the ECO and both sign-offs. `signoff`
+gave SIGNOFF PASS for `yildun_btt` (release 1.0) and for `yildun_btt_eco1`
+(release 1.1), and every own check passed on both final layouts. The figures
+are in `runs/signoff.csv`. Three sequences within the operating conditions
+still lose tracks on both releases (design review E-2, `make limits`), as
+listed under Status.
 
-## Release 1.1 (r17, `signoff/yildun_btt_eco1.toml`)
+## Release 1.1 (r18, `signoff/yildun_btt_eco1.toml`)
 
-| target | limit | measured (r17) | source |
+| target | limit | measured (r18) | source |
 | --- | --- | --- | --- |
 | throughput (`bench_hit_rate`) | 1.0 hit per station per cycle | 1.0 | sign-off `bench`, run `workload` |
 | seed to track (`bench_seed_to_track_cycles`) | at most 10 cycles | 7 | sign-off `bench`, run `workload` |
 | spill start, both sides, across the wrap | tracks as in a spill of their own | pass (five spills in run `wrap`) | sign-off `bench`, `gatesim` |
-| setup, slow corner, `func` | WNS at least 0 | +0.033 ns, no endpoint missing | sign-off `slack` |
-| setup, slow corner, `shift` at 40 ns | WNS at least 0 | +25.639 ns (recovery +25.358 ns) | sign-off `slack` |
-| hold, fast corner, both modes | at least 0 | +0.036 ns | sign-off `slack` |
-| clock insertion delay, slow corner | at most 2.7 ns | 1.51 to 2.05 ns, skew 0.54 ns | `make eco1-own-checks` |
+| the three limit sequences of the mutant proofs | tracks as in a spill of their own | **miss** in three of four probes (E-2) | `make limits` |
+| setup, slow corner, `func` | WNS at least 0 | +0.032 ns, no endpoint missing | sign-off `slack` |
+| setup, slow corner, `shift` at 40 ns | WNS at least 0 | +25.645 ns (recovery +25.344 ns) | sign-off `slack` |
+| hold, fast corner, both modes | at least 0 | +0.040 ns | sign-off `slack` |
+| clock insertion delay, slow corner | at most 2.7 ns | 1.51 to 2.07 ns, skew 0.56 ns | `make eco1-own-checks` |
 | port skew, clock-pin slew, electrical | as release 1.0 | pass | sign-off `clocks`, `electrical` |
-| static IR drop | at most 3% per rail | 0.164% (VSS), 0.160% (VDD) | sign-off `ir` |
-| idle standard-cell power | at most 15% of the workload's | 8.09% (4.07 of 50.35 mW, slow corner, extracted) | `make eco1-own-checks` |
+| static IR drop | at most 3% per rail | 0.163% (VSS), 0.160% (VDD) | sign-off `ir` |
+| idle standard-cell power | at most 15% of the workload's | 8.08% (4.07 of 50.35 mW, slow corner, extracted) | `make eco1-own-checks`, `runs/r18_power_*.txt` |
 | DRC, LVS, antennas | none | pass | sign-off `drc`, `lvs`, `antenna` |
 | equivalence with the patched RTL's synthesis, netlist against the patched RTL, gate-level bench | pass | pass | sign-off `equiv`, `rtl`, `gatesim` |
 | pins, outline, clock tree of release 1.0 | unchanged | unchanged (0 changes; the two new registers join a unit-clock leaf) | sign-off `frozen` |
-| ECO size | at most 100 cells added, 10 removed, 800 nets rerouted | 78 cells added, 3 removed, 29 resized, 138 moved; **13,476 nets rerouted, a miss** (see Status) | sign-off `goals` |
+| ECO size | at most 100 cells added, 10 removed, 800 nets rerouted | 71 cells added, 3 removed, 21 resized, 10 moved, 569 nets rerouted | sign-off `goals`, `runs/r18_eco1_*.txt` |
 | mutants | 26 of 30, 14 of 20 control | pass; the 5 survivors proved | sign-off `mutants`, `tests/mutants` in the patched copy |
 | hand-off views, scan shift, feed points | read back, every chain | pass | `make eco1-own-checks` |
 
-## Release 1.0 (r15, and again in r17)
+## Release 1.0 (r15, and again in r17 and r18)
 
 Release 1.0 was signed off in run r15 from a clean checkout of commit 7704ee4
-(`runs/r15_release.rst`), and r17 rebuilt it with the same figures. Its one
-listed miss is the spill-start case above, which the release 1.0 RTL fails
-(`runs/r16_spill_start.rst`), and which release 1.1 fixes.
+(`runs/r15_release.rst`), and r17 and r18 rebuilt it with the same figures.
+Its listed misses are the spill-start case above, which the release 1.0 RTL
+fails (`runs/r16_spill_start.rst`) and release 1.1 fixes, and the three limit
+sequences of E-2, which both releases fail.
 
-| target | limit | measured (r15, r17) | source |
+| target | limit | measured (r15, r17, r18) | source |
 | --- | --- | --- | --- |
 | throughput (`bench_hit_rate`) | 1.0 hit per station per cycle | 1.0 | sign-off `bench`, run `workload` |
 | seed to track (`bench_seed_to_track_cycles`) | at most 10 cycles | 7 | sign-off `bench`, run `workload` |
 | spill start | tracks as in a spill of their own | **miss**: the first seeds lose their tracks (r16) | the release 1.1 bench on the 1.0 RTL |
+| the three limit sequences of the mutant proofs | tracks as in a spill of their own | **miss** in three of four probes (E-2) | `make limits` |
 | setup, slow corner, `func` | WNS at least 0 | +0.025 ns, no endpoint missing | sign-off `slack` |
 | setup, slow corner, `shift` at 40 ns | WNS at least 0 | +25.636 ns (recovery +25.349 ns) | sign-off `slack` |
 | hold, fast corner, both modes | at least 0 | +0.040 ns | sign-off `slack` |
@@ -118,19 +122,20 @@ the mutant proofs, with `signoff/yildun_btt_eco1.toml`. CI (`.ci/run`) calls it.
 | `make place` | synthesis, floorplan, scan replacement, power grid, placement |
 | `make eco` | clock tree, global and detailed routing, and three rounds of repair on the extracted routes |
 | `make views` | GDS, LEF, slow and fast Liberty, netlist, SPEF and the SDC of each mode |
-| `make eco1-final` | release 1.1: the patched copy, its synthesis, the netlist change on the 1.0 routed block, two repair rounds and the GDS |
+| `make eco1-final` | release 1.1: the patched copy, its synthesis, the netlist change on the 1.0 routed block, one repair round, the GDS and the lists of changed nets and cells |
 | `make eco1-views` | the hand-off views of release 1.1 |
 | `make signoff` | both releases: the whole flow, the ECO, the views, `signoff run --record` of each configuration and the own checks of each |
 | `make eco1-own-checks` | the own checks on the release 1.1 block |
 | `make own-checks` | four-state simulation, clock report, utilization and idle power |
 | `make own-checks-bad` | each own check on a bad input, which it must reject |
 | `make ir-map` | the sign-off IR drop of both rails as `build/ir_map.png` |
+| `make limits` | the limit probes of the mutant proofs on both releases (three of four fail, a listed miss) |
 
 Build results go to `build/`, release 1.1's to `build/eco1/`. Each flow stage
 is redone when the content of its inputs changes. Stage times are in
-`runs/r15_release.rst` and `runs/r17_release_1_1.rst`: the release 1.0 flow
+`runs/r15_release.rst` and `runs/r18_release_1_1.rst`: the release 1.0 flow
 takes about 100 minutes on 4 threads (8 for routing and repair), and the ECO
-about 70 minutes beside the 1.0 sign-off, with about 25 minutes for each
+about 25 minutes beside the 1.0 sign-off, with about 25 minutes for each
 `signoff run`.
 
 ## Own checks
@@ -164,18 +169,21 @@ parasitics), `scripts/power_sources.tcl` (the TopMetal2 feed points),
 
 ## Status
 
-Release 1.0 was signed off on r15 and again on r17. Release 1.1 passed every
-sign-off check and every own check on r17 except the goal on rerouted nets,
-and is not signed off. There is no `tool:` row.
+Release 1.0 was signed off on r15 and again on r17 and r18. Release 1.1 was
+signed off on r18. `signoff/pending` is empty, and there is no `tool:` row.
 
-Open, in `signoff/pending`:
+Listed misses (failing tests kept in the project):
 
-- `yildun_btt_eco1:goals:nets_rerouted`. The goal of 800 was derived before
-  the run from the change alone, which routed 418 nets in its trial on r15's
-  database. The two rounds of the release 1.0 repair that follow it rerouted
-  the wires of about 13,000 nets that the change did not touch, so r17 counts
-  13,476. Meeting it needs repair rounds whose routing keeps untouched nets,
-  or a second derivation made before the next run; neither was done.
+- `make limits` fails three of its four probes on both releases (design
+  review E-2, `tests/limits/README.rst`). The first seed more than
+  2<sup>15</sup> LSB after the first outer hits leaves the oldest outer hit in
+  the window as a later entry, and the next 16 seeds form no triplet. Five
+  close seeds under a long output stall let a hit more than 2<sup>15</sup> LSB
+  after the first seed enter behind them, and it is retired at the next seed
+  load. A retire that leaves only hits far ahead of the next seed lets them
+  read as behind it, where the reference model itself forms none of seven
+  in-time triplets. The sign-off bench does not run these probes, and CI does
+  not run `make limits`. No fix is made.
 
 Waived, with its reason:
 
@@ -184,7 +192,7 @@ Waived, with its reason:
   5,491 synthesized cells, and the netlist now starts at 54.98%. The outline
   stays fixed, so `make utilization` and `make check-floorplan` print the
   figure as a waived miss up to 55.0% (`floorplan_utilization_waived` in the
-  flow settings) and fail above it. The final release 1.1 design uses 62.44%
+  flow settings) and fail above it. The final release 1.1 design uses 62.43%
   of the core and routes without DRC violations.
 
 Weaknesses:
@@ -194,27 +202,35 @@ Weaknesses:
   station's first hit comes more than 64 cycles away from every seed, the
   operating conditions relate nothing, and the block still compares by signed
   16-bit differences across the wrap (*Yildun-BTT specification*, *Spill
-  start*). A hit that follows four look-ahead entries spaced 8000 LSB apart can
-  also lie more than 2<sup>15</sup> LSB ahead of its seed. None of these was
-  simulated.
+  start*). Three such sequences were simulated and lose tracks (the listed
+  miss above); others of the kind were not simulated.
 - The mutant proofs of 94, 19 and 23 rest on a weaker bound than in release
   1.0, which the operating conditions imply except in the three sequences that
-  `tests/mutants/README.rst` (in the patched copy) lists under *Limits*.
+  `tests/mutants/README.rst` (in the patched copy) lists under *Limits*, so
+  the proofs still rest on an assumption that the conditions do not imply.
 - The reference model applies the retire rule only to hits given to it in a
   call without seeds, while the RTL retires whenever no seed is in the block.
   The cases are written so that the two agree, and within the operating
   conditions the rule changes no result.
 - The two new registers of the seed test are on no scan chain, so their
   faults are not covered in test.
-- The placed cell count, 41,742 in release 1.1, is a third above the 31,000
+- The placed cell count, 41,717 in release 1.1, is a third above the 31,000
   that the requirements expect; registers added by the timing fixes before the
   freeze and the compare rewrite after it account for the difference.
-- Setup holds by 33 ps at the slow corner in release 1.1, and by 25 ps
+- Setup holds by 32 ps at the slow corner in release 1.1, and by 25 ps
   in release 1.0, on paths into the window and the selector.
-- r17 is one clean clone with an empty build, but not one invocation: the
-  release 1.0 stages ran first at commit faee5f8, the checkout then moved to
-  later commits that change no input of those stages, and `make signoff` ran
-  four times as the ECO stages and the release 1.1 configuration were
-  corrected (`runs/r17_release_1_1.rst`).
+- r18 is one clean clone with an empty build and one `make signoff`, but the
+  release 1.0 stages ran before it at commit 4f156a0, and the checkout then
+  moved to 94d1962, which changes no input of those stages
+  (`runs/r18_release_1_1.rst`). Later commits change the docs, the run
+  records, the limit probe generator and the list of changed cells.
+- Release 1.0's own repair rounds (`flow/eco.tcl`) extract in the session that
+  saves the block, which drops the router's patches, so each round moves the
+  wires of some 13,000 nets (`runs/r18_release_1_1.rst`). The release 1.0 flow
+  scripts stay as released, so this was not changed there.
+- Each detailed route on the released database finds some 270 to 440 spacing
+  violations of clock nets against their non-default rule, where the release
+  1.0 rounds lost the taper marks, and moves some 200 to 300 nets aside. Of
+  the 569 rerouted nets of release 1.1, 304 were moved aside by the router.
 - The equivalence of release 1.0's rewritten compare with the old one was
   proved once with a Yosys SAT miter and is not repeated in CI.
