@@ -339,4 +339,5 @@ extracted parasitics, the insertion delay from ``make clock-report``, and the
 chain lengths from the scan stitching of that run. Release 1.0 is signed off:
 ``signoff`` gave SIGNOFF PASS on that run and again on r17 and r18. The release 1.1
 column comes from run r18, which built both releases' views, and in which
-``signoff`` gave SIGNOFF PASS for both releases.
+``signoff`` gave SIGNOFF PASS for both releases. Run r19 repeated it in one
+``make signoff`` with the same figures.

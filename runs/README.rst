@@ -189,3 +189,13 @@ of its name.
      - 0 (sign-off drc passes)
      - 41,717 final
      - 687,937 final
+   * - r19_release_1_1
+     - c40b63e, clean clone, one ``make signoff``
+     - release 1.0 and the release 1.1 ECO to GDS, views, both sign-offs, own checks
+     - +0.025 (1.0), +0.032 (1.1) sign-off
+     - 0 sign-off
+     - +0.040 (1.0), +0.040 (1.1) sign-off
+     - 0
+     - 0 (sign-off drc passes)
+     - 41,717 final
+     - 687,937 final

@@ -27,7 +27,10 @@ Both releases come from run r18 (`runs/r18_release_1_1.rst`), a clean clone
 whose build started empty: the release 1.0 stages ran at commit 4f156a0, and
 one `make signoff` at commit 94d1962 ran the ECO and both sign-offs. `signoff`
 gave SIGNOFF PASS for `yildun_btt` (release 1.0) and for `yildun_btt_eco1`
-(release 1.1), and every own check passed on both final layouts. The figures
+(release 1.1), and every own check passed on both final layouts. Run r19
+(`runs/r19_release_1_1.rst`) repeated it as one `make signoff` on a clean
+clone of commit c40b63e, with the same verdicts, the same figures and the
+same release 1.1 database. The figures
 are in `runs/signoff.csv`. Three sequences within the operating conditions
 still lose tracks on both releases (design review E-2, `make limits`), as
 listed under Status.
@@ -148,8 +151,10 @@ sink of each clock), `scripts/utilization.tcl`, `scripts/idle_power.sh` (idle
 against workload standard-cell power on the final netlist with its
 parasitics), `scripts/power_sources.tcl` (the TopMetal2 feed points),
 `scripts/check_views.tcl` and `scripts/check_gds.py` (each view read back),
-`tests/stall_reach/run.sh`, `tests/latency/run.sh` and `tests/mutants/run.sh`
-(Yosys proofs that the mutants surviving the bench change no defined output).
+`tests/stall_reach/run.sh`, `tests/latency/run.sh`, `tests/mutants/run.sh`
+(Yosys proofs that the mutants surviving the bench change no defined output)
+and `tests/limits/run.sh` (the sequences that those proofs exclude, simulated
+on both releases against the model; three of its four probes fail).
 
 ## Layout of the repository
 
@@ -169,8 +174,8 @@ parasitics), `scripts/power_sources.tcl` (the TopMetal2 feed points),
 
 ## Status
 
-Release 1.0 was signed off on r15 and again on r17 and r18. Release 1.1 was
-signed off on r18. `signoff/pending` is empty, and there is no `tool:` row.
+Release 1.0 was signed off on r15 and again on r17, r18 and r19. Release 1.1
+was signed off on r18 and r19. `signoff/pending` is empty, and there is no `tool:` row.
 
 Listed misses (failing tests kept in the project):
 
@@ -219,11 +224,10 @@ Weaknesses:
   freeze and the compare rewrite after it account for the difference.
 - Setup holds by 32 ps at the slow corner in release 1.1, and by 25 ps
   in release 1.0, on paths into the window and the selector.
-- r18 is one clean clone with an empty build and one `make signoff`, but the
-  release 1.0 stages ran before it at commit 4f156a0, and the checkout then
-  moved to 94d1962, which changes no input of those stages
-  (`runs/r18_release_1_1.rst`). Later commits change the docs, the run
-  records, the limit probe generator and the list of changed cells.
+- In r18 the release 1.0 stages ran before the `make signoff`, at commit
+  4f156a0, and the checkout then moved to 94d1962, which changes no input of
+  those stages. r19 ran everything in one `make signoff` at c40b63e. Commits
+  after c40b63e change only the docs and run records.
 - Release 1.0's own repair rounds (`flow/eco.tcl`) extract in the session that
   saves the block, which drops the router's patches, so each round moves the
   wires of some 13,000 nets (`runs/r18_release_1_1.rst`). The release 1.0 flow
