@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Release 1.1 changed nets and cells, each with its reason"""
+import argparse
 import re
-import sys
 
 
 # Put a net's routing in a form that ignores how the wires are ordered
@@ -156,19 +156,19 @@ def write_cells(start_places, final_places, report):
 
 
 def main():
-    arguments = sys.argv[1:]
-    cells = None
-    if arguments[:1] == ["--cells"]:
-        cells, arguments = arguments[1], arguments[2:]
-    if len(arguments) < 3:
-        sys.exit("usage: eco1_nets.py [--cells CELL_REPORT] START.def FINAL.def REPORT [STAGE_stripped.rpt ...]")
-    sys.argv[1:] = arguments
-    start_places, start_nets = read_def(sys.argv[1])
-    final_places, final_nets = read_def(sys.argv[2])
-    stripped = read_stripped(sys.argv[4:])
-    if cells:
-        write_cells(start_places, final_places, cells)
-    print(f"eco1_nets: {len(start_nets)} nets in {sys.argv[1]}, {len(final_nets)} in {sys.argv[2]}")
+    parser = argparse.ArgumentParser(description="List the nets and cells that differ from the start block.")
+    parser.add_argument("--cells", help="also write the changed cells to this report")
+    parser.add_argument("start_def")
+    parser.add_argument("final_def")
+    parser.add_argument("report")
+    parser.add_argument("stripped", nargs="*", help="the stages' lists of nets routed again")
+    args = parser.parse_args()
+    start_places, start_nets = read_def(args.start_def)
+    final_places, final_nets = read_def(args.final_def)
+    stripped = read_stripped(args.stripped)
+    if args.cells:
+        write_cells(start_places, final_places, args.cells)
+    print(f"eco1_nets: {len(start_nets)} nets in {args.start_def}, {len(final_nets)} in {args.final_def}")
 
     # Classify every net whose pins or wires differ
     rows = []
@@ -199,7 +199,7 @@ def main():
     for reason, _ in rows:
         key = re.sub(r" in \S+$", "", reason)
         counts[key] = counts.get(key, 0) + 1
-    with open(sys.argv[3], "w") as file:
+    with open(args.report, "w") as file:
         file.write(f"# {len(rows)} nets with other pins or wires than in the start block, {len(removed)} removed\n")
         for key, count in sorted(counts.items()):
             file.write(f"# {count:6d} {key}\n")
@@ -209,7 +209,7 @@ def main():
             file.write(f"{name}: removed\n")
     for key, count in sorted(counts.items()):
         print(f"eco1_nets: {count:6d} {key}")
-    print(f"eco1_nets: {len(rows)} nets changed, {len(removed)} removed, list in {sys.argv[3]}")
+    print(f"eco1_nets: {len(rows)} nets changed, {len(removed)} removed, list in {args.report}")
 
 
 if __name__ == "__main__":
