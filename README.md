@@ -175,9 +175,11 @@ on both releases against the model; three of its four probes fail).
 ## Status
 
 Release 1.0 was signed off on r15 and again on r17, r18 and r19. Release 1.1
-was signed off on r18 and r19. `signoff/pending` is empty, and there is no `tool:` row.
+was signed off on r18 and r19. `signoff/pending` holds only the three failing
+limit probes below, under keys that no sign-off check uses, and there is no
+`tool:` row.
 
-Listed misses (failing tests kept in the project, one row each in `tb/pending`):
+Listed misses (failing tests kept in the project, one row each in `signoff/pending`):
 
 - `make limits` fails three of its four probes on both releases (design
   review E-2, `tests/limits/README.rst`). The first seed more than
