@@ -55,36 +55,16 @@ proc strip_changed {routed report} {
 }
 
 # Route the changed nets
-# The router also refuses some pieces of its own earlier routing at pin access
-# points as non-orthogonal (DRT-1010). Their nets are stripped, given guides
-# again and the route is repeated.
+# Release 1.0's rounds strip and route again the nets that the router refuses
+# as non-orthogonal (DRT-1010), joints that extraction in the saving session
+# draws. The stages here extract apart and met none in r18 and r19, so a
+# refusal stops the stage.
 proc route_changed {name} {
   global flow_dir fill_cells
-  set block [ord::get_db_block]
   global_route -end_incremental -congestion_report_file $flow_dir/reports/${name}_congestion.rpt
   filler_placement $fill_cells
   set drc_report $flow_dir/reports/${name}_drc.rpt
-  for {set attempt 1} {1} {incr attempt} {
-    set attempt_log $flow_dir/reports/${name}_route_$attempt.log
-    if {![catch {tee -file $attempt_log [list detailed_route -output_drc $drc_report -verbose 1]} message]} break
-    set file [open $attempt_log]
-    set refused [lsort -unique [lmap {line net_name} [regexp -all -inline -line {DRT-1010\].* on net (\S+)$} [read $file]] {set net_name}]]
-    close $file
-    if {![llength $refused] || $attempt == 3} {
-      error "detailed routing failed: $message"
-    }
-    puts "attempt $attempt: the router refused the wires of [llength $refused] nets, routing them again"
-    remove_fillers
-    global_route -start_incremental
-    foreach net_name $refused {
-      set net [$block findNet $net_name]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    global_route -end_incremental
-    filler_placement $fill_cells
-  }
+  tee -file $flow_dir/reports/${name}_route.log [list detailed_route -output_drc $drc_report -verbose 1]
   set violations [finish_routing $drc_report $flow_dir/reports/${name}_antennas.rpt]
   connect_supplies
   check_placement -verbose

@@ -23,3 +23,9 @@ Some stages took longer than in r18, for a reason not looked into: release
 1.0's repair rounds 1726, 1556 and 1411 s (r18: 1541, 1165 and 1201 s), the
 ECO's change 886 s and its repair round 958 s (r18: 622 and 661 s), on 4
 threads (8 for routing). CI ran beside the first 11 minutes of the run.
+
+After r19, ``flow/eco1_route.tcl`` lost the loop that stripped and routed
+again the nets the router refused (DRT-1010), since neither ECO stage met one
+in r18 or r19. The patch and repair stages were rerun with it by hand on r18's
+release 1.0 database (the same scripts and thread counts, outside make), and
+the release 1.1 DEF came out byte for byte r18's.
