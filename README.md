@@ -229,7 +229,11 @@ Weaknesses:
 - In r18 the release 1.0 stages ran before the `make signoff`, at commit
   4f156a0, and the checkout then moved to 94d1962, which changes no input of
   those stages. r19 ran everything in one `make signoff` at c40b63e. Commits
-  after c40b63e change only the docs and run records.
+  after c40b63e change the docs, the run records, `signoff/pending`, the
+  argument handling of `flow/eco1_nets.py` and the routing procedure of
+  `flow/eco1_route.tcl`. The last two were rerun by hand on r18's databases
+  and gave the same lists and the same release 1.1 DEF, but no `make
+  signoff` ran at the landed head.
 - Release 1.0's own repair rounds (`flow/eco.tcl`) extract in the session that
   saves the block, which drops the router's patches, so each round moves the
   wires of some 13,000 nets (`runs/r18_release_1_1.rst`). The release 1.0 flow
