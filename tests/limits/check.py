@@ -100,6 +100,18 @@ def main():
         print("conditions: kept; every station steps by 0 to %d LSB within a spill, and hits transferred within "
               "%d cycles of each other lie at most %d LSB apart (largest such gap %s)"
               % (RULE_LSB, RULE_CYCLES, RULE_LSB, "%d LSB at %d cycles" % closest if closest else "none"))
+    # Relate station 2 to each outer station
+    # Each station steps by at most 8000 LSB, so one pair of hits of two stations transferred within 64 cycles of
+    # each other fixes the offset of their times for the whole spill. Without one, the conditions leave it open.
+    related = {}
+    for index, (cycle, station, time, spill, phase) in enumerate(events):
+        for other in events[index + 1:]:
+            if other[0] - cycle > RULE_CYCLES:
+                break
+            pair = tuple(sorted((station, other[1])))
+            if other[3] == spill and pair in ((0, 1), (1, 2)) and (spill, pair) not in related:
+                related[(spill, pair)] = other[0]
+
     if stalled_seeds:
         print("conditions: %d station-2 hits were transferred while match_valid was high and match_ready low"
               % stalled_seeds)
@@ -136,8 +148,17 @@ def main():
     model = probe["model_seeds"]
     seeds = hits[1]
     print("seeds: %d sent, %d compared by the model, %d by the RTL" % (len(seeds), len(model), len(compares)))
-    model_off = rtl_off = 0
+    model_off = rtl_off = open_off = 0
     rows = []
+
+    def relation(seed):
+        texts = []
+        for pair in ((0, 1), (1, 2)):
+            outer = pair[0] if pair[0] != 1 else pair[1]
+            cycle = related.get((seed["spill"], pair))
+            texts.append("station %d %s" % (outer + 1, "from cycle %d" % cycle if cycle is not None else "never"))
+        return "related to " + ", ".join(texts)
+
     for index, seed in enumerate(seeds):
         ideal = expected(seed)
         mine = [sorted(model[index]["m1"]), sorted(model[index]["m3"])] if index < len(model) else None
@@ -149,6 +170,8 @@ def main():
         rtl_differs = rtl != mine
         model_off += model_differs
         rtl_off += rtl_differs
+        undetermined = any((seed["spill"], pair) not in related for pair in ((0, 1), (1, 2)))
+        open_off += model_differs and undetermined
         if model_differs or rtl_differs:
             rows.append((index, seed, ideal, mine, rtl, model_differs, rtl_differs,
                          compares[index][0] if rtl is not None else None))
@@ -167,8 +190,12 @@ def main():
         print("  expected %s" % show(ideal))
         print("  model    %s" % show(mine))
         print("  rtl      %s%s" % (show(rtl), " (compared in cycle %d)" % cycle if cycle is not None else ""))
+        print("  seed %s" % relation(seed))
     print("matches: the model differs from the expected matches at %d of %d seeds, the RTL from the model at %d"
           % (model_off, len(seeds), rtl_off))
+    if open_off:
+        print("matches: at %d of the %d seeds where the model differs, the conditions do not relate station 2 to "
+              "both outer stations, so no block can tell the expected matches from the ports" % (open_off, model_off))
     problems += model_off + rtl_off
 
     # the particles that the sequence means to pair
@@ -192,10 +219,11 @@ def main():
         print("records: the model answers the candidate at the particle at %d (sent in phase %s) with no record"
               % (item["time"], item["phase"]))
     problems += len(probe.get("unanswered", []))
-    print("summary: %s; conditions %s; model differs from expected at %d seeds; RTL differs from model at %d seeds; "
-          "%d of %d particles without their triplet; %d candidates at particles without a record in the model"
-          % (verdicts[-1], "broken" if broken else "kept", model_off, rtl_off, len(lost), len(probe["particles"]),
-             len(probe.get("unanswered", []))))
+    print("summary: %s; conditions %s; model differs from expected at %d seeds (%d not related by the conditions); "
+          "RTL differs from model at %d seeds; %d of %d particles without their triplet; %d candidates at particles "
+          "without a record in the model"
+          % (verdicts[-1], "broken" if broken else "kept", model_off, open_off, rtl_off, len(lost),
+             len(probe["particles"]), len(probe.get("unanswered", []))))
 
     return 1 if problems else 0
 

@@ -51,6 +51,8 @@ btt.Model.compare = compare
 class Probe(gen.Case):
     def __init__(self, name, number, title):
         super().__init__(name, 0x11A0 + number, gen.make_table(0), None)
+        if name.startswith("limit_unrelated"):
+            self.random.seed(0x11A0 + 0x40)
         self.title = title
         self.spill = 0
         self.sent = [[], [], []]      # (time before the wrap, word, spill, phase) of every hit, per station
@@ -319,6 +321,32 @@ def build_retire_gap(case):
     case.finish(s + 56200)
 
 
+# Limits, fourth case: stations that the conditions do not relate
+
+def build_unrelated(case, offset):
+    # A seed at s, and more than 64 cycles later the station-1 and station-3 hits of its particle and a later hit
+    # on each. The near case sends them at s and s + 40, the far case 65536 LSB later, which gives the same words,
+    # so the two cases are the same at the ports. Nothing in the conditions relates the seed to the outer hits, and
+    # the far case means them not to pair. A second spill after a flush then runs as usual.
+    s = 20000
+    case.start()
+    hits = case.particle(s)
+    case.begin("seed")
+    case.send([hits[1]])
+    case.wait(LEAD_WAIT)
+    case.begin("outer hits")
+    outer = [hits[0], hits[2]] + [case.lone(station, s + 40) for station in (0, 2)]
+    case.send([(station, time + offset, column, row) for station, time, column, row in outer])
+    if offset == 0:
+        case.intend(hits)
+    case.wait(gen.QUIET_WAIT)
+    case.read_counters()
+    case.probe_tracks([hits])
+    case.begin("next spill")
+    case.flush()
+    case.finish(30000)
+
+
 BUILDERS = [
     ("limit_far_ahead", build_far_ahead,
      "outer stations start far ahead of the seeds (hits at t+30000, t+38000; seeds t, t+1)"),
@@ -328,6 +356,10 @@ BUILDERS = [
      "close seeds fill the look-ahead under a long output stall (T_HALF 16, seeds s..s+4, hits s+16..s+40016)"),
     ("limit_retire_gap", build_retire_gap,
      "a retire falls between entry 0 and the head (seed s, station 1 alone up to s+56000, next seed s+1)"),
+    ("limit_unrelated_near", lambda case: build_unrelated(case, 0),
+     "outer hits of a particle more than 64 cycles after its seed s, at s"),
+    ("limit_unrelated_far", lambda case: build_unrelated(case, 65536),
+     "the same words at the ports, with the outer hits at s+65536"),
 ]
 
 

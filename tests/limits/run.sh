@@ -7,7 +7,8 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 here=tests/limits
 out=build/limits
-cases=(limit_far_ahead limit_seed_far_ahead limit_stall_lookahead limit_retire_gap)
+cases=(limit_far_ahead limit_seed_far_ahead limit_stall_lookahead limit_retire_gap limit_unrelated_near
+  limit_unrelated_far)
 jobs=2
 seconds=120
 
@@ -56,6 +57,14 @@ if ! python3 "$here/generate.py" --src "$src" --out "$cases_dir" >"$out/generate
   exit 1
 fi
 sed 's/^/  /' "$out/generate.log"
+
+# Check that the unrelated pair is one stimulus
+# Only probe.json, which holds the times before the wrap, may differ between the two folders.
+if ! diff -r -x probe.json "$cases_dir/limit_unrelated_near" "$cases_dir/limit_unrelated_far" >"$out/unrelated.diff"; then
+  say "FAIL, limit_unrelated_near and limit_unrelated_far differ at the ports, see $out/unrelated.diff"
+  exit 1
+fi
+say "limit_unrelated_near and limit_unrelated_far are the same at the ports ($(ls "$cases_dir/limit_unrelated_far" | wc -l) files)"
 
 # Build the bench as sign-off builds it, with the trace bound
 build() {
