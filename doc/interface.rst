@@ -307,7 +307,7 @@ Where requests meet
    * - a flush and traffic
      - The ready outputs fall in the cycle after the flush request reaches the core. Words transferred before that belong to the ending spill and are processed. Station-1 and station-3 hits still in their rings when the pipeline has drained are discarded, because no seed of this spill can pair with them.
    * - outer hits waiting with no seed, at a spill start
-     - While the seed register and ring 2 are empty, a station-1 or station-3 hit at its ring's head that lies four or more blocks of 4096 LSB behind the newest hit accepted on its station is retired (always from 16384 LSB behind on, never below 12289 LSB): it is counted in HITS1 or HITS3, forms no triplet and is never taken for a later hit. Hits behind it are kept. Which old hits are retired can depend on when the first seed arrives, but within the operating conditions the triplets, tracks and records cannot (*Yildun-BTT specification*, *Spill start*).
+     - While the seed register and ring 2 are empty, a station-1 or station-3 hit at its ring's head that lies four or more blocks of 4096 LSB behind the newest hit accepted on its station is retired (always from 16384 LSB behind on, never below 12289 LSB): it is counted in HITS1 or HITS3, forms no triplet and is never taken for a later hit. Hits behind it are kept. Which old hits are retired can depend on when the first seed arrives. The triplets, tracks and records do not, as long as every seed reaches the block within 64 cycles of a hit of each outer station. Where station 2 pauses for longer after a seed, the retire can remove hits that later seeds need (design review E-2), and where the operating conditions never relate station 2 to an outer station in a spill, the block pairs them by the 16-bit difference (E-3, *Yildun-BTT specification*, *Spill start*).
    * - seeds waiting with no outer hit, at a spill start
      - A seed whose outer station has an empty ring is compared without waiting for that station's later hit once the newest seed accepted lies four or more blocks of 4096 LSB after it. It is counted in SEEDS and pairs only with the hits already in the window.
    * - a configuration access and a core reset

@@ -241,38 +241,42 @@ in between according to its block. Only the block numbers are compared, so that
 each test is a 4-bit subtraction, and the seed test is registered because the
 seed completion is on the block's critical path.
 
-Within the operating conditions neither rule changes a triplet that could
-form. A retired hit lies at least 12289 LSB behind a hit of its station that
-reached the block before every seed still to come, and a seed that reaches the
-block within 64 cycles of that hit, or of a later one of the station, lies at
-most 8000 LSB before it, so more than ``T_HALF`` after the retired hit.
-Likewise, an outer hit that reaches the block within 64 cycles of the newest
-seed, or of a later one, is later than a seed that lies 12289 LSB behind it. No
-hit behind a retired one is lost, because retirement stops at the first head
-hit whose block lies less than four blocks behind the newest, and the hits that
-stay lie at most 16383 LSB behind the newest.
+Neither rule changes a triplet that could form when every seed still to come
+reaches the block within 64 cycles of a hit of each outer station. A retired
+hit lies at least 12289 LSB behind a hit of its station that reached the block
+before every seed still to come, and a seed that reaches the block within 64
+cycles of that hit, or of a later one of the station, lies at most 8000 LSB
+before it, so more than ``T_HALF`` after the retired hit. Likewise, an outer
+hit that reaches the block within 64 cycles of the newest seed, or of a later
+one, is later than a seed that lies 12289 LSB behind it. No hit behind a
+retired one is lost, because retirement stops at the first head hit whose block
+lies less than four blocks behind the newest, and the hits that stay lie at
+most 16383 LSB behind the newest.
 
-The operating conditions relate hits only where they reach the block within 64
-cycles of each other. Where a seed reaches the block while its outer station
-has delivered nothing for 64 cycles and delivers nothing for 64 cycles after
-it, or an outer station's first hit comes more than 64 cycles away from every
-seed, the block compares them by their signed 16-bit differences as usual. A
-hit and a seed that then lie more than 2\ :sup:`15` LSB apart are still
-compared across the wrap. The same holds for a hit that follows four
-look-ahead entries spaced 8000 LSB apart, which can lie more than
-2\ :sup:`15` LSB ahead of its seed. Release 1.0 has neither rule, and there
-the first seeds of a spill lose their tracks once the oldest waiting hit lies
-more than 2\ :sup:`15` LSB behind them (run r16).
+The operating conditions relate the times of two stations only through hits
+that reach the block within 64 cycles of each other. Because each station steps
+by at most 8000 LSB, one such pair fixes the offset between the two stations
+for the rest of the spill. Where a spill has no such pair for station 2 and an
+outer station, the block compares their hits by the signed 16-bit difference
+as usual, and a hit and a seed that lie more than 2\ :sup:`15` LSB apart are
+then compared across the wrap. No block can do otherwise, since two such
+inputs can be the same at the ports while their times before the wrap differ
+by 65536 LSB (the limit probes ``limit_unrelated_near`` and
+``limit_unrelated_far``). How such stations should be paired is an open point
+of this specification (design review E-3). Release 1.0 has neither rule above,
+and there the first seeds of a spill lose their tracks once the oldest waiting
+hit lies more than 2\ :sup:`15` LSB behind them (run r16).
 
-Three such sequences are simulated by the limit probes (``make limits``), and
-in each the block loses tracks that could form. Where the first seed lies more
-than 2\ :sup:`15` LSB after the first outer hits, the oldest outer hit stays
-in the window as a later entry until 16 more seeds have been compared, and
-those seeds form no triplet. Where five close seeds fill the look-ahead during
-a long output stall, a hit more than 2\ :sup:`15` LSB after the first seed
-enters behind them and is retired at the next seed load. Where the retire
-leaves only hits far ahead of the next seed, they read as behind it. These are
-open faults of both releases (design review E-2).
+Three sequences in which the conditions do relate the stations still lose
+tracks (``make limits``). Where five close seeds fill the look-ahead during a
+long output stall, a hit more than 2\ :sup:`15` LSB after the first seed
+reads as behind it, enters behind the four later entries and is retired at the
+next seed load. Where station 2 pauses after a seed while station 1 delivers,
+the retire above also removes station-1 hits that lie ahead of that seed and
+that the next seeds need. Where the first seed lies more than 2\ :sup:`15` LSB
+after the first outer hits, the oldest outer hit enters the window as a later
+entry, and the next 16 seeds are compared before their partners enter. These
+are open faults of both releases (design review E-2).
 
 Flush
 ~~~~~

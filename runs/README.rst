@@ -199,3 +199,13 @@ of its name.
      - 0 (sign-off drc passes)
      - 41,717 final
      - 687,937 final
+   * - r20_limits
+     - c148fb7
+     - ``make limits`` only, both releases
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not counted
+     - not counted

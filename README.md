@@ -32,8 +32,9 @@ gave SIGNOFF PASS for `yildun_btt` (release 1.0) and for `yildun_btt_eco1`
 clone of commit c40b63e, with the same verdicts, the same figures and the
 same release 1.1 database. The figures
 are in `runs/signoff.csv`. Three sequences within the operating conditions
-still lose tracks on both releases (design review E-2, `make limits`), as
-listed under Status.
+still lose tracks on both releases (design review E-2, `make limits`), and the
+conditions leave the pairing of some inputs open, so that no block can meet it
+(E-3), as listed under Status.
 
 ## Release 1.1 (r18, `signoff/yildun_btt_eco1.toml`)
 
@@ -42,7 +43,7 @@ listed under Status.
 | throughput (`bench_hit_rate`) | 1.0 hit per station per cycle | 1.0 | sign-off `bench`, run `workload` |
 | seed to track (`bench_seed_to_track_cycles`) | at most 10 cycles | 7 | sign-off `bench`, run `workload` |
 | spill start, both sides, across the wrap | tracks as in a spill of their own | pass (five spills in run `wrap`) | sign-off `bench`, `gatesim` |
-| the three limit sequences of the mutant proofs | tracks as in a spill of their own | **miss** in three of four probes (E-2) | `make limits` |
+| the limit sequences of the mutant proofs | tracks as in a spill of their own | **miss** in three of six probes (E-2), and in one that no block can pass (E-3), run r20 | `make limits` |
 | setup, slow corner, `func` | WNS at least 0 | +0.032 ns, no endpoint missing | sign-off `slack` |
 | setup, slow corner, `shift` at 40 ns | WNS at least 0 | +25.645 ns (recovery +25.344 ns) | sign-off `slack` |
 | hold, fast corner, both modes | at least 0 | +0.040 ns | sign-off `slack` |
@@ -62,15 +63,15 @@ listed under Status.
 Release 1.0 was signed off in run r15 from a clean checkout of commit 7704ee4
 (`runs/r15_release.rst`), and r17 and r18 rebuilt it with the same figures.
 Its listed misses are the spill-start case above, which the release 1.0 RTL
-fails (`runs/r16_spill_start.rst`) and release 1.1 fixes, and the three limit
-sequences of E-2, which both releases fail.
+fails (`runs/r16_spill_start.rst`) and release 1.1 fixes, and the failing limit
+probes of E-2 and E-3, which both releases fail.
 
 | target | limit | measured (r15, r17, r18) | source |
 | --- | --- | --- | --- |
 | throughput (`bench_hit_rate`) | 1.0 hit per station per cycle | 1.0 | sign-off `bench`, run `workload` |
 | seed to track (`bench_seed_to_track_cycles`) | at most 10 cycles | 7 | sign-off `bench`, run `workload` |
 | spill start | tracks as in a spill of their own | **miss**: the first seeds lose their tracks (r16) | the release 1.1 bench on the 1.0 RTL |
-| the three limit sequences of the mutant proofs | tracks as in a spill of their own | **miss** in three of four probes (E-2) | `make limits` |
+| the limit sequences of the mutant proofs | tracks as in a spill of their own | **miss** in three of six probes (E-2), and in one that no block can pass (E-3), run r20 | `make limits` |
 | setup, slow corner, `func` | WNS at least 0 | +0.025 ns, no endpoint missing | sign-off `slack` |
 | setup, slow corner, `shift` at 40 ns | WNS at least 0 | +25.636 ns (recovery +25.349 ns) | sign-off `slack` |
 | hold, fast corner, both modes | at least 0 | +0.040 ns | sign-off `slack` |
@@ -132,7 +133,7 @@ the mutant proofs, with `signoff/yildun_btt_eco1.toml`. CI (`.ci/run`) calls it.
 | `make own-checks` | four-state simulation, clock report, utilization and idle power |
 | `make own-checks-bad` | each own check on a bad input, which it must reject |
 | `make ir-map` | the sign-off IR drop of both rails as `build/ir_map.png` |
-| `make limits` | the limit probes of the mutant proofs on both releases (three of four fail, a listed miss) |
+| `make limits` | the limit probes of the mutant proofs on both releases (four of six fail, listed misses) |
 
 Build results go to `build/`, release 1.1's to `build/eco1/`. Each flow stage
 is redone when the content of its inputs changes. Stage times are in
@@ -175,22 +176,27 @@ on both releases against the model; three of its four probes fail).
 ## Status
 
 Release 1.0 was signed off on r15 and again on r17, r18 and r19. Release 1.1
-was signed off on r18 and r19. `signoff/pending` holds only the three failing
+was signed off on r18 and r19. `signoff/pending` holds only the four failing
 limit probes below, under keys that no sign-off check uses, and there is no
 `tool:` row.
 
 Listed misses (failing tests kept in the project, one row each in `signoff/pending`):
 
-- `make limits` fails three of its four probes on both releases (design
-  review E-2, `tests/limits/README.rst`). The first seed more than
+- `make limits` fails three of its six probes on both releases, each a
+  fault of the block on inputs whose expected triplets the operating
+  conditions fix (design review E-2, `tests/limits/README.rst`, run r20). A
+  hit more than 2<sup>15</sup> LSB after the first of five close seeds under a
+  long output stall enters the window behind them and is retired at the next
+  seed load. The retire of the spill start also removes station-1 hits ahead
+  of the last seed while station 2 pauses. The first seed more than
   2<sup>15</sup> LSB after the first outer hits leaves the oldest outer hit in
-  the window as a later entry, and the next 16 seeds form no triplet. Five
-  close seeds under a long output stall let a hit more than 2<sup>15</sup> LSB
-  after the first seed enter behind them, and it is retired at the next seed
-  load. A retire that leaves only hits far ahead of the next seed lets them
-  read as behind it, where the reference model itself forms none of seven
-  in-time triplets. The sign-off bench does not run these probes, and CI does
-  not run `make limits`. No fix is made.
+  the window as a later entry, and the next 16 seeds form no triplet. No fix
+  is made.
+- `limit_unrelated_far` fails on both releases and on any block with these
+  ports: it is the same stimulus as `limit_unrelated_near`, with the outer hits
+  meant 65536 LSB later, where the operating conditions relate nothing (design
+  review E-3). The specification does not yet say how such stations pair. The
+  sign-off bench does not run the probes, and CI does not run `make limits`.
 
 Waived, with its reason:
 
@@ -204,13 +210,9 @@ Waived, with its reason:
 
 Weaknesses:
 
-- The spill-start rules decide from arrival. Where a seed reaches the block
-  while its outer station delivers nothing within 64 cycles of it, or an outer
-  station's first hit comes more than 64 cycles away from every seed, the
-  operating conditions relate nothing, and the block still compares by signed
-  16-bit differences across the wrap (*Yildun-BTT specification*, *Spill
-  start*). Three such sequences were simulated and lose tracks (the listed
-  miss above); others of the kind were not simulated.
+- The spill-start rules decide from arrival, and a fix of E-2 needs each
+  ring to count its station's time beyond 16 bits. How those counts are
+  aligned between stations depends on the open point E-3.
 - The mutant proofs of 94, 19 and 23 rest on a weaker bound than in release
   1.0, which the operating conditions imply except in the three sequences that
   `tests/mutants/README.rst` (in the patched copy) lists under *Limits*, so
