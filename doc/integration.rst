@@ -238,12 +238,12 @@ interface document, section *Where requests meet*.
 Scan
 ----
 
-Every register but two is on one of eight scan chains. The two registers that
-release 1.1 adds (``u_window.seed_far`` and ``u_window.seed_loaded``) are on no
-chain. Chains 0 to 6 run on ``clk``
+Every register is on one of eight scan chains. Chains 0 to 6 run on ``clk``
 and chain 7 on ``cfg_clk``. Chain ``n`` runs from ``scan_in[n]`` to
-``scan_out[n]``, and the chain lengths are 647, 648, 648, 647, 648, 648, 648 and 246 flops, as stitched
-in the final database.
+``scan_out[n]``, and the chain lengths are 647, 648, 648, 647, 648, 648, 648
+and 246 flops in release 1.0, as stitched in the final database. Release 1.1
+puts its two new registers (``u_window.seed_far`` and ``u_window.seed_loaded``)
+on chain 1, behind ``u_window.seed_valid``, so chain 1 has 650 flops there.
 
 .. list-table:: Modes
    :header-rows: 1

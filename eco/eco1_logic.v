@@ -20,6 +20,11 @@ module eco1_logic (
   input         unit_clock,
   input         reset_n,
 
+  // scan chain 1, behind the seed valid register
+  input         scan_enable,
+  input         scan_previous,
+  output        scan_next,
+
   // admit signals of the released netlist
   input         station1_admit,
   input         station3_admit,
@@ -56,10 +61,13 @@ module eco1_logic (
   sg13g2_nor2_2 u_station3_pop_n (.A(station3_admit), .B(station3_retire), .Y(station3_pop_n));
 
   // Register the seed test on the window's unit clock
-  // The names are those that synthesis gives the registers of the RTL.
-  sg13g2_dfrbpq_1 \u_window.seed_far$_DFF_PN0_ (.CLK(unit_clock), .D(seed_lag[3] | seed_lag[2]), .RESET_B(reset_n), .Q(seed_far));
-  sg13g2_dfrbpq_1 \u_window.seed_loaded$_DFF_PN0_ (.CLK(unit_clock), .D(seed_head_pop), .RESET_B(reset_n), .Q(seed_loaded));
+  // The names are those that synthesis gives the registers of the RTL. Both
+  // are scan flops, and join the chain between the seed valid register and its
+  // successor.
+  sg13g2_sdfrbpq_1 \u_window.seed_far$_DFF_PN0_ (.CLK(unit_clock), .D(seed_lag[3] | seed_lag[2]), .SCD(scan_previous), .SCE(scan_enable), .RESET_B(reset_n), .Q(seed_far));
+  sg13g2_sdfrbpq_1 \u_window.seed_loaded$_DFF_PN0_ (.CLK(unit_clock), .D(seed_head_pop), .SCD(seed_far), .SCE(scan_enable), .RESET_B(reset_n), .Q(seed_loaded));
 
   assign flush_or_behind = flush_active | (seed_far & ~seed_loaded);
+  assign scan_next = seed_loaded;
 
 endmodule

@@ -52,7 +52,7 @@ eco1-cells:
 # Change the netlist of the routed release 1.0 block
 eco1-patch: private FLOW_BUILD = $(ECO1_FLOW)
 eco1-patch: final eco1-cells
-	$(call flow_stage,8_1_patch,$(abspath $(FLOW_DIR))/6_final.odb $(ECO1_FLOW)/eco1_cells.tcl $(FLOW_ROOT)/flow/eco1_patch.tcl $(FLOW_ROOT)/flow/eco1_route.tcl $(FLOW_COMMON) $(FLOW_SDC),$(ECO1_FLOW)/8_1_patch.odb,\
+	$(call flow_stage,8_1_patch,$(abspath $(FLOW_DIR))/6_final.odb $(abspath $(FLOW_DIR))/scan_chains.txt $(ECO1_FLOW)/eco1_cells.tcl $(FLOW_ROOT)/flow/eco1_patch.tcl $(FLOW_ROOT)/flow/eco1_route.tcl $(FLOW_COMMON) $(FLOW_SDC),$(ECO1_FLOW)/8_1_patch.odb,\
 	  export ECO_BASE=$(abspath $(FLOW_DIR))/6_final.odb ECO_CELLS=$(ECO1_FLOW)/eco1_cells.tcl ECO_OUTPUT=8_1_patch && $(ECO1_OPENROAD) flow/eco1_patch.tcl)
 
 # Repair on the extracted routes
@@ -73,10 +73,10 @@ eco1-gds: eco1-repair
 	    -rd lyt_file=$(FLOW_PLATFORM)/sg13g2.lyt -rd map_file=$(FLOW_PLATFORM)/sg13g2.map -rd lyp_file=$(FLOW_PLATFORM)/sg13g2.lyp \
 	    -rd out_file=$(ECO1_FLOW)/6_final.gds -rd png_file=$(ECO1_FLOW)/6_final.png)
 
-# The scan chains are those of release 1.0, since the two new registers join none
+# List the changes
 # Every net and cell that differs from release 1.0 is listed with its reason.
+# The patch stage wrote the chain list, with the two new registers on chain 1.
 eco1-final: eco1-gds eco1-synth
-	cp $(abspath $(FLOW_DIR))/scan_chains.txt $(ECO1_FLOW)/scan_chains.txt
 	$(PYTHON) $(FLOW_ROOT)/flow/eco1_nets.py --cells $(ECO1_FLOW)/reports/eco1_cells.rpt $(abspath $(FLOW_DIR))/6_final.def $(ECO1_FLOW)/6_final.def $(ECO1_FLOW)/reports/eco1_nets.rpt \
 	  $(ECO1_FLOW)/reports/8_1_patch_stripped.rpt $(ECO1_FLOW)/reports/6_final_stripped.rpt
 

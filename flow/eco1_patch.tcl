@@ -183,6 +183,22 @@ dict set port_nets unit_clock [[$seed_valid findITerm CLK] getNet]
 dict set port_nets reset_n [[$seed_valid findITerm RESET_B] getNet]
 dict set port_nets seed_head_pop [buffer_root [[[find_inst u_window.u_cg_seed.u_cell] findITerm GATE] getNet]]
 
+# Find the scan link that the seed test registers join
+# The chain list of release 1.0 names the successor of the seed valid register,
+# whose scan input moves behind the two registers. The registers share the seed
+# valid register's clock leaf, so the chain keeps one clock.
+set base_chains [file join [file dirname $::env(ECO_BASE)] scan_chains.txt]
+set chain_lines [split [string trimright [read [set file [open $base_chains]]]] \n]
+close $file
+set link [lsearch -exact [lmap line $chain_lines {string trim $line}] [$seed_valid getName]]
+if {$link < 0 || [string match chain* [string trim [lindex $chain_lines $link+1]]]} {
+  error "eco1: $base_chains has no successor of [$seed_valid getName]"
+}
+set scan_iterm [[find_inst [string trim [lindex $chain_lines $link+1]]] findITerm SCD]
+dict set port_nets scan_enable [[$seed_valid findITerm SCE] getNet]
+dict set port_nets scan_previous [$scan_iterm getNet]
+puts "scan link [$seed_valid getName] -> [[$scan_iterm getInst] getName] on [[$scan_iterm getNet] getName]"
+
 # Pick the loads that move to the new signals
 # The rings take the new pop in both polarities. The windows keep the admit,
 # so that a retired hit never enters a window. The flush flag moves only where
@@ -194,6 +210,7 @@ foreach station {1 3} {
   dict set moves station${station}_pop_n [split_loads $complement "u_station$station.*" 1 $inverter]
 }
 dict set moves flush_or_behind [split_loads [dict get $port_nets flush_active] "u_window.*" 0]
+dict set moves scan_next [list $scan_iterm]
 dict for {port iterms} $moves {
   if {![llength $iterms]} {
     error "eco1: no load moves to $port"
@@ -234,7 +251,8 @@ set reasons [dict create \
   station1_pop_n "ring 1 reads the complement of that pop" \
   station3_pop "ring 3 reads the admit of window 3 as its pop, which now also retires" \
   station3_pop_n "ring 3 reads the complement of that pop" \
-  flush_or_behind "the window completes a station with an empty ring also under a seed far behind"]
+  flush_or_behind "the window completes a station with an empty ring also under a seed far behind" \
+  scan_next "scan chain 1 runs through the two seed test registers"]
 dict for {port iterms} $moves {
   set net [dict get $port_nets $port]
   foreach iterm $iterms {
@@ -403,6 +421,17 @@ legalize_changed $kept
 # Route the nets whose pins changed
 strip_changed $routed $flow_dir/reports/${eco_output}_stripped.rpt
 set violations [route_changed $eco_output]
+
+# Write the chain list with the two registers after the seed valid register
+set chain_start [lsearch -regexp -all [lrange $chain_lines 0 $link] {^chain }]
+set header [lindex $chain_lines [lindex $chain_start end]]
+lset chain_lines [lindex $chain_start end] [lreplace $header 3 3 [expr {[lindex $header 3] + 2}]]
+set inserted [lmap name {u_window.seed_far$_DFF_PN0_ u_window.seed_loaded$_DFF_PN0_} {string cat "  " $name}]
+set chain_lines [linsert $chain_lines $link+1 {*}$inserted]
+set file [open $flow_dir/scan_chains.txt w]
+puts $file [join $chain_lines \n]
+close $file
+puts "chain list with the seed test registers in $flow_dir/scan_chains.txt"
 
 # Save the changed block and the list of changes
 write_db $flow_dir/$eco_output.odb

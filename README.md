@@ -221,8 +221,6 @@ Weaknesses:
   call without seeds, while the RTL retires whenever no seed is in the block.
   The cases are written so that the two agree, and within the operating
   conditions the rule changes no result.
-- The two new registers of the seed test are on no scan chain, so their
-  faults are not covered in test.
 - The placed cell count, 41,717 in release 1.1, is a third above the 31,000
   that the requirements expect; registers added by the timing fixes before the
   freeze and the compare rewrite after it account for the difference.
