@@ -160,9 +160,9 @@ and a pair of inputs that no block can tell apart gave E-3. Both are open.
      - With no seed in the block, a ring head four or more blocks of 4096 LSB behind the newest hit of its station (always from 16384 LSB on) is retired without entering the window, and an empty outer ring completes a seed four or more blocks behind the newest seed. A first version compared full 16-bit differences and missed setup by 1.1 ns after repair on the routed block, so the rules compare block numbers and the seed test is registered (*Yildun-BTT specification*, *Spill start*). Made as a functional ECO on the routed release 1.0 block, release 1.1.
      - the ``wrap`` run's five spill-start spills, which fail on release 1.0 (r16) and pass on release 1.1; r18, in which release 1.1 is signed off
    * - E-2
-     - Three sequences within the operating conditions lose tracks on both releases, and in each the conditions relate station 2 to both outer stations before the lost seeds are compared, so the expected triplets are fixed by the inputs. Five close seeds under a long output stall fill the look-ahead, and a hit 40016 LSB after the first seed reads as behind the seed and enters valid behind the four later entries, to be retired at the next seed load. The retire of *Spill start* acts whenever no seed is in the block, so it also removes hits that lie ahead of the last seed, which later seeds still need. Where the first seed lies more than 32768 LSB after the first outer hits, the oldest outer hit enters the window as a later entry and the next 16 seeds are compared before their partners enter. The last two also need the distance along one station's hits beyond 2\ :sup:`15` LSB, which no 16-bit difference gives.
+     - Three sequences within the operating conditions lose tracks on both releases, and in each the conditions relate station 2 to both outer stations before the lost seeds are compared, so the expected triplets are fixed by the inputs. Five close seeds under a long output stall fill the look-ahead, and a hit 40016 LSB after the first seed reads as behind the seed and enters valid behind the four later entries, to be retired at the next seed load, and a candidate for the first particle's track retires that particle's track in the store, which reads as 25536 LSB behind it. The retire of *Spill start* acts whenever no seed is in the block, so it also removes hits that lie ahead of the last seed, which later seeds still need. Where the first seed lies more than 32768 LSB after the first outer hits, the oldest outer hit enters the window as a later entry and the next 16 seeds are compared before their partners enter. The last two also need the distance along one station's hits beyond 2\ :sup:`15` LSB, which no 16-bit difference gives.
      - serious
-     - None made. A head hit that reads as not later while place 0 holds a later entry is later by the time order, so it must wait in its ring. The retire must spare hits that lie after the last seed. Each ring would count its station's time wraps at its input and at its head, so that the distance from the head to the newest hit of the station is known beyond 16 bits. How those counts are aligned between stations depends on E-3, so the fix waits for it.
+     - None made. A head hit that reads as not later while place 0 holds a later entry is later by the time order, so it must wait in its ring, and a stored track accepted after one that a candidate does not find stale is not stale either. The retire must spare hits that lie after the last seed. Each ring would count its station's time wraps at its input and at its head, so that the distance from the head to the newest hit of the station is known beyond 16 bits. How those counts are aligned between stations depends on E-3, so the fix waits for it.
      - ``make limits`` (``tests/limits``): ``limit_stall_lookahead``, ``limit_retire_gap`` and ``limit_seed_far_ahead`` fail on release 1.0 and release 1.1, listed as misses (run r20)
    * - E-3
      - The operating conditions relate the times of two stations only through hits that reach the block within 64 cycles of each other. Where a spill has no such pair for station 2 and an outer station, the times before the wrap can differ by any multiple of 65536 LSB with the same words at the ports. The probes ``limit_unrelated_near`` and ``limit_unrelated_far`` are one stimulus, with the outer hits meant at the seed's time and 65536 LSB later, so every block with these ports fails one of them. A result that depends on the times before the wrap for every input the conditions allow therefore cannot be specified.

@@ -202,12 +202,15 @@ too old:
   seed register, or when the entry enters the window while such a seed waits;
 * a stored track, when a candidate is compared with ``diff(t_track, tc) < -4096``.
 
-A retired entry can no longer match anything, and within the operating
-conditions it could not have matched anyway, because every window is narrower
-than 4096 LSB. Retiring therefore changes no result of a conforming input, and
-it depends only on the times, never on stall timing. With seeds at
-most 8000 LSB apart, an entry is retired before its difference can reach
--32768. A flush empties the windows and the track store as well.
+A retired entry can no longer match anything, and an entry that lies more than
+4096 LSB behind could not have matched anyway, because every window is narrower
+than that. Retiring therefore changes no result where every entry lies less
+than 2\ :sup:`15` LSB from the seed or candidate that it meets, and it depends
+only on the times, never on stall timing. Design review E-2 lists inputs within
+the operating conditions where an entry lies further ahead, reads as behind and
+is retired. With seeds at most 8000 LSB apart, an entry is retired before its
+difference can reach -32768. A flush empties the windows and the track store as
+well.
 
 Spill start
 ~~~~~~~~~~~
