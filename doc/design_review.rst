@@ -158,7 +158,7 @@ and a pair of inputs that no block can tell apart gave E-3. Both are open.
      - At a spill start stations 1 and 3 delivered while station 2 was quiet, until the oldest waiting hit lay more than 2\ :sup:`15` LSB before the first seed. Its signed difference read as later, so the first seeds of the spill were compared with empty windows and lost their tracks. With station 1 quiet instead, old seeds waited until station-1 hits far after them arrived, which read as stale and were dropped. Release 1.0's specification excluded the case only by an assumption that its operating conditions do not imply.
      - serious
      - With no seed in the block, a ring head four or more blocks of 4096 LSB behind the newest hit of its station (always from 16384 LSB on) is retired without entering the window, and an empty outer ring completes a seed four or more blocks behind the newest seed. A first version compared full 16-bit differences and missed setup by 1.1 ns after repair on the routed block, so the rules compare block numbers and the seed test is registered (*Yildun-BTT specification*, *Spill start*). Made as a functional ECO on the routed release 1.0 block, release 1.1.
-     - the ``wrap`` run's five spill-start spills, which fail on release 1.0 (r16) and pass on release 1.1; r18, in which release 1.1 is signed off
+     - the ``wrap`` run's five spill-start spills, which fail on release 1.0 (r16) and pass on release 1.1; r18 and r21, in which release 1.1 is signed off
    * - E-2
      - Three sequences within the operating conditions lose tracks on both releases, and in each the conditions relate station 2 to both outer stations before the lost seeds are compared, so the expected triplets are fixed by the inputs. Five close seeds under a long output stall fill the look-ahead, and a hit 40016 LSB after the first seed reads as behind the seed and enters valid behind the four later entries, to be retired at the next seed load, and a candidate for the first particle's track retires that particle's track in the store, which reads as 25536 LSB behind it. The retire of *Spill start* acts whenever no seed is in the block, so it also removes hits that lie ahead of the last seed, which later seeds still need. Where the first seed lies more than 32768 LSB after the first outer hits, the oldest outer hit enters the window as a later entry and the next 16 seeds are compared before their partners enter. The last two also need the distance along one station's hits beyond 2\ :sup:`15` LSB, which no 16-bit difference gives.
      - serious

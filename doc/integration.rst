@@ -289,24 +289,25 @@ chip this means:
 * The pins, their layers and positions, the outline and the supply straps are
   unchanged; the sign-off check ``frozen`` compares them with the release 1.0
   database, and the LEF of release 1.1 is byte for byte that of release 1.0
-  (r17 and r18).
+  (r17, r18 and r21).
 * The GDS, netlist, SPEF, Liberty views and SDC are rebuilt from the ECO's
   database (``make eco1-views``, in ``build/eco1/flow/views``). Replace all of
   them; the release 1.0 views do not describe the new logic.
 * The clock tree is release 1.0's. Its only change is two new sinks at one
   leaf of the window's unit clock.
 * The port timing, the drivers and loads, the scan ports and the modes are
-  those of release 1.0. The figures that moved are in the table.
+  those of release 1.0. Scan chain 1 has two more flops (650), the new
+  registers. The figures that moved are in the table.
 
 .. list-table:: Release 1.0 and 1.1
    :header-rows: 1
 
    * - figure
      - release 1.0 (r15, r17, r18)
-     - release 1.1 (r18)
+     - release 1.1 (r21)
    * - worst setup, slow corner, ``func``
      - +0.025 ns
-     - +0.032 ns, no endpoint missing
+     - +0.031 ns, no endpoint missing
    * - worst hold, fast corner
      - +0.040 ns
      - +0.040 ns
@@ -318,7 +319,7 @@ chip this means:
      - 1.51 to 2.07 ns, skew 0.56 ns
    * - standard-cell power, workload, slow corner
      - 50.29 mW
-     - 50.35 mW
+     - 50.36 mW
    * - idle power against workload
      - 8.07%
      - 8.08%
@@ -327,7 +328,7 @@ chip this means:
      - 0.163% (VSS)
    * - placed cells
      - 41,644
-     - 41,717
+     - 41,719
 
 Figures
 -------
@@ -337,7 +338,8 @@ checkout of commit 7704ee4), which built the views: the drop from the sign-off
 check ``ir``, the power from ``make idle-power`` at the slow corner with
 extracted parasitics, the insertion delay from ``make clock-report``, and the
 chain lengths from the scan stitching of that run. Release 1.0 is signed off:
-``signoff`` gave SIGNOFF PASS on that run and again on r17 and r18. The release 1.1
-column comes from run r18, which built both releases' views, and in which
-``signoff`` gave SIGNOFF PASS for both releases. Run r19 repeated it in one
-``make signoff`` with the same figures.
+``signoff`` gave SIGNOFF PASS on that run and again on r17, r18, r19 and r21.
+The release 1.1 column comes from run r21, which remade the ECO with the two
+new registers on scan chain 1 and built both releases' views, and in which
+``signoff`` gave SIGNOFF PASS for both releases. Release 1.1 without the scan
+link was signed off in r18 and r19.

@@ -209,3 +209,13 @@ of its name.
      - not routed
      - not counted
      - not counted
+   * - r21_release_1_1
+     - bbbe3b7 on the r19 clone, one ``make signoff``, release 1.0 stages kept
+     - the release 1.1 ECO with its registers on scan chain 1, views, both sign-offs, own checks
+     - +0.025 (1.0), +0.031 (1.1) sign-off
+     - 0 sign-off
+     - +0.040 (1.0), +0.040 (1.1) sign-off
+     - 0
+     - 0 (sign-off drc passes)
+     - 41,719 final
+     - 688,002 final

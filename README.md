@@ -7,7 +7,7 @@ around each station-2 hit, fits them in two lanes with coefficient tables, and
 matches the accepted tracks in time against downstream candidates. The chip
 carries four instances.
 
-![Routed layout of release 1.1](runs/r18_final.png)
+![Routed layout of release 1.1](runs/r21_final.png)
 
 Release 1.1 is a functional ECO on the routed block of release 1.0. It fixes
 the spill-start case (design review E-1): when one side waits at a spill start
@@ -23,40 +23,42 @@ copy in `build/eco1/src`. The ECO is the stage `flow/eco1_patch.tcl` on the
 repair round on the extracted routes (`flow/eco1_repair.tcl`), which extracts
 in a session of its own and routes only the nets whose pins changed.
 
-Both releases come from run r18 (`runs/r18_release_1_1.rst`), a clean clone
-whose build started empty: the release 1.0 stages ran at commit 4f156a0, and
-one `make signoff` at commit 94d1962 ran the ECO and both sign-offs. `signoff`
-gave SIGNOFF PASS for `yildun_btt` (release 1.0) and for `yildun_btt_eco1`
-(release 1.1), and every own check passed on both final layouts. Run r19
-(`runs/r19_release_1_1.rst`) repeated it as one `make signoff` on a clean
-clone of commit c40b63e, with the same verdicts, the same figures and the
-same release 1.1 database. The figures
-are in `runs/signoff.csv`. Three sequences within the operating conditions
+Both releases were first signed off in run r18 (`runs/r18_release_1_1.rst`),
+a clean clone whose build started empty: the release 1.0 stages ran at commit
+4f156a0, and one `make signoff` at commit 94d1962 ran the ECO and both
+sign-offs. Run r19 (`runs/r19_release_1_1.rst`) repeated it as one `make
+signoff` on a clean clone of commit c40b63e, with the same figures. Run r21
+(`runs/r21_release_1_1.rst`) then put the two registers of release 1.1 on scan
+chain 1: one `make signoff` at commit bbbe3b7 on the r19 clone, which kept the
+release 1.0 stages and remade the ECO. `signoff` gave SIGNOFF PASS for
+`yildun_btt` (release 1.0) and `yildun_btt_eco1` (release 1.1) in each of the
+three runs, and every own check passed on both final layouts. The figures are
+in `runs/signoff.csv`. Three sequences within the operating conditions
 still lose tracks on both releases (design review E-2, `make limits`), and the
 conditions leave the pairing of some inputs open, so that no block can meet it
 (E-3), as listed under Status.
 
-## Release 1.1 (r18, `signoff/yildun_btt_eco1.toml`)
+## Release 1.1 (r21, `signoff/yildun_btt_eco1.toml`)
 
-| target | limit | measured (r18) | source |
+| target | limit | measured (r21) | source |
 | --- | --- | --- | --- |
 | throughput (`bench_hit_rate`) | 1.0 hit per station per cycle | 1.0 | sign-off `bench`, run `workload` |
 | seed to track (`bench_seed_to_track_cycles`) | at most 10 cycles | 7 | sign-off `bench`, run `workload` |
 | spill start, both sides, across the wrap | tracks as in a spill of their own | pass (five spills in run `wrap`) | sign-off `bench`, `gatesim` |
 | the limit sequences of the mutant proofs | tracks as in a spill of their own | **miss** in three of six probes (E-2), and in one that no block can pass (E-3), run r20 | `make limits` |
-| setup, slow corner, `func` | WNS at least 0 | +0.032 ns, no endpoint missing | sign-off `slack` |
-| setup, slow corner, `shift` at 40 ns | WNS at least 0 | +25.645 ns (recovery +25.344 ns) | sign-off `slack` |
+| setup, slow corner, `func` | WNS at least 0 | +0.031 ns, no endpoint missing | sign-off `slack` |
+| setup, slow corner, `shift` at 40 ns | WNS at least 0 | +25.652 ns (recovery +25.352 ns) | sign-off `slack` |
 | hold, fast corner, both modes | at least 0 | +0.040 ns | sign-off `slack` |
 | clock insertion delay, slow corner | at most 2.7 ns | 1.51 to 2.07 ns, skew 0.56 ns | `make eco1-own-checks` |
 | port skew, clock-pin slew, electrical | as release 1.0 | pass | sign-off `clocks`, `electrical` |
 | static IR drop | at most 3% per rail | 0.163% (VSS), 0.160% (VDD) | sign-off `ir` |
-| idle standard-cell power | at most 15% of the workload's | 8.08% (4.07 of 50.35 mW, slow corner, extracted) | `make eco1-own-checks`, `runs/r18_power_*.txt` |
+| idle standard-cell power | at most 15% of the workload's | 8.08% (4.07 of 50.36 mW, slow corner, extracted) | `make eco1-own-checks`, `runs/r21_power_*.txt` |
 | DRC, LVS, antennas | none | pass | sign-off `drc`, `lvs`, `antenna` |
 | equivalence with the patched RTL's synthesis, netlist against the patched RTL, gate-level bench | pass | pass | sign-off `equiv`, `rtl`, `gatesim` |
 | pins, outline, clock tree of release 1.0 | unchanged | unchanged (0 changes; the two new registers join a unit-clock leaf) | sign-off `frozen` |
-| ECO size | at most 100 cells added, 10 removed, 800 nets rerouted | 71 cells added, 3 removed, 21 resized, 10 moved, 569 nets rerouted | sign-off `goals`, `runs/r18_eco1_*.txt` |
+| ECO size | at most 100 cells added, 10 removed, 800 nets rerouted | 72 cells added, 3 removed, 22 resized, 11 moved, 572 nets rerouted | sign-off `goals`, `runs/r21_eco1_*.txt` |
 | mutants | 26 of 30, 14 of 20 control | pass; the 5 survivors proved | sign-off `mutants`, `tests/mutants` in the patched copy |
-| hand-off views, scan shift, feed points | read back, every chain | pass | `make eco1-own-checks` |
+| hand-off views, scan shift, feed points | read back, every chain | pass; all 4,782 registers on the eight chains | `make eco1-own-checks` |
 
 ## Release 1.0 (r15, and again in r17 and r18)
 
@@ -175,10 +177,10 @@ on both releases against the model; three of its four probes fail).
 
 ## Status
 
-Release 1.0 was signed off on r15 and again on r17, r18 and r19. Release 1.1
-was signed off on r18 and r19. `signoff/pending` holds only the four failing
-limit probes below, under keys that no sign-off check uses, and there is no
-`tool:` row.
+Release 1.0 was signed off on r15 and again on r17, r18, r19 and r21. Release
+1.1 was signed off on r18 and r19, and in its present form on r21.
+`signoff/pending` holds only the four failing limit probes below, under keys
+that no sign-off check uses, and there is no `tool:` row.
 
 Listed misses (failing tests kept in the project, one row each in `signoff/pending`):
 
@@ -224,16 +226,12 @@ Weaknesses:
 - The placed cell count, 41,717 in release 1.1, is a third above the 31,000
   that the requirements expect; registers added by the timing fixes before the
   freeze and the compare rewrite after it account for the difference.
-- Setup holds by 32 ps at the slow corner in release 1.1, and by 25 ps
+- Setup holds by 31 ps at the slow corner in release 1.1, and by 25 ps
   in release 1.0, on paths into the window and the selector.
-- In r18 the release 1.0 stages ran before the `make signoff`, at commit
-  4f156a0, and the checkout then moved to 94d1962, which changes no input of
-  those stages. r19 ran everything in one `make signoff` at c40b63e. Commits
-  after c40b63e change the docs, the run records, `signoff/pending`, the
-  argument handling of `flow/eco1_nets.py` and the routing procedure of
-  `flow/eco1_route.tcl`. The last two were rerun by hand on r18's databases
-  and gave the same lists and the same release 1.1 DEF, but no `make
-  signoff` ran at the landed head.
+- No run of release 1.1 in its present form started from an empty build. r21
+  kept r19's release 1.0 stages and patched-copy synthesis, whose inputs are
+  unchanged since r19's clean clone of c40b63e, and remade the ECO at
+  bbbe3b7. Later commits change only the docs and run records.
 - Release 1.0's own repair rounds (`flow/eco.tcl`) extract in the session that
   saves the block, which drops the router's patches, so each round moves the
   wires of some 13,000 nets (`runs/r18_release_1_1.rst`). The release 1.0 flow
@@ -241,6 +239,6 @@ Weaknesses:
 - Each detailed route on the released database finds some 270 to 440 spacing
   violations of clock nets against their non-default rule, where the release
   1.0 rounds lost the taper marks, and moves some 200 to 300 nets aside. Of
-  the 569 rerouted nets of release 1.1, 304 were moved aside by the router.
+  the 572 rerouted nets of release 1.1 in r21, 301 were moved aside by the router.
 - The equivalence of release 1.0's rewritten compare with the old one was
   proved once with a Yosys SAT miter and is not repeated in CI.
