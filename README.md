@@ -207,7 +207,7 @@ Waived, with its reason:
   5,491 synthesized cells, and the netlist now starts at 54.98%. The outline
   stays fixed, so `make utilization` and `make check-floorplan` print the
   figure as a waived miss up to 55.0% (`floorplan_utilization_waived` in the
-  flow settings) and fail above it. The final release 1.1 design uses 62.43%
+  flow settings) and fail above it. The final release 1.1 design uses 62.44%
   of the core and routes without DRC violations.
 
 Weaknesses:
@@ -221,9 +221,10 @@ Weaknesses:
   the proofs still rest on an assumption that the conditions do not imply.
 - The reference model applies the retire rule only to hits given to it in a
   call without seeds, while the RTL retires whenever no seed is in the block.
-  The cases are written so that the two agree, and within the operating
-  conditions the rule changes no result.
-- The placed cell count, 41,717 in release 1.1, is a third above the 31,000
+  The cases are written so that the two agree. Where the rule changes a
+  result within the operating conditions (design review E-2), the two can
+  differ, as in `limit_retire_gap`.
+- The placed cell count, 41,719 in release 1.1, is a third above the 31,000
   that the requirements expect; registers added by the timing fixes before the
   freeze and the compare rewrite after it account for the difference.
 - Setup holds by 31 ps at the slow corner in release 1.1, and by 25 ps
