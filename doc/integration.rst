@@ -342,4 +342,5 @@ chain lengths from the scan stitching of that run. Release 1.0 is signed off:
 The release 1.1 column comes from run r21, which remade the ECO with the two
 new registers on scan chain 1 and built both releases' views, and in which
 ``signoff`` gave SIGNOFF PASS for both releases. Release 1.1 without the scan
-link was signed off in r18 and r19.
+link was signed off in r18 and r19. Run r22 rebuilt both releases from an empty
+build with the same figures.

@@ -219,3 +219,13 @@ of its name.
      - 0 (sign-off drc passes)
      - 41,719 final
      - 688,002 final
+   * - r22_release_1_1
+     - db69f14, clean clone, one ``make signoff``
+     - release 1.0 and the release 1.1 ECO to GDS, views, both sign-offs, own checks
+     - +0.025 (1.0), +0.031 (1.1) sign-off
+     - 0 sign-off
+     - +0.040 (1.0), +0.040 (1.1) sign-off
+     - 0
+     - 0 (sign-off drc passes)
+     - 41,719 final
+     - 688,002 final

@@ -23,20 +23,22 @@ copy in `build/eco1/src`. The ECO is the stage `flow/eco1_patch.tcl` on the
 repair round on the extracted routes (`flow/eco1_repair.tcl`), which extracts
 in a session of its own and routes only the nets whose pins changed.
 
-Both releases were first signed off in run r18 (`runs/r18_release_1_1.rst`),
-a clean clone whose build started empty: the release 1.0 stages ran at commit
-4f156a0, and one `make signoff` at commit 94d1962 ran the ECO and both
-sign-offs. Run r19 (`runs/r19_release_1_1.rst`) repeated it as one `make
-signoff` on a clean clone of commit c40b63e, with the same figures. Run r21
+Both releases were first signed off in run r18 (`runs/r18_release_1_1.rst`), a
+clean clone whose build started empty: the release 1.0 stages ran at commit
+4f156a0, and one `make signoff` at commit 94d1962 ran the ECO and both sign-
+offs. Run r19 (`runs/r19_release_1_1.rst`) repeated it as one `make signoff`
+on a clean clone of commit c40b63e, with the same figures. Run r21
 (`runs/r21_release_1_1.rst`) then put the two registers of release 1.1 on scan
 chain 1: one `make signoff` at commit bbbe3b7 on the r19 clone, which kept the
 release 1.0 stages and remade the ECO. `signoff` gave SIGNOFF PASS for
 `yildun_btt` (release 1.0) and `yildun_btt_eco1` (release 1.1) in each of the
 three runs, and every own check passed on both final layouts. The figures are
-in `runs/signoff.csv`. Three sequences within the operating conditions
-still lose tracks on both releases (design review E-2, `make limits`), and the
-conditions leave the pairing of some inputs open, so that no block can meet it
-(E-3), as listed under Status.
+in `runs/signoff.csv`. Run r22 (`runs/r22_release_1_1.rst`) repeated r21 as
+one `make signoff` on a clean clone of commit db69f14 with an empty build,
+with the same verdicts and a byte-identical release 1.1 database. Three
+sequences within the operating conditions still lose tracks on both releases
+(design review E-2, `make limits`), and the conditions leave the pairing of
+some inputs open, so that no block can meet it (E-3), as listed under Status.
 
 ## Release 1.1 (r21, `signoff/yildun_btt_eco1.toml`)
 
@@ -177,10 +179,10 @@ on both releases against the model; three of its four probes fail).
 
 ## Status
 
-Release 1.0 was signed off on r15 and again on r17, r18, r19 and r21. Release
-1.1 was signed off on r18 and r19, and in its present form on r21.
-`signoff/pending` holds only the four failing limit probes below, under keys
-that no sign-off check uses, and there is no `tool:` row.
+Release 1.0 was signed off on r15 and again on r17, r18, r19, r21 and r22.
+Release 1.1 was signed off on r18 and r19, and in its present form on r21 and
+r22. `signoff/pending` holds only the four failing limit probes below, under
+keys that no sign-off check uses, and there is no `tool:` row.
 
 Listed misses (failing tests kept in the project, one row each in `signoff/pending`):
 
@@ -229,10 +231,6 @@ Weaknesses:
   freeze and the compare rewrite after it account for the difference.
 - Setup holds by 31 ps at the slow corner in release 1.1, and by 25 ps
   in release 1.0, on paths into the window and the selector.
-- No run of release 1.1 in its present form started from an empty build. r21
-  kept r19's release 1.0 stages and patched-copy synthesis, whose inputs are
-  unchanged since r19's clean clone of c40b63e, and remade the ECO at
-  bbbe3b7. Later commits change only the docs and run records.
 - Release 1.0's own repair rounds (`flow/eco.tcl`) extract in the session that
   saves the block, which drops the router's patches, so each round moves the
   wires of some 13,000 nets (`runs/r18_release_1_1.rst`). The release 1.0 flow
