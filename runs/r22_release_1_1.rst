@@ -19,7 +19,8 @@ written by ``--record`` is unchanged, so every sign-off figure of both releases
 equals r21's. The own checks passed on both final layouts with r21's figures:
 insertion delay 1.512 to 2.054 ns (1.0) and 1.512 to 2.069 ns (1.1), idle
 power 8.07% and 8.08%, scan shift through every chain, the feed points and
-every view read back.
+every view read back. The layout is r21's, so its picture is
+``runs/r21_final.png``.
 
 Stage times: release 1.0's repair rounds 1951, 1381 and 1318 s, the ECO's
 change 659 s and its repair round 654 s. CI ran beside the first 15 minutes.

@@ -25,8 +25,8 @@ in a session of its own and routes only the nets whose pins changed.
 
 Both releases were first signed off in run r18 (`runs/r18_release_1_1.rst`), a
 clean clone whose build started empty: the release 1.0 stages ran at commit
-4f156a0, and one `make signoff` at commit 94d1962 ran the ECO and both sign-
-offs. Run r19 (`runs/r19_release_1_1.rst`) repeated it as one `make signoff`
+4f156a0, and one `make signoff` at commit 94d1962 ran the ECO and both
+sign-offs. Run r19 (`runs/r19_release_1_1.rst`) repeated it as one `make signoff`
 on a clean clone of commit c40b63e, with the same figures. Run r21
 (`runs/r21_release_1_1.rst`) then put the two registers of release 1.1 on scan
 chain 1: one `make signoff` at commit bbbe3b7 on the r19 clone, which kept the
@@ -158,8 +158,9 @@ parasitics), `scripts/power_sources.tcl` (the TopMetal2 feed points),
 `scripts/check_views.tcl` and `scripts/check_gds.py` (each view read back),
 `tests/stall_reach/run.sh`, `tests/latency/run.sh`, `tests/mutants/run.sh`
 (Yosys proofs that the mutants surviving the bench change no defined output)
-and `tests/limits/run.sh` (the sequences that those proofs exclude, simulated
-on both releases against the model; three of its four probes fail).
+and `tests/limits/run.sh` (the sequences that those proofs exclude and a pair
+that no block can tell apart, simulated on both releases against the model;
+four of its six probes fail).
 
 ## Layout of the repository
 
