@@ -3,6 +3,7 @@
 WINDOW_DEPTH = 12
 STORE_DEPTH = 12
 RETIRE_LIMIT = -4096
+RETIRE_BLOCKS = 4
 BLOCK_ID = 0x42545401
 
 # register addresses
@@ -75,6 +76,10 @@ def signed(value, bits):
 
 def diff(a, b):
     return signed(a - b, 16)
+
+
+def blocks_behind(newest, time):
+    return ((newest >> 12) - (time >> 12)) & 0xF
 
 
 def sat8(value):
@@ -204,11 +209,22 @@ class Window:
         self.serials = []
         self.retired = []
         self.next = 0
+        self.newest = None
 
     def add(self, word, serial):
         self.hits.append(word)
         self.serials.append(serial)
         self.retired.append(False)
+        self.newest = hit_fields(word)[0]
+
+    def drop_old(self):
+        # Drop waiting hits four blocks of 4096 LSB behind the newest
+        while self.next < len(self.hits):
+            if blocks_behind(self.newest, hit_fields(self.hits[self.next])[0]) < RETIRE_BLOCKS:
+                break
+            del self.hits[self.next]
+            del self.serials[self.next]
+            del self.retired[self.next]
 
     def advance(self, seed_time, t_half):
         while self.next < len(self.hits):
@@ -302,6 +318,7 @@ class Model:
     def reset_core(self):
         self.windows = [Window(), Window()]
         self.seeds = []
+        self.newest_seed = None
         self.store = TrackStore()
         self.counters = dict.fromkeys(COUNTER_NAMES, 0)
         self.combination_stalls_possible = False
@@ -350,15 +367,22 @@ class Model:
     # hits and seeds
 
     def send_hits(self, hits1, hits2, hits3):
+        # Retire only in a call without seeds
+        # The model adds a call's outer hits before its seeds, while at the ports a seed can come first.
+        seedless = not self.seeds and not hits2
         for station, words in ((0, hits1), (2, hits3)):
+            window = self.windows[station // 2]
             for word in words:
-                self.windows[station // 2].add(word, self.hit_serials[station])
+                window.add(word, self.hit_serials[station])
                 self.hit_serials[station] += 1
+                if seedless:
+                    window.drop_old()
             self.counters[HITS1 + station] += len(words)
         for word in hits2:
             self.seeds.append((self.seed_serial, word))
             self.seed_serial += 1
             self.hit_serials[1] += 1
+            self.newest_seed = hit_fields(word)[0]
         self.counters[HITS2] += len(hits2)
         return self.compare_seeds(flushing=False)
 
@@ -367,7 +391,8 @@ class Model:
         while self.seeds:
             serial, seed = self.seeds[0]
             seed_time = hit_fields(seed)[0]
-            complete = [window.advance(seed_time, self.config.t_half) for window in self.windows]
+            behind = blocks_behind(self.newest_seed, seed_time) >= RETIRE_BLOCKS
+            complete = [window.advance(seed_time, self.config.t_half) or behind for window in self.windows]
             if not flushing and not all(complete):
                 break
             self.seeds.pop(0)
@@ -398,6 +423,7 @@ class Model:
     def flush(self):
         results = self.compare_seeds(flushing=True)
         self.windows = [Window(), Window()]
+        self.newest_seed = None
         self.store = TrackStore()
         return results
 

@@ -34,6 +34,7 @@ IDLE = 0x0F
 
 QUIET_WAIT = 200
 RATE_WAIT = 100
+STEP_WAIT = 70
 HELD_CYCLES = 300
 SETTLE_WAIT = 40
 MAX_HIT_STEP = 8000
@@ -1212,6 +1213,128 @@ def build_wrap(case):
         case.flush()
         start = time + 2000
     case.read_counters()
+
+    # start one side over half a wrap after the other, on both sides of the wrap
+    base = (start + 65536) & ~0xFFFF
+    for lead, low, span in (((0, 2), 37, (40000, 44000)), ((0, 2), 29000, (52000, 58000)),
+                            ((1, 2), 25, (44000, 48000)), ((0, 1), 40000, (36000, 40000))):
+        base += 2 * 65536
+        late_start(case, lead, base + low - rng.randint(*span), base + low)
+
+    # start the seeds just under half a wrap after the outer stations
+    edge_start(case, base + 2 * 65536 + 52000)
+    case.configure()
+    case.read_counters()
+
+
+# spill starts with one side quiet
+
+def quiet_lead(case, stations, first, last):
+    # Send one hit per station and time step, each step a SEND_HITS of its own, so that hits far apart in time also
+    # reach the block far apart in cycles
+    rng = case.random
+    count = -(-(last - first) // 6500)
+    for step in range(count + 1):
+        time = first + (last - first) * step // count
+        burst = Burst()
+        for station in stations:
+            offset = 0 if step == 0 else rng.randint(-60, 0)
+            if 0 < step < count:
+                offset += rng.randint(-500, 500)
+            case.noise_hit(burst, station, time + offset)
+        case.send_hits(burst)
+        case.wait(STEP_WAIT)
+
+
+def lone_tracks(case, calls):
+    # Tracks of the given hits as a spill of their own
+    model = btt.Model()
+    model.config = copy.deepcopy(case.model.config)
+    model.table = list(case.table)
+    results = []
+    for sent in calls:
+        results += model.send_hits(*sent)
+    results += model.flush()
+    return [track for result in results for track in result.tracks]
+
+
+def late_start(case, lead, first, start):
+    # Let the lead stations deliver from first on, and start the others at start with the in-time particles
+    quiet_lead(case, lead, first, start - 100)
+    case.read_counters()
+    for attempt in range(20):
+        state = case.random.getstate()
+        burst = Burst(rate=case.random.choice((None, 30)))
+        case.spaced_particles(burst, start, 8)
+        sent = [[word for _, _, word, _ in stream] for stream in burst.streams()]
+        alone = lone_tracks(case, [sent])
+        if 3 <= len(alone) <= btt.STORE_DEPTH:
+            break
+        case.random.setstate(state)
+        case.random.random()
+    else:
+        raise ValueError("wrap: no in-time burst at %d" % start)
+
+    # check that the stations quiet so far change no track
+    model, results = case.trial(burst)
+    tracks = [track for result in results for track in result.tracks]
+    if tracks != alone or model.pending_seeds():
+        raise ValueError("wrap: %d tracks after the quiet start at %d, %d from the in-time hits alone"
+                         % (len(tracks), start, len(alone)))
+    case.send_hits(burst)
+    case.wait(QUIET_WAIT)
+    case.probe(start)
+    case.read_counters()
+    case.flush()
+
+
+def edge_start(case, start):
+    # Place the first seed's partners 8210 to 8220 LSB behind the newest outer hits, about as far as the operating
+    # conditions allow with a 240 LSB time window, and the oldest outer hits just under half a wrap before the seed
+    rng = case.random
+    case.configure(coinc=0x001010F0, spread=0xFFFF)
+    for attempt in range(20):
+        state = rng.getstate()
+        particles = []
+        for offset in (0, 3500, 7990):
+            burst = Burst()
+            case.clean_particle(burst, start + offset)
+            particles.append([burst.events[station][0] for station in range(3)])
+        particles[0][0] = (start - 230,) + particles[0][0][1:]
+        particles[0][2] = (start - 220,) + particles[0][2][1:]
+        words = [[btt.hit_word(time, column, row) for time, _, column, row, _ in hits] for hits in particles]
+        fits = [btt.Fit(hits[0], hits[1], hits[2], case.table, case.model.config) for hits in words]
+        if all(fit.accepted for fit in fits):
+            break
+        rng.setstate(state)
+        rng.random()
+    else:
+        raise ValueError("wrap: no accepted track at the edge of the retire span")
+    quiet_lead(case, (0, 2), start - 32767, start - 3000)
+
+    # send the outer hits, then the seeds, then a closing pair
+    for hits in particles:
+        burst = Burst()
+        for station in (0, 2):
+            time, _, column, row, _ = hits[station]
+            burst.hit(station, time, column, row)
+        case.send_hits(burst)
+        case.wait(STEP_WAIT)
+    burst = Burst()
+    for time, _, column, row, _ in (hits[1] for hits in particles):
+        burst.hit(1, time, column, row)
+    results = case.send_hits(burst)
+    case.wait(STEP_WAIT)
+    closing = Burst()
+    case.close(closing, start + 8400)
+    results += case.send_hits(closing)
+    if [result.tracks for result in results] != [[fit.track] for fit in fits]:
+        raise ValueError("wrap: the seeds at the edge of the retire span form %s"
+                         % [len(result.tracks) for result in results])
+    case.wait(QUIET_WAIT)
+    case.probe(start)
+    case.read_counters()
+    case.flush()
 
 
 # stress

@@ -14,16 +14,19 @@ module ahead_count_proof #(
   input  logic [7:0]  row_half,
   input  logic        seed_head_valid,
   input  logic [31:0] seed_head_data,
+  input  logic        seed_empty,
+  input  logic [15:0] seed_newest_time,
   input  logic        outer1_head_valid,
   input  logic [31:0] outer1_head_data,
   input  logic        outer1_empty,
+  input  logic [15:0] outer1_newest_time,
   input  logic        outer3_head_valid,
   input  logic [31:0] outer3_head_data,
-  input  logic        outer3_empty
+  input  logic        outer3_empty,
+  input  logic [15:0] outer3_newest_time
 );
 
   localparam int ENTRIES = 17;
-  localparam int AHEAD_LIMIT = 4 * 8000;
   localparam int STEP_LIMIT = 8000;
   localparam int RETIRE_LIMIT = -4096;
 
@@ -60,14 +63,18 @@ module ahead_count_proof #(
     .seed_head_valid   (seed_head_valid),
     .seed_head_data    (seed_head_data),
     .seed_head_pop     (seed_head_pop),
+    .seed_empty        (seed_empty),
+    .seed_newest_time  (seed_newest_time),
     .outer1_head_valid (outer1_head_valid),
     .outer1_head_data  (outer1_head_data),
     .outer1_head_pop   (outer1_head_pop),
     .outer1_empty      (outer1_empty),
+    .outer1_newest_time (outer1_newest_time),
     .outer3_head_valid (outer3_head_valid),
     .outer3_head_data  (outer3_head_data),
     .outer3_head_pop   (outer3_head_pop),
     .outer3_empty      (outer3_empty),
+    .outer3_newest_time (outer3_newest_time),
     .window1_data      (window1_data),
     .window3_data      (window3_data),
     .compare_valid     (compare_valid),
@@ -89,7 +96,7 @@ module ahead_count_proof #(
   logic [15:0]        entry_time [ENTRIES];
   logic               head_valid;
   logic [15:0]        head_time;
-  logic               head_pop;
+  logic               head_enter;
   logic               head_empty;
 
   assign seed_valid = u_window.seed_valid;
@@ -100,7 +107,7 @@ module ahead_count_proof #(
   assign later = u_window.gen_station[WINDOW].later_bits;
   assign head_valid = STATION == 1 ? outer1_head_valid : outer3_head_valid;
   assign head_time = STATION == 1 ? outer1_head_data[31:16] : outer3_head_data[31:16];
-  assign head_pop = STATION == 1 ? outer1_head_pop : outer3_head_pop;
+  assign head_enter = u_window.admit[WINDOW];
   assign head_empty = STATION == 1 ? outer1_empty : outer3_empty;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
@@ -118,7 +125,6 @@ module ahead_count_proof #(
   logic signed [19:0] head_offset;
   logic signed [19:0] head_step;
   logic signed [19:0] seed_step;
-  logic signed [19:0] head_true_offset;
   logic signed [19:0] half;
   logic signed [19:0] next_offset [ENTRIES];
   logic signed [19:0] head_next_offset;
@@ -132,7 +138,6 @@ module ahead_count_proof #(
     head_offset = offset(head_time, seed_time);
     head_step = offset(head_time, entry_time[0]);
     seed_step = offset(seed_head_data[31:16], seed_time);
-    head_true_offset = valid[0] ? entry_offset[0] + head_step : head_offset;
     half = 20'(time_half);
   end
 
@@ -268,19 +273,16 @@ module ahead_count_proof #(
       assume (!head_empty);
     end
 
-    // Take the station's hits in time order, at most 8000 apart
-    if (valid[0] && head_valid) begin
-      assume (head_step >= 0 && head_step <= STEP_LIMIT);
-    end
-
     // Take seeds in time order, at most 8000 apart
     if ((seed_valid || valid != '0) && seed_head_valid) begin
       assume (seed_step >= 0 && seed_step <= STEP_LIMIT);
     end
 
-    // Admit no hit more than 4 * 8000 + T_HALF ahead of its seed
-    if (head_pop) begin
-      assume (head_true_offset <= AHEAD_LIMIT + half);
+    // Admit a hit only after the newest entry, and less than half a wrap ahead of the seed
+    // Both are counted without wrap from the newest valid entry. An empty window needs no bound, because every
+    // flag of a first entry is taken from its signed offset alone.
+    if (head_enter && valid[0]) begin
+      assume (head_step >= 0 && in_range(entry_offset[0] + head_step));
     end
   end
 

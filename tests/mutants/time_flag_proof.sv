@@ -14,12 +14,16 @@ module time_flag_proof #(
   input  logic [7:0]  row_half,
   input  logic        seed_head_valid,
   input  logic [31:0] seed_head_data,
+  input  logic        seed_empty,
+  input  logic [15:0] seed_newest_time,
   input  logic        outer1_head_valid,
   input  logic [31:0] outer1_head_data,
   input  logic        outer1_empty,
+  input  logic [15:0] outer1_newest_time,
   input  logic        outer3_head_valid,
   input  logic [31:0] outer3_head_data,
-  input  logic        outer3_empty
+  input  logic        outer3_empty,
+  input  logic [15:0] outer3_newest_time
 );
 
   localparam int ENTRIES = 17;
@@ -60,14 +64,18 @@ module time_flag_proof #(
     .seed_head_valid   (seed_head_valid),
     .seed_head_data    (seed_head_data),
     .seed_head_pop     (seed_head_pop),
+    .seed_empty        (seed_empty),
+    .seed_newest_time  (seed_newest_time),
     .outer1_head_valid (outer1_head_valid),
     .outer1_head_data  (outer1_head_data),
     .outer1_head_pop   (outer1_head_pop),
     .outer1_empty      (outer1_empty),
+    .outer1_newest_time (outer1_newest_time),
     .outer3_head_valid (outer3_head_valid),
     .outer3_head_data  (outer3_head_data),
     .outer3_head_pop   (outer3_head_pop),
     .outer3_empty      (outer3_empty),
+    .outer3_newest_time (outer3_newest_time),
     .window1_data      (window1_data),
     .window3_data      (window3_data),
     .compare_valid     (compare_valid),
