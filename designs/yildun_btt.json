@@ -7,6 +7,7 @@
     "rtl/btt_sram_2p.sv",
     "rtl/btt_sram_1p.sv",
     "rtl/btt_ring.sv",
+    "rtl/btt_align.sv",
     "rtl/btt_window.sv",
     "rtl/btt_select.sv",
     "rtl/btt_lane.sv",

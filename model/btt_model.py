@@ -3,7 +3,8 @@
 WINDOW_DEPTH = 12
 STORE_DEPTH = 12
 RETIRE_LIMIT = -4096
-RETIRE_BLOCKS = 4
+RELATE_CYCLES = 64
+WRAP = 1 << 16
 BLOCK_ID = 0x42545401
 
 # register addresses
@@ -76,10 +77,6 @@ def signed(value, bits):
 
 def diff(a, b):
     return signed(a - b, 16)
-
-
-def blocks_behind(newest, time):
-    return ((newest >> 12) - (time >> 12)) & 0xF
 
 
 def sat8(value):
@@ -201,60 +198,99 @@ class Fit:
         self.track = (self.time << 16) | ((self.p >> 8) << 8) | sat8(self.ay)
 
 
+# time alignment
+
+class Station:
+    # Wrap count and newest hit of one station's input since the flush
+    def __init__(self):
+        self.started = False
+        self.epoch = 0
+        self.newest = 0
+        self.cycle = None
+
+    def epoch_of(self, time):
+        return self.epoch + (1 if self.started and time < self.newest else 0)
+
+    def recent(self, cycle):
+        return self.started and cycle - self.cycle <= RELATE_CYCLES
+
+    def take(self, epoch, time, cycle):
+        self.started = True
+        self.epoch = epoch
+        self.newest = time
+        self.cycle = cycle
+
+
+def nearest_offset(seed_epoch, seed_time, hit_epoch, hit_time):
+    # Wraps to add to the hit's own count so that it lies within half a wrap of the seed
+    step = hit_time - seed_time
+    wrap = 1 if step >= WRAP // 2 else (-1 if step < -(WRAP // 2) else 0)
+    return seed_epoch - hit_epoch - wrap
+
+
+class Item:
+    def __init__(self, word, serial, epoch, cycle, offsets):
+        self.word = word
+        self.serial = serial
+        self.time = hit_fields(word)[0]
+        self.epoch = epoch
+        self.cycle = cycle
+        self.offsets = offsets
+
+    def __repr__(self):
+        return "Item(%08x, epoch %d, cycle %s, offsets %s)" % (self.word, self.epoch, self.cycle, self.offsets)
+
+
+def distance(hit, seed, outer):
+    # Distance of an outer hit from a seed, with the offset in force at the later of their transfers
+    offset = hit.offsets[outer] if hit.cycle > seed.cycle else seed.offsets[outer]
+    if offset is None:
+        raise ValueError("no offset between station 2 and outer station %d for %r and %r" % (outer, hit, seed))
+    return (hit.epoch + offset - seed.epoch) * WRAP + hit.time - seed.time
+
+
 # outer station window
 
 class Window:
-    def __init__(self):
+    def __init__(self, outer):
+        self.outer = outer
         self.hits = []
-        self.serials = []
         self.retired = []
         self.next = 0
-        self.newest = None
 
-    def add(self, word, serial):
-        self.hits.append(word)
-        self.serials.append(serial)
+    def add(self, item):
+        self.hits.append(item)
         self.retired.append(False)
-        self.newest = hit_fields(word)[0]
 
-    def drop_old(self):
-        # Drop waiting hits four blocks of 4096 LSB behind the newest
+    def advance(self, seed, t_half):
         while self.next < len(self.hits):
-            if blocks_behind(self.newest, hit_fields(self.hits[self.next])[0]) < RETIRE_BLOCKS:
-                break
-            del self.hits[self.next]
-            del self.serials[self.next]
-            del self.retired[self.next]
-
-    def advance(self, seed_time, t_half):
-        while self.next < len(self.hits):
-            hit_time = hit_fields(self.hits[self.next])[0]
-            if diff(hit_time, seed_time) > t_half:
+            if distance(self.hits[self.next], seed, self.outer) > t_half:
                 return True
             self.next += 1
         return False
 
     def later_serial(self):
         if self.next < len(self.hits):
-            return self.serials[self.next]
+            return self.hits[self.next].serial
         return None
 
     def eligible(self):
         return range(max(0, self.next - WINDOW_DEPTH), self.next)
 
     def matches(self, seed, config):
-        seed_time, seed_col, seed_row = hit_fields(seed)
+        _, seed_col, seed_row = hit_fields(seed.word)
         found = []
         for i in self.eligible():
-            hit_time, col, row = hit_fields(self.hits[i])
-            offset = diff(hit_time, seed_time)
+            hit = self.hits[i]
+            _, col, row = hit_fields(hit.word)
+            offset = distance(hit, seed, self.outer)
             if offset < RETIRE_LIMIT:
                 self.retired[i] = True
             if self.retired[i]:
                 continue
             if abs(offset) <= config.t_half and abs(col - seed_col) <= config.col_half \
                     and abs(row - seed_row) <= config.row_half:
-                found.append(self.hits[i])
+                found.append(hit.word)
         return found
 
 
@@ -290,10 +326,12 @@ class TrackStore:
     def match(self, time, half):
         best = None
         best_distance = None
+        older_retired = True
         for entry in self.entries:
             offset = diff(track_time(entry[0]), time)
-            if offset < RETIRE_LIMIT:
+            if offset < RETIRE_LIMIT and older_retired:
                 entry[1] = True
+            older_retired = older_retired and entry[1]
             if entry[1] or abs(offset) > half:
                 continue
             if best is None or abs(offset) <= best_distance:
@@ -316,10 +354,10 @@ class Model:
         self.reset_core()
 
     def reset_core(self):
-        self.windows = [Window(), Window()]
+        self.new_spill()
         self.seeds = []
-        self.newest_seed = None
         self.store = TrackStore()
+        self.cycle = -RELATE_CYCLES - 1
         self.counters = dict.fromkeys(COUNTER_NAMES, 0)
         self.combination_stalls_possible = False
         self.output_stalls_possible = False
@@ -366,44 +404,80 @@ class Model:
 
     # hits and seeds
 
-    def send_hits(self, hits1, hits2, hits3):
-        # Retire only in a call without seeds
-        # The model adds a call's outer hits before its seeds, while at the ports a seed can come first.
-        seedless = not self.seeds and not hits2
-        for station, words in ((0, hits1), (2, hits3)):
-            window = self.windows[station // 2]
-            for word in words:
-                window.add(word, self.hit_serials[station])
-                self.hit_serials[station] += 1
-                if seedless:
-                    window.drop_old()
-            self.counters[HITS1 + station] += len(words)
-        for word in hits2:
-            self.seeds.append((self.seed_serial, word))
-            self.seed_serial += 1
-            self.hit_serials[1] += 1
-            self.newest_seed = hit_fields(word)[0]
-        self.counters[HITS2] += len(hits2)
+    def new_spill(self):
+        self.windows = [Window(0), Window(1)]
+        self.stations = [Station(), Station(), Station()]
+        self.offsets = [None, None]
+
+    def transfer(self, cycle, words):
+        # Take the hits transferred in one cycle, a word or None for each station
+        epochs = [None if word is None else self.stations[station].epoch_of(hit_fields(word)[0])
+                  for station, word in enumerate(words)]
+        for outer, station in ((0, 0), (1, 2)):
+            seed_side, hit_side = self.stations[1], self.stations[station]
+            pair = None
+            if words[1] is not None and words[station] is not None:
+                pair = (epochs[1], hit_fields(words[1])[0], epochs[station], hit_fields(words[station])[0])
+            elif words[station] is not None and (seed_side.recent(cycle) or
+                                                 (seed_side.started and self.offsets[outer] is None)):
+                pair = (seed_side.epoch, seed_side.newest, epochs[station], hit_fields(words[station])[0])
+            elif words[1] is not None and (hit_side.recent(cycle) or
+                                           (hit_side.started and self.offsets[outer] is None)):
+                pair = (epochs[1], hit_fields(words[1])[0], hit_side.epoch, hit_side.newest)
+            if pair is not None:
+                self.offsets[outer] = nearest_offset(*pair)
+        for station, word in enumerate(words):
+            if word is None:
+                continue
+            self.stations[station].take(epochs[station], hit_fields(word)[0], cycle)
+            item = Item(word, self.hit_serials[station], epochs[station], cycle, list(self.offsets))
+            self.hit_serials[station] += 1
+            self.counters[HITS1 + station] += 1
+            if station == 1:
+                self.seeds.append((self.seed_serial, item))
+                self.seed_serial += 1
+            else:
+                self.windows[station // 2].add(item)
+
+    def send_hits(self, hits1, hits2, hits3, cycles=None):
+        # Without transfer cycles, each station's hits of a call take consecutive cycles, starting more than 64
+        # cycles after the last hit
+        if cycles is None:
+            start = self.cycle + RELATE_CYCLES + 1
+            cycles = [[start + position for position in range(len(words))] for words in (hits1, hits2, hits3)]
+        by_cycle = {}
+        for station, (words, times) in enumerate(zip((hits1, hits2, hits3), cycles)):
+            if len(words) != len(times):
+                raise ValueError("station %d: %d hits and %d cycles" % (station + 1, len(words), len(times)))
+            for word, cycle in zip(words, times):
+                slot = by_cycle.setdefault(cycle, [None, None, None])
+                if slot[station] is not None:
+                    raise ValueError("station %d transfers two hits in cycle %d" % (station + 1, cycle))
+                slot[station] = word
+        for cycle in sorted(by_cycle):
+            if cycle < self.cycle:
+                raise ValueError("cycle %d lies before the model's cycle %d" % (cycle, self.cycle))
+            self.transfer(cycle, by_cycle[cycle])
+            self.cycle = cycle
         return self.compare_seeds(flushing=False)
 
     def compare_seeds(self, flushing):
         results = []
         while self.seeds:
             serial, seed = self.seeds[0]
-            seed_time = hit_fields(seed)[0]
-            behind = blocks_behind(self.newest_seed, seed_time) >= RETIRE_BLOCKS
-            complete = [window.advance(seed_time, self.config.t_half) or behind for window in self.windows]
+            complete = [window.advance(seed, self.config.t_half) for window in self.windows]
             if not flushing and not all(complete):
                 break
             self.seeds.pop(0)
             results.append(self.compare(serial, seed))
         return results
 
-    def compare(self, serial, seed):
+    def compare(self, serial, item):
         window1, window3 = self.windows
+        seed = item.word
         result = SeedResult(serial, seed, window1.later_serial(), window3.later_serial())
-        matches1 = window1.matches(seed, self.config)
-        matches3 = window3.matches(seed, self.config)
+        matches1 = window1.matches(item, self.config)
+        matches3 = window3.matches(item, self.config)
         for hit1 in matches1:
             for hit3 in matches3:
                 result.fits.append(Fit(hit1, seed, hit3, self.table, self.config))
@@ -422,8 +496,7 @@ class Model:
 
     def flush(self):
         results = self.compare_seeds(flushing=True)
-        self.windows = [Window(), Window()]
-        self.newest_seed = None
+        self.new_spill()
         self.store = TrackStore()
         return results
 

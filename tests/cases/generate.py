@@ -243,7 +243,9 @@ class Case:
         return results
 
     def append_streams(self, streams, count=None):
+        # The transfer cycles are the script's estimate, which assumes no back-pressure
         sent = [[], [], []]
+        cycles = [[], [], []]
         length = 0
         for station, stream in enumerate(streams):
             cycle = -1
@@ -254,22 +256,26 @@ class Case:
                     continue
                 self.check_order(station, time)
                 sent[station].append(word)
+                cycles[station].append(self.cycles + cycle)
             length = max(length, cycle + 1)
         self.cycles += length
-        return sent
+        return sent, cycles
 
     def send_hits(self, burst):
         streams = burst.streams()
         self.command(SEND_HITS, *[len(stream) for stream in streams])
-        sent = self.append_streams(streams)
-        return self.note_seeds(self.model.send_hits(*sent))
+        sent, cycles = self.append_streams(streams)
+        return self.note_seeds(self.model.send_hits(*sent, cycles=cycles))
 
     def trial(self, burst, flush=False):
         # Try on the whole table, because a burst that is then dropped may use entries that the case never loads
         model = copy.deepcopy(self.model)
         model.table = list(self.table)
-        sent = [[word for _, _, word, _ in stream] for stream in burst.streams()]
-        results = model.send_hits(*sent)
+        streams = burst.streams()
+        sent = [[word for _, _, word, _ in stream] for stream in streams]
+        cycles = [[self.cycles + sum(gap + 1 for gap, _, _, _ in stream[:position + 1]) - 1
+                   for position in range(len(stream))] for stream in streams]
+        results = model.send_hits(*sent, cycles=cycles)
         if flush:
             results += model.flush()
         return model, results
@@ -647,16 +653,18 @@ def build_workload(case):
     # run traffic
     case.loose_candidates(cand_times, gaps)
     sent = [[], [], []]
+    cycles = [[], [], []]
     for position, share in enumerate(shares):
         if position == 1:
             case.command(STEADY, 1)
         case.command(SEND_HITS, *[len(stream) for stream in share])
-        part = case.append_streams(share)
+        part, part_cycles = case.append_streams(share)
         for station in range(3):
             sent[station].extend(part[station])
+            cycles[station].extend(part_cycles[station])
         if position == 1:
             case.command(STEADY, 0)
-    case.note_seeds(case.model.send_hits(*sent))
+    case.note_seeds(case.model.send_hits(*sent, cycles=cycles))
     case.wait(QUIET_WAIT)
     case.loose(len(cand_times))
     case.wait(SETTLE_WAIT)
@@ -810,8 +818,8 @@ def build_reset_core(case):
     restart = time + 400
     follow = Burst()
     case.noise_hit(follow, 0, restart - 100)
-    case.append_streams(follow.streams())
-    case.model.send_hits([case.hits[0][-1][1]], [], [])
+    _, cycles = case.append_streams(follow.streams())
+    case.model.send_hits([case.hits[0][-1][1]], [], [], cycles=cycles)
     case.wait(64)
     case.read_counters()
     for address in (btt.COINC, btt.MOMENTUM, btt.ANGLE, btt.SPREAD, btt.MATCH):
@@ -869,13 +877,13 @@ def build_reset_cfg(case):
                for station in range(3)]
     case.command(RESET_CFG, before, 4)
     case.command(SEND_HITS, *[len(stream) for stream in streams])
-    case.append_streams(streams, count=[len(stream) for stream in kept_streams])
-    case.note_seeds(case.model.send_hits(*sent))
+    _, cycles = case.append_streams(streams, count=[len(stream) for stream in kept_streams])
+    case.note_seeds(case.model.send_hits(*sent, cycles=cycles))
     case.model.reset_config()
     follow = Burst()
     case.noise_hit(follow, 0, time + 100)
-    case.append_streams(follow.streams())
-    case.note_seeds(case.model.send_hits([case.hits[0][-1][1]], [], []))
+    _, cycles = case.append_streams(follow.streams())
+    case.note_seeds(case.model.send_hits([case.hits[0][-1][1]], [], [], cycles=cycles))
     case.wait(64)
     for address in (btt.SCRATCH, btt.COINC, btt.MOMENTUM, btt.ANGLE, btt.SPREAD, btt.MATCH,
                     btt.TABLE_ADDR, btt.CTRL):

@@ -7,6 +7,10 @@ import os
 import re
 import sys
 
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(HERE)), "model"))
+import btt_model as btt  # noqa: E402
+
 RULE_CYCLES = 64
 RULE_LSB = 8000
 
@@ -58,6 +62,7 @@ def main():
             if found.group(4) and found.group(5) == "1" and found.group(6) == "0":
                 stalled_seeds += 1
     events = []
+    transfers = []
     for station in range(3):
         if len(arrivals[station]) > len(hits[station]):
             print("check: station %d transferred %d hits, the case has %d" % (station + 1, len(arrivals[station]),
@@ -72,6 +77,7 @@ def main():
                 print("check: station %d transferred %s where the case has %s" % (station + 1, word, hit["word"]))
                 return 2
             events.append((cycle, station, hit["time"], hit["spill"], hit["phase"]))
+            transfers.append((cycle, station, int(word, 16), hit["spill"]))
     broken = []
     for station in range(3):
         for before, after in zip(hits[station], hits[station][1:]):
@@ -116,6 +122,37 @@ def main():
         print("conditions: %d station-2 hits were transferred while match_valid was high and match_ready low"
               % stalled_seeds)
 
+    # Replay the transfers through the model
+    # The model takes the cycles of the run, so that it places stations that the conditions do not relate as the
+    # specification does for those cycles. It records each seed's matches, and no track is fitted.
+    class Replay(btt.Model):
+        def compare(self, serial, item):
+            found = [window.matches(item, self.config) for window in self.windows]
+            self.compared.append(dict(seed="%08x" % item.word, m1=["%08x" % word for word in found[0]],
+                                      m3=["%08x" % word for word in found[1]], cycle=item.cycle))
+            return None
+
+    replay = Replay()
+    replay.compared = []
+    replay.config.write(btt.COINC, probe["config"])
+    for spill in sorted(set(spill for _, _, _, spill in transfers)):
+        words = [[], [], []]
+        cycles = [[], [], []]
+        for cycle, station, word, hit_spill in sorted(transfers):
+            if hit_spill == spill:
+                words[station].append(word)
+                cycles[station].append(cycle)
+        replay.send_hits(*words, cycles=cycles)
+        replay.flush()
+    model = replay.compared
+    generated = probe["model_seeds"]
+    if [(seed["seed"], sorted(seed["m1"]), sorted(seed["m3"])) for seed in generated] != \
+            [(seed["seed"], sorted(seed["m1"]), sorted(seed["m3"])) for seed in model[:len(generated)]] or \
+            len(generated) != len(model):
+        problems += 1
+        print("model: the replay with the run's transfer cycles differs from the model that made the case, whose "
+              "cycles are the script's estimate, so the case's expected records may be wrong")
+
     # the matches of every seed
     times = [{}, {}, {}]
     for station in range(3):
@@ -126,17 +163,37 @@ def main():
         found = times[station].get(word)
         return "/".join(str(time) for time in found) if found else word
 
-    def expected(seed):
+    # Transfer cycle of every hit, in the case's order
+    transferred = [[cycle for cycle, _ in arrivals[station]] for station in range(3)]
+
+    def related_pair(seed_index, station, hit_index):
+        # The conditions fix a pair when they relate the stations no later than the later of its two transfers
+        seed = hits[1][seed_index]
+        cycle = related.get((seed["spill"], tuple(sorted((station, 1)))))
+        if cycle is None or seed_index >= len(transferred[1]) or hit_index >= len(transferred[station]):
+            return False
+        return cycle <= max(transferred[1][seed_index], transferred[station][hit_index])
+
+    def expected(index):
+        # Matches by the times before the wrap, among the hits that the conditions relate to the seed; the others
+        # are left to the model
+        seed = hits[1][index]
         seed_time, seed_col, seed_row = seed["time"], *fields(seed["word"])[1:]
         sets = []
         for station in (0, 2):
             found = []
-            for hit in hits[station]:
+            free = []
+            for position, hit in enumerate(hits[station]):
+                if hit["spill"] != seed["spill"]:
+                    continue
+                if not related_pair(index, station, position):
+                    free.append(hit["word"])
+                    continue
                 _, col, row = fields(hit["word"])
-                if hit["spill"] == seed["spill"] and abs(hit["time"] - seed_time) <= t_half \
-                        and abs(col - seed_col) <= col_half and abs(row - seed_row) <= row_half:
+                if abs(hit["time"] - seed_time) <= t_half and abs(col - seed_col) <= col_half \
+                        and abs(row - seed_row) <= row_half:
                     found.append(hit["word"])
-            sets.append(sorted(found))
+            sets.append((sorted(found), free))
         return sets
 
     compares = []
@@ -145,10 +202,9 @@ def main():
         if found:
             compares.append((int(found.group(1)), found.group(2), sorted(found.group(3).split()),
                              sorted(found.group(4).split())))
-    model = probe["model_seeds"]
     seeds = hits[1]
     print("seeds: %d sent, %d compared by the model, %d by the RTL" % (len(seeds), len(model), len(compares)))
-    model_off = rtl_off = open_off = 0
+    model_off = rtl_off = open_seeds = 0
     rows = []
 
     def relation(seed):
@@ -160,18 +216,23 @@ def main():
         return "related to " + ", ".join(texts)
 
     for index, seed in enumerate(seeds):
-        ideal = expected(seed)
+        sets = expected(index)
+        ideal = [found for found, _ in sets]
         mine = [sorted(model[index]["m1"]), sorted(model[index]["m3"])] if index < len(model) else None
         rtl = [compares[index][2], compares[index][3]] if index < len(compares) else None
         if rtl is not None and compares[index][1] != seed["word"]:
             print("check: RTL compare %d is of seed %s, not %s" % (index, compares[index][1], seed["word"]))
             return 2
-        model_differs = mine != ideal
+        if mine is not None and model[index]["seed"] != seed["word"]:
+            print("check: model compare %d is of seed %s, not %s" % (index, model[index]["seed"], seed["word"]))
+            return 2
+        # The model's matches among the related hits must be the expected ones
+        model_differs = mine is None or any(sorted(word for word in mine[side] if word not in sets[side][1])
+                                            != ideal[side] for side in range(2))
         rtl_differs = rtl != mine
         model_off += model_differs
         rtl_off += rtl_differs
-        undetermined = any((seed["spill"], pair) not in related for pair in ((0, 1), (1, 2)))
-        open_off += model_differs and undetermined
+        open_seeds += any(sets[side][1] for side in range(2))
         if model_differs or rtl_differs:
             rows.append((index, seed, ideal, mine, rtl, model_differs, rtl_differs,
                          compares[index][0] if rtl is not None else None))
@@ -193,36 +254,48 @@ def main():
         print("  seed %s" % relation(seed))
     print("matches: the model differs from the expected matches at %d of %d seeds, the RTL from the model at %d"
           % (model_off, len(seeds), rtl_off))
-    if open_off:
-        print("matches: at %d of the %d seeds where the model differs, the conditions do not relate station 2 to "
-              "both outer stations, so no block can tell the expected matches from the ports" % (open_off, model_off))
+    if open_seeds:
+        print("matches: at %d seeds some outer hits of the spill are not related to the seed by the conditions, so "
+              "the alignment rule of the specification places them and only the model gives their matches"
+              % open_seeds)
     problems += model_off + rtl_off
 
     # the particles that the sequence means to pair
     lost = []
+    unrelated = []
     for particle in probe["particles"]:
         index = next(i for i, seed in enumerate(seeds) if seed["time"] == particle["seed"])
-        tracks = model[index]["tracks"] if index < len(model) else []
+        tracks = [seed["tracks"] for seed in probe["model_seeds"]][index] if index < len(probe["model_seeds"]) else []
+        partners = [next(position for position, hit in enumerate(hits[station])
+                         if hit["time"] == particle["st1" if station == 0 else "st3"]
+                         and hit["spill"] == seeds[index]["spill"]) for station in (0, 2)]
         in_model = index < len(model) and any(name(0, w) == str(particle["st1"]) for w in model[index]["m1"]) \
             and any(name(2, w) == str(particle["st3"]) for w in model[index]["m3"])
         in_rtl = index < len(compares) and any(name(0, w) == str(particle["st1"]) for w in compares[index][2]) \
             and any(name(2, w) == str(particle["st3"]) for w in compares[index][3])
+        if not all(related_pair(index, station, position) for station, position in zip((0, 2), partners)):
+            unrelated.append("particle at %d (%s): not related by the conditions; triplet %s in the model, %s in "
+                             "the RTL" % (particle["seed"], particle["phase"], "formed" if in_model else "not formed",
+                                          "formed" if in_rtl else "not formed"))
+            continue
         if not (in_model and in_rtl):
             lost.append("particle at %d (%s): triplet %s in the model (%d tracks), %s in the RTL"
                         % (particle["seed"], particle["phase"], "formed" if in_model else "not formed", len(tracks),
                            "formed" if in_rtl else "not formed"))
-    print("particles: %d meant to pair, %d without their triplet in the model or the RTL"
-          % (len(probe["particles"]), len(lost)))
+    print("particles: %d meant to pair, %d of them related by the conditions, %d of those without their triplet "
+          "in the model or the RTL" % (len(probe["particles"]), len(probe["particles"]) - len(unrelated), len(lost)))
     for text in lost:
+        print("particles: %s" % text)
+    for text in unrelated:
         print("particles: %s" % text)
     for item in probe.get("unanswered", []):
         print("records: the model answers the candidate at the particle at %d (sent in phase %s) with no record"
               % (item["time"], item["phase"]))
     problems += len(probe.get("unanswered", []))
-    print("summary: %s; conditions %s; model differs from expected at %d seeds (%d not related by the conditions); "
+    print("summary: %s; conditions %s; model differs from expected at %d seeds (%d with unrelated outer hits); "
           "RTL differs from model at %d seeds; %d of %d particles without their triplet; %d candidates at particles "
           "without a record in the model"
-          % (verdicts[-1], "broken" if broken else "kept", model_off, open_off, rtl_off, len(lost),
+          % (verdicts[-1], "broken" if broken else "kept", model_off, open_seeds, rtl_off, len(lost),
              len(probe["particles"]), len(probe.get("unanswered", []))))
 
     return 1 if problems else 0

@@ -9,9 +9,9 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
 
-parser = argparse.ArgumentParser(description="Generate the limit probe cases from the patched reference model.")
-parser.add_argument("--src", default=os.path.join(ROOT, "build", "eco1", "src"),
-                    help="patched copy of the sources (default: build/eco1/src)")
+parser = argparse.ArgumentParser(description="Generate the limit probe cases from the reference model.")
+parser.add_argument("--src", default=ROOT,
+                    help="source tree with tests/cases and model (default: this one)")
 parser.add_argument("--out", required=True, help="folder for the case folders")
 ARGS = parser.parse_args()
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Limit probes of the mutant proofs
-# usage: tests/limits/run.sh [1.1] [1.0]
+# Limit probes of the window and the time alignment
+# usage: tests/limits/run.sh [CASE ...]
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -9,17 +9,9 @@ here=tests/limits
 out=build/limits
 cases=(limit_far_ahead limit_seed_far_ahead limit_stall_lookahead limit_retire_gap limit_unrelated_near
   limit_unrelated_far)
+[ $# -gt 0 ] && cases=("$@")
 jobs=2
 seconds=120
-
-releases=("$@")
-[ ${#releases[@]} -gt 0 ] || releases=(1.1 1.0)
-for release in "${releases[@]}"; do
-  case $release in
-    1.1|1.0) ;;
-    *) echo "usage: tests/limits/run.sh [1.1] [1.0]"; exit 2 ;;
-  esac
-done
 
 start=$(date +%s)
 say() { echo "limits: [$(( $(date +%s) - start ))s] $*"; }
@@ -40,18 +32,11 @@ for file in "${models[@]}"; do
 done
 mkdir -p "$out"
 
-# The patched copy and the cases
-say "making the patched copy (make eco1-source)"
-if ! make --no-print-directory eco1-source >"$out/eco1-source.log" 2>&1; then
-  say "FAIL, make eco1-source failed, see $out/eco1-source.log"
-  tail -n 5 "$out/eco1-source.log"
-  exit 1
-fi
-src=build/eco1/src
+# Generate the cases
 cases_dir=$out/cases
-say "generating the probe cases into $cases_dir from $src/tests/cases/generate.py and $src/model/btt_model.py"
+say "generating the probe cases into $cases_dir"
 rm -rf "$cases_dir"
-if ! python3 "$here/generate.py" --src "$src" --out "$cases_dir" >"$out/generate.log" 2>&1; then
+if ! python3 "$here/generate.py" --out "$cases_dir" >"$out/generate.log" 2>&1; then
   say "FAIL, the generator failed, see $out/generate.log"
   tail -n 5 "$out/generate.log"
   exit 1
@@ -68,13 +53,13 @@ say "limit_unrelated_near and limit_unrelated_far are the same at the ports ($(l
 
 # Build the bench as sign-off builds it, with the trace bound
 build() {
-  local release=$1 design=$2 bench=$3 obj=$out/bench-$1 files=() file
+  local design=designs/yildun_btt.json bench=tb/yildun_btt_tb.sv obj=$out/bench files=() file
   mapfile -t files < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
   [ ${#files[@]} -gt 0 ] || { say "FAIL, no RTL files in $design"; return 1; }
   for file in "${files[@]}" "$bench"; do
     [ -f "$file" ] || { say "FAIL, missing $file"; return 1; }
   done
-  say "building the release $release bench from $(dirname "${files[0]}") and $bench, log in $obj.build.log"
+  say "building the bench from $(dirname "${files[0]}") and $bench, log in $obj.build.log"
   rm -rf "$obj"
   if ! verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
       -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir "$obj" --cc --main --exe --prefix Vbench \
@@ -82,7 +67,7 @@ build() {
       --output-split-cfuncs 1000 "${models[@]}" "${files[@]}" "$bench" "$here/limits_trace.sv" \
       >"$obj.build.log" 2>&1 ||
      ! make -s -C "$obj" -f Vbench.mk -j $jobs OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= >>"$obj.build.log" 2>&1; then
-    say "FAIL, Verilator cannot build the release $release bench:"
+    say "FAIL, Verilator cannot build the bench:"
     grep -E '%Error|error:' "$obj.build.log" | head -n 10
     return 1
   fi
@@ -90,33 +75,27 @@ build() {
 
 failed=0
 results=()
-for release in "${releases[@]}"; do
-  if [ "$release" = 1.1 ]; then
-    build 1.1 "$src/designs/yildun_btt_eco1.json" "$src/tb/yildun_btt_tb.sv" || { failed=1; continue; }
-  else
-    build 1.0 designs/yildun_btt.json tb/yildun_btt_tb.sv || { failed=1; continue; }
+build || exit 1
+for name in "${cases[@]}"; do
+  log=$out/$name.log
+  say "running $name, log in $log"
+  status=0
+  timeout $seconds "$out/bench/bench" +verilator+seed+1 +test=$name +cases=$cases_dir +period_ns=7.142 \
+    >"$log" 2>&1 || status=$?
+  if [ $status -ne 0 ]; then
+    say "the bench exited with status $status"
   fi
-  for name in "${cases[@]}"; do
-    log=$out/$release.$name.log
-    say "running $name on release $release, log in $log"
-    status=0
-    timeout $seconds "$out/bench-$release/bench" +verilator+seed+1 +test=$name +cases=$cases_dir +period_ns=7.142 \
-      >"$log" 2>&1 || status=$?
-    if [ $status -ne 0 ]; then
-      say "the bench exited with status $status"
-    fi
-    python3 "$here/check.py" "$cases_dir/$name" "$log" >"$log.check" 2>&1
-    check=$?
-    sed 's/^/  /' "$log.check"
-    summary=$(grep '^summary: ' "$log.check" | tail -n 1)
-    if [ $status -eq 0 ] && [ $check -eq 0 ]; then
-      results+=("PASS release $release $name: ${summary#summary: }")
-    else
-      [ $check -eq 2 ] && summary="summary: the run could not be read (bench status $status)"
-      results+=("FAIL release $release $name: ${summary#summary: }")
-      failed=1
-    fi
-  done
+  python3 "$here/check.py" "$cases_dir/$name" "$log" >"$log.check" 2>&1
+  check=$?
+  sed 's/^/  /' "$log.check"
+  summary=$(grep '^summary: ' "$log.check" | tail -n 1)
+  if [ $status -eq 0 ] && [ $check -eq 0 ]; then
+    results+=("PASS $name: ${summary#summary: }")
+  else
+    [ $check -eq 2 ] && summary="summary: the run could not be read (bench status $status)"
+    results+=("FAIL $name: ${summary#summary: }")
+    failed=1
+  fi
 done
 
 say "done"

@@ -1,0 +1,132 @@
+// Station time alignment
+
+module btt_align (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            test_en,
+  input  logic            flush_clear,
+
+  // words written into the rings, one cycle after their transfer
+  input  logic [2:0]       write_valid,
+  input  logic [2:0][15:0] write_time,
+
+  // wraps from each outer station's count to station 2's
+  output logic [1:0][15:0] offset_old,
+  output logic [1:0][15:0] offset_new,
+  output logic [1:0]       offset_shifted,
+  output logic [1:0]       realign
+);
+
+  localparam int RELATE_CYCLES = 64;
+
+  logic                   unit_clk;
+  logic                   unit_enable;
+  logic [2:0]             started;
+  logic [2:0][15:0]       epoch;
+  logic [2:0][15:0]       newest;
+  logic [2:0][6:0]        age;
+  logic [2:0]             recent;
+  logic [2:0][15:0]       word_epoch;
+  logic [2:0]             aged;
+  logic [1:0]             offset_set;
+
+  // Gate the unit
+  assign unit_enable = (|write_valid) | flush_clear | ~(&aged);
+
+  btt_clock_gate u_cg_unit (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (test_en),
+    .gated_clk   (unit_clk)
+  );
+
+  // Count each station's wraps at its input
+  for (genvar station = 0; station < 3; station++) begin : gen_station
+    assign word_epoch[station] = epoch[station] + {15'd0, started[station] & (write_time[station] < newest[station])};
+    assign recent[station] = started[station] & (age[station] <= 7'(RELATE_CYCLES));
+    assign aged[station] = &age[station];
+
+    always_ff @(posedge unit_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        started[station] <= 1'b0;
+        epoch[station] <= '0;
+        age[station] <= '1;
+      end else if (flush_clear) begin
+        started[station] <= 1'b0;
+        epoch[station] <= '0;
+        age[station] <= '1;
+      end else if (write_valid[station]) begin
+        started[station] <= 1'b1;
+        epoch[station] <= word_epoch[station];
+        age[station] <= 7'd1;
+      end else if (!aged[station]) begin
+        age[station] <= age[station] + 7'd1;
+      end
+    end
+
+    always_ff @(posedge unit_clk) begin
+      if (write_valid[station]) begin
+        newest[station] <= write_time[station];
+      end
+    end
+  end
+
+  // Align each outer station with station 2
+  // The offset is set by the first pair of hits of the two stations, and set again by every pair written within 64
+  // cycles of each other, which the operating conditions place within 8000 LSB. Either places the outer hit within
+  // half a wrap of the station-2 hit. A changed offset realigns: the words written before it keep the old one.
+  for (genvar outer = 0; outer < 2; outer++) begin : gen_outer
+    localparam int STATION = 2 * outer;
+    logic        both;
+    logic        from_outer;
+    logic        from_seed;
+    logic        pair;
+    logic [15:0] seed_epoch;
+    logic [15:0] seed_time;
+    logic [15:0] hit_epoch;
+    logic [15:0] hit_time;
+    logic [16:0] step;
+    logic [15:0] candidate;
+    logic        changed;
+
+    assign both = write_valid[1] & write_valid[STATION];
+    assign from_outer = write_valid[STATION] & ~write_valid[1] & started[1] & (recent[1] | ~offset_set[outer]);
+    assign from_seed = write_valid[1] & ~write_valid[STATION] & started[STATION]
+                     & (recent[STATION] | ~offset_set[outer]);
+    assign pair = both | from_outer | from_seed;
+
+    assign seed_epoch = write_valid[1] ? word_epoch[1] : epoch[1];
+    assign seed_time = write_valid[1] ? write_time[1] : newest[1];
+    assign hit_epoch = write_valid[STATION] ? word_epoch[STATION] : epoch[STATION];
+    assign hit_time = write_valid[STATION] ? write_time[STATION] : newest[STATION];
+    assign step = {1'b0, hit_time} - {1'b0, seed_time};
+    assign candidate = seed_epoch - hit_epoch - {{15{step[16] & ~step[15]}}, (step[16] & ~step[15]) | (~step[16] & step[15])};
+
+    assign changed = pair & offset_set[outer] & (candidate != offset_new[outer]);
+    assign realign[outer] = changed;
+
+    always_ff @(posedge unit_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        offset_set[outer] <= 1'b0;
+        offset_shifted[outer] <= 1'b0;
+      end else if (flush_clear) begin
+        offset_set[outer] <= 1'b0;
+        offset_shifted[outer] <= 1'b0;
+      end else if (pair) begin
+        offset_set[outer] <= 1'b1;
+        offset_shifted[outer] <= offset_shifted[outer] | changed;
+      end
+    end
+
+    always_ff @(posedge unit_clk) begin
+      if (pair && !offset_set[outer]) begin
+        offset_old[outer] <= candidate;
+        offset_new[outer] <= candidate;
+      end else if (changed) begin
+        offset_old[outer] <= offset_new[outer];
+        offset_new[outer] <= candidate;
+      end
+    end
+  end
+
+endmodule
