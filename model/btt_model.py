@@ -255,12 +255,10 @@ class Window:
     def __init__(self, outer):
         self.outer = outer
         self.hits = []
-        self.retired = []
         self.next = 0
 
     def add(self, item):
         self.hits.append(item)
-        self.retired.append(False)
 
     def advance(self, seed, t_half):
         while self.next < len(self.hits):
@@ -284,10 +282,6 @@ class Window:
             hit = self.hits[i]
             _, col, row = hit_fields(hit.word)
             offset = distance(hit, seed, self.outer)
-            if offset < RETIRE_LIMIT:
-                self.retired[i] = True
-            if self.retired[i]:
-                continue
             if abs(offset) <= config.t_half and abs(col - seed_col) <= config.col_half \
                     and abs(row - seed_row) <= config.row_half:
                 found.append(hit.word)

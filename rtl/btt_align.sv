@@ -13,7 +13,6 @@ module btt_align (
   // wraps from each outer station's count to station 2's
   output logic [1:0][15:0] offset_old,
   output logic [1:0][15:0] offset_new,
-  output logic [1:0]       offset_shifted,
   output logic [1:0]       realign
 );
 
@@ -108,13 +107,10 @@ module btt_align (
     always_ff @(posedge unit_clk or negedge rst_n) begin
       if (!rst_n) begin
         offset_set[outer] <= 1'b0;
-        offset_shifted[outer] <= 1'b0;
       end else if (flush_clear) begin
         offset_set[outer] <= 1'b0;
-        offset_shifted[outer] <= 1'b0;
       end else if (pair) begin
         offset_set[outer] <= 1'b1;
-        offset_shifted[outer] <= offset_shifted[outer] | changed;
       end
     end
 

@@ -288,15 +288,22 @@ def main():
         print("particles: %s" % text)
     for text in unrelated:
         print("particles: %s" % text)
+    free = set(text.split()[2].rstrip(":") for text in unrelated)
+    unanswered = 0
     for item in probe.get("unanswered", []):
+        if str(item["time"]) in free:
+            print("records: the model answers the candidate at the particle at %d (sent in phase %s) with no record, "
+                  "as the particle is not related by the conditions" % (item["time"], item["phase"]))
+            continue
+        unanswered += 1
         print("records: the model answers the candidate at the particle at %d (sent in phase %s) with no record"
               % (item["time"], item["phase"]))
-    problems += len(probe.get("unanswered", []))
+    problems += unanswered
     print("summary: %s; conditions %s; model differs from expected at %d seeds (%d with unrelated outer hits); "
           "RTL differs from model at %d seeds; %d of %d particles without their triplet; %d candidates at particles "
           "without a record in the model"
           % (verdicts[-1], "broken" if broken else "kept", model_off, open_seeds, rtl_off, len(lost),
-             len(probe["particles"]), len(probe.get("unanswered", []))))
+             len(probe["particles"]), unanswered))
 
     return 1 if problems else 0
 
