@@ -18,9 +18,11 @@ the integration notes (*Yildun-BTT integration notes*).
 Data formats
 ------------
 
-Times are 16-bit counts of 100 ps. Every time comparison takes the difference
-modulo 2\ :sup:`16` as a signed 16-bit value, written ``diff(a, b)`` below, so
-it is unique only within 2\ :sup:`15` LSB (3.28 us).
+Times are 16-bit counts of 100 ps, so they wrap every 6.55 us. The
+difference of two times modulo 2\ :sup:`16`, taken as a signed 16-bit value and
+written ``diff(a, b)`` below, is unique only within 2\ :sup:`15` LSB (3.28 us).
+The lanes and the matcher use it. An outer hit is compared with a seed by its
+whole distance from the seed, which *Time alignment* defines.
 
 .. list-table:: Words
    :header-rows: 1
@@ -64,23 +66,71 @@ keeps to them.
 Track finding
 -------------
 
+Time alignment
+~~~~~~~~~~~~~~
+
+Each station counts the wraps of its own times from its first hit after a
+flush: a hit whose time is less than that of the station's previous hit, both
+read as unsigned, starts a new wrap. A station steps forward by at most
+8000 LSB, so the wrap count ``w`` and the time ``t`` give every hit its whole
+time ``65536 * w + t`` along its station, exactly.
+
+Station 2's whole times are the reference. For station 1 and for station 3,
+an offset ``K`` in whole wraps places the station's hits among them, at
+``x = 65536 * (w + K) + t``. The offset is set by pairs of hits, one of
+station 2 and one of the outer station:
+
+* the first pair of the spill, formed when the second of the two stations
+  transfers its first hit, with the other station's newest hit;
+* every pair transferred within 64 cycles of each other, formed when a hit
+  transfers no more than 64 cycles after the other station's newest hit, or in
+  the same cycle as a hit of the other station.
+
+Each pair sets ``K`` so that its two hits lie within half a wrap of each
+other, that is, so that ``x`` of the outer hit minus ``x`` of the station-2 hit
+equals their ``diff``. A pair that changes ``K`` realigns the station.
+
+The distance of an outer hit from a seed is ``x`` of the hit minus ``x`` of
+the seed, taken with the offset in force at the later of their two transfers
+(for two hits transferred in one cycle, the offset after that cycle's pairs).
+A seed and a hit therefore compare as they stood when the second of them
+reached the block, and the result depends only on what the ports show: the
+words, their order and their transfer cycles.
+
+The operating conditions place two hits transferred within 64 cycles of each
+other at most 8000 LSB apart, so every such pair sets the offset that the
+stations' true times give, and every later pair sets the same one, since each
+station's whole times follow its true times exactly. Wherever the conditions
+relate station 2 and an outer station, by such a pair, no later than the later
+transfer of a seed and a hit, the offset in force at that transfer is the true
+one and the distance is the true distance. Where they do not, the first pair's
+offset places the stations, and no block can do better: the limit probes
+``limit_unrelated_near`` and ``limit_unrelated_far`` are the same at the ports,
+with the outer hits meant at the seed's time and 65536 LSB later, and both
+pair as this rule says. Within the conditions the offset changes at most once
+in a spill, from the first pair's value to the true one.
+
+The block keeps the wrap counts and offsets in 16 bits, so a distance is exact
+while the wrap counts of a compared seed and hit, after the offset, lie within
+2\ :sup:`15` of each other (0.21 s of beam time between the two).
+
 Windows and seeds
 ~~~~~~~~~~~~~~~~~
 
 Each station-2 hit is a seed, taken in arrival order. Station 1 and station 3
 are the outer stations. For a seed ``s`` and an outer station, a hit ``h`` is
-*later* than the seed when ``diff(t_h, t_s) > T_HALF``.
+*later* than the seed when its distance ``d(h, s)`` from the seed is more than
+``T_HALF``.
 
 The outer hits that can pair with seed ``s`` are the ``WINDOW_DEPTH`` newest
 hits of that station that are not later than ``s``, counting only hits that
-arrived since the last flush and were not retired at a spill start (see
-*Spill start* below). Because the hits are in time order, this set depends
-only on the three hit sequences, never on back-pressure, stalls or arrival
-cycles, except through that retirement.
+arrived since the last flush. This set depends only on the hit sequences and,
+through the offsets, on their transfer cycles, never on back-pressure or
+stalls.
 
 An outer hit ``h`` matches seed ``s`` when all of these hold:
 
-* ``-T_HALF <= diff(t_h, t_s) <= T_HALF``
+* ``-T_HALF <= d(h, s) <= T_HALF``
 * ``|col_h - col_s| <= COL_HALF``
 * ``|row_h - row_s| <= ROW_HALF``
 
@@ -191,26 +241,22 @@ keep arriving while a candidate waits in the candidate buffer or between its
 compare and its select, so the set of tracks that a candidate meets depends on
 when it arrives. The guarantees are stated in the interface document.
 
-Retiring old entries
-~~~~~~~~~~~~~~~~~~~~
+Retiring old tracks
+~~~~~~~~~~~~~~~~~~~
 
-Time differences alias beyond 2\ :sup:`15` LSB. To keep a stale entry from
-matching across the wrap, an entry is retired (marked empty) once it is found
-too old:
+A stored track is compared with candidates by its 16-bit difference, which
+aliases beyond 2\ :sup:`15` LSB. To keep an old track from matching across the
+wrap, a track is retired (marked empty) when a candidate is compared with
+``diff(t_track, tc) < -4096`` and every track accepted before it is retired
+or found too old by the same candidate. A retired track can no longer match
+anything, and a track more than 4096 LSB behind the candidate could not have
+matched, because ``MATCH_HALF`` is at most 255. Tracks are accepted in seed
+order, so a track accepted after one that the candidate finds live lies at
+most 340 LSB before it, however far behind its 16-bit difference reads, and it
+stays. A flush empties the windows and the track store as well.
 
-* a window entry, when a seed with ``diff(t_entry, t_seed) < -4096`` enters the
-  seed register, or when the entry enters the window while such a seed waits;
-* a stored track, when a candidate is compared with ``diff(t_track, tc) < -4096``.
-
-A retired entry can no longer match anything, and an entry that lies more than
-4096 LSB behind could not have matched anyway, because every window is narrower
-than that. Retiring therefore changes no result where every entry lies less
-than 2\ :sup:`15` LSB from the seed or candidate that it meets, and it depends
-only on the times, never on stall timing. Design review E-2 lists inputs within
-the operating conditions where an entry lies further ahead, reads as behind and
-is retired. With seeds at most 8000 LSB apart, an entry is retired before its
-difference can reach -32768. A flush empties the windows and the track store as
-well.
+Window entries are never retired. Each entry's flags against a seed come from
+its whole distance, so an entry far behind is neither later nor coincident.
 
 Spill start
 ~~~~~~~~~~~
@@ -218,68 +264,13 @@ Spill start
 Nothing orders the first hits of the three stations in a spill. Stations 1
 and 3 can deliver while station 2 is quiet, so that their hits wait in the
 rings for the first seed, and seeds can wait in ring 2 while station 1 or 3 is
-quiet. The waiting side can then lie more than 2\ :sup:`15` LSB behind the
-other, where its signed difference has the wrong sign, and an old hit would be
-taken for a later one. Two rules keep such a hit or seed from being compared
-across the wrap. Both count blocks of 4096 LSB, the time's bits 15 to 12, and
-``blocks(a, b) = (a[15:12] - b[15:12]) mod 16`` is the number of blocks by
-which time ``a`` lies after time ``b``:
-
-* While no seed is in the block (the seed register and ring 2 are empty), the
-  head hit of ring 1 or ring 3 is retired when
-  ``blocks(t_newest, t_head) >= 4``, where ``t_newest`` is the newest hit
-  accepted on its station. A retired hit leaves the ring without entering the
-  window, so it forms no triplet, takes no window place and is never taken for
-  a later hit. HITS1 and HITS3 count it as accepted.
-* An outer station is also complete for the seed in the seed register when its
-  ring is empty and ``blocks(t_newest_seed, t_seed) >= 4``, where
-  ``t_newest_seed`` is the newest station-2 hit accepted. The test is
-  registered, so it applies from the seed's second cycle in the register and
-  uses the newest seed of one cycle before. The seed is then compared with the
-  window as it stands.
-
-A hit or seed that lies 16384 LSB or more behind the newest is therefore always
-retired or completed, one that lies less than 12289 LSB behind never, and one
-in between according to its block. Only the block numbers are compared, so that
-each test is a 4-bit subtraction, and the seed test is registered because the
-seed completion is on the block's critical path.
-
-Neither rule changes a triplet that could form when every seed still to come
-reaches the block within 64 cycles of a hit of each outer station. A retired
-hit lies at least 12289 LSB behind a hit of its station that reached the block
-before every seed still to come, and a seed that reaches the block within 64
-cycles of that hit, or of a later one of the station, lies at most 8000 LSB
-before it, so more than ``T_HALF`` after the retired hit. Likewise, an outer
-hit that reaches the block within 64 cycles of the newest seed, or of a later
-one, is later than a seed that lies 12289 LSB behind it. No hit behind a
-retired one is lost, because retirement stops at the first head hit whose block
-lies less than four blocks behind the newest, and the hits that stay lie at
-most 16383 LSB behind the newest.
-
-The operating conditions relate the times of two stations only through hits
-that reach the block within 64 cycles of each other. Because each station steps
-by at most 8000 LSB, one such pair fixes the offset between the two stations
-for the rest of the spill. Where a spill has no such pair for station 2 and an
-outer station, the block compares their hits by the signed 16-bit difference
-as usual, and a hit and a seed that lie more than 2\ :sup:`15` LSB apart are
-then compared across the wrap. No block can do otherwise, since two such
-inputs can be the same at the ports while their times before the wrap differ
-by 65536 LSB (the limit probes ``limit_unrelated_near`` and
-``limit_unrelated_far``). How such stations should be paired is an open point
-of this specification (design review E-3). Release 1.0 has neither rule above,
-and there the first seeds of a spill lose their tracks once the oldest waiting
-hit lies more than 2\ :sup:`15` LSB behind them (run r16).
-
-Three sequences in which the conditions do relate the stations still lose
-tracks (``make limits``). Where five close seeds fill the look-ahead during a
-long output stall, a hit more than 2\ :sup:`15` LSB after the first seed
-reads as behind it, enters behind the four later entries and is retired at the
-next seed load. Where station 2 pauses after a seed while station 1 delivers,
-the retire above also removes station-1 hits that lie ahead of that seed and
-that the next seeds need. Where the first seed lies more than 2\ :sup:`15` LSB
-after the first outer hits, the oldest outer hit enters the window as a later
-entry, and the next 16 seeds are compared before their partners enter. These
-are open faults of both releases (design review E-2).
+quiet. The rings then fill and apply back-pressure as usual. The waiting side
+can lie any number of wraps behind the other. Because outer hits and seeds are
+compared by their whole distance, an old hit is neither later nor coincident
+for the first seeds and passes through the window, and a waiting seed is
+compared once its outer stations show a later hit, or at the flush. Where the
+first hits of the two stations are not related by the conditions, the first
+pair's offset places them (*Time alignment*).
 
 Flush
 ~~~~~
@@ -314,7 +305,10 @@ Units
      - contents
    * - ``btt_ring``
      - 4
-     - input register, ring buffer in two-port SRAM, read capture, prefetch and head register; three for the stations (32 bits) and one for the candidates (64 bits over two SRAMs)
+     - input register, ring buffer in two-port SRAM, read capture, prefetch and head register; three for the stations (32 bits) and one for the candidates (64 bits over two SRAMs); the station rings also count the wraps along the head and the words transferred before the last realignment
+   * - ``btt_align``
+     - 1
+     - wrap count and newest time of each station at the ring inputs, the offsets of stations 1 and 3 to station 2, realignment
    * - ``btt_window``
      - 1
      - station-1 and station-3 windows, seed register, coincidence compare, combination test, compare register
@@ -360,12 +354,12 @@ can pair with. Each window holds ``N = D + A + 1`` entries, where
 Each window is a shift register, position 0 newest. An outer hit moves from
 its ring's head into its window, at most one per cycle, when all of these hold:
 the seed register is full, the upstream hold is low, and either the hit is not
-later than the seed, or fewer than ``A`` valid entries are later than the seed.
-While no seed is in the block, the head hit can instead be retired as
-*Spill start* describes, and then leaves its ring without entering. With
-``later[i]`` the later flag of position ``i``, which is 0 for an empty or
-retired entry, only the ``D`` newest entries that are not later take part in the
-compare, which reduces to
+later than the seed, or fewer than ``A`` valid entries are later than the seed
+and the hit lies less than half a wrap (32768 LSB) after it. A hit further
+ahead waits in its ring, so every later entry lies within half a wrap of each
+seed that it meets. With ``later[i]`` the later flag of position ``i``, which
+is 0 for an empty entry, only the ``D`` newest entries that are not later take
+part in the compare, which reduces to
 
 .. code-block:: text
 
@@ -373,11 +367,19 @@ compare, which reduces to
 
 so an entry beyond them, including the spare one, never matches.
 
+The head hit and every entry get their flags from their whole distance to the
+seed. The rings count the wraps of the words that leave their heads, so the
+head's wrap count comes with it, and the seed register keeps the count of its
+seed. An entry keeps the two low bits of its wrap count, because the entries
+are consecutive hits of one station at most 16 steps of 8000 LSB apart, and
+its lag behind the newest entry gives the rest. Each ring and the window also
+keep, for each word, whether it was transferred before or after the last
+realignment, so that the window picks the offset of the later transfer.
+
 A seed is compared in the first cycle in which both outer stations are
 complete. An outer station is complete when its window holds a hit later than
-the seed, when its head hit is later than the seed, when a flush is running and
-its ring is empty, or when its ring is empty and the newest seed lies four or
-more blocks of 4096 LSB after the seed. The first condition matters for a sparse station whose
+the seed, when its head hit is later than the seed, or when a flush is running
+and its ring is empty. The first condition matters for a sparse station whose
 later hit has already moved into the window as a look-ahead entry, leaving
 its ring empty.
 
@@ -475,6 +477,8 @@ writes keep running, or the extra triplets and the tracks already in the
 lanes would be lost. An output stall holds the selector too, so a pair is never
 issued into lanes that hold. Ring and candidate-buffer writes are never held,
 and the input ports apply back-pressure only from the buffers' fill levels.
+The alignment unit and the realignment counts of the rings, the window and
+the seed register follow the transfers, so they are never held either.
 
 A stalled SRAM read is not issued, because the clock of its read port is
 held (a ring's read enable pin may stay high meanwhile). The register at the
@@ -663,9 +667,24 @@ Idle standard-cell power must be at most 15% of the sustained workload's.
 Idle means out of spill, with the hit and candidate ports quiet and both
 clocks running.
 
+Size
+----
+
+The plan put the block at about 31,000 placed cells. The first full-size
+synthesis (run r01) gave 34,578 cells, of which 7,265 were buffers that the
+floorplan removes, so about 27,300 cells of logic and, with shared tie cells,
+about 30,400 placed. The timing fixes before the RTL freeze added about 3,200
+synthesized cells (run r02, 34,242 placed), and the window compare rewrite of
+design review P-11 added 5,491 more (run r13, 41,644 cells in the final
+layout). The functional ECO of release 1.1 ended at 41,719 (run r21). The
+alignment unit, the wrap counts and the exact entry flags of release 2.0 add
+to that figure, as its run record gives.
+
 RTL freeze
 ----------
 
-The RTL is frozen at commit 2fdf797. A later change to ``rtl/`` needs a reason
-from a report, a review or a failing test, named in its commit message, and the
-bench, coverage and mutants are run again on it.
+The RTL was frozen at commit 2fdf797 for release 1.0. Release 2.0 changes the
+rings, the windows, the track store and adds the alignment unit (design review
+E-2 and E-3). A later change to ``rtl/`` needs a reason from a report, a review
+or a failing test, named in its commit message, and the bench, coverage and
+mutants are run again on it.

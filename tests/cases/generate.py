@@ -1234,8 +1234,85 @@ def build_wrap(case):
     case.configure()
     case.read_counters()
 
+    # relate the stations only after their first hits, with the first pair placing the outer stations a wrap early
+    # and a wrap late
+    realign_early(case, base + 6 * 65536 + 5000)
+    realign_late(case, base + 9 * 65536 + 40000)
+    case.read_counters()
+
 
 # spill starts with one side quiet
+
+def send_alone(case, hits):
+    # One SEND_HITS of the given (station, time, column, row), then a wait beyond the 64-cycle rule
+    burst = Burst()
+    for hit in hits:
+        burst.hit(*hit)
+    results = case.send_hits(burst)
+    case.wait(STEP_WAIT)
+    return results
+
+
+def particle_hits(case, time):
+    burst = Burst()
+    case.clean_particle(burst, time)
+    return [(station, *burst.events[station][0][:1], *burst.events[station][0][2:4]) for station in range(3)]
+
+
+def noise(case, station, time):
+    return (station, time, case.random.randint(10, 245), case.random.randint(10, 245))
+
+
+def realign_early(case, t):
+    # Stations 1 and 3 send the outer hits of particles at t + 30000 and t + 38000 more than 64 cycles before the
+    # first seeds, t and t + 1, so that the first pair places them a wrap early. Station 2 catches up alone. The
+    # first particle's seed comes alone, so the conditions do not relate it and it pairs as the first pair placed
+    # the stations; the second particle's seed comes with a hit of each outer station, which realigns the
+    # offset, and it pairs with its outer hits although they came before the realignment.
+    for attempt in range(20):
+        state = case.random.getstate()
+        particles = [particle_hits(case, t + 30002), particle_hits(case, t + 38000)]
+        trial = copy.deepcopy(case)
+        results = realign_early_sends(trial, t, particles)
+        tracks = [len(result.tracks) for result in results]
+        if tracks[-1] == 1 and sum(tracks) == 1:
+            break
+        case.random.setstate(state)
+        case.random.random()
+    else:
+        raise ValueError("wrap: no realigned particle at %d" % (t + 38000))
+    realign_early_sends(case, t, particles)
+    case.wait(QUIET_WAIT)
+    case.probe(t + 30000)
+    case.read_counters()
+    case.flush()
+
+
+def realign_early_sends(case, t, particles):
+    send_alone(case, [hits[station] for hits in particles for station in (0, 2)])
+    results = []
+    for time in (t, t + 8001, t + 16001, t + 24001):
+        results += send_alone(case, [noise(case, 1, time)] + ([noise(case, 1, time + 1)] if time == t else []))
+    results += send_alone(case, [particles[0][1]])
+    results += send_alone(case, [particles[1][1], noise(case, 0, t + 38040), noise(case, 2, t + 38040)])
+    return results
+
+
+def realign_late(case, t):
+    # Stations 1 and 3 send a hit at t - 38000 more than 64 cycles before the first seeds, t and t + 1, so that the
+    # first pair places them a wrap late. They catch up alone in steps of 8000 LSB, and particles from t + 500 on
+    # relate the stations and realign. The outer hits from before then lie far behind every later seed.
+    send_alone(case, [noise(case, station, t - 38000) for station in (0, 2)])
+    send_alone(case, [noise(case, 1, t), noise(case, 1, t + 1)])
+    for time in (t - 30000, t - 22000, t - 14000, t - 6000):
+        send_alone(case, [noise(case, station, time) for station in (0, 2)])
+    burst, end = case.exact_burst(t + 500, 8, case.spaced_particles)
+    case.send_hits(burst)
+    case.wait(QUIET_WAIT)
+    case.probe(t + 500)
+    case.read_counters()
+    case.flush()
+
 
 def quiet_lead(case, stations, first, last):
     # Send one hit per station and time step, each step a SEND_HITS of its own, so that hits far apart in time also
