@@ -44,10 +44,6 @@ mutant-proofs-bad:
 # Physical flow stages
 -include flow/flow.mk
 
-# Release 1.1, a functional ECO on the release 1.0 block
-ECO1_CONFIG := signoff/yildun_btt_eco1.toml
--include flow/eco1.mk
-
 # Checks on the placed database
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB)
@@ -106,68 +102,34 @@ ci: cases-check
 	tests/latency/run.sh
 	$(MAKE) mutant-proofs
 	$(MAKE) mutant-proofs-bad
+	$(MAKE) limits
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) scan-check
-	$(MAKE) ci-eco1
 
-# The same checks on the patched sources of release 1.1
-.PHONY: ci-eco1
-ci-eco1: eco1-source
-	cd $(ECO1_SOURCE) && $(FLOW_ROOT)/scripts/check_cases.sh
-	$(SIGNOFF) run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants
-	XPROP_RTL=$(ECO1_SOURCE)/rtl XPROP_OUT=$(BUILD)/eco1/xprop scripts/xprop_sim.sh
-	$(ECO1_SOURCE)/tests/stall_reach/run.sh
-	$(ECO1_SOURCE)/tests/latency/run.sh
-	$(ECO1_SOURCE)/tests/mutants/run.sh
-	! $(ECO1_SOURCE)/tests/mutants/run.sh --bad
-
-# Probes of the mutant proofs' limits, on both releases
-# Three of the four probes fail, as listed misses, so CI does not run them.
+# Probes of the mutant proofs' limits
 .PHONY: limits
 limits:
 	tests/limits/run.sh
 
 # Full sign-off, outside CI
-# Release 1.0 is rebuilt and signed off, and the release 1.1 ECO is made on its
-# routed block beside that sign-off and then signed off itself. The own checks
-# read the parasitics that each sign-off run extracts, so they come after it,
-# and run whatever its verdict. The two runs take turns at the record file.
-.PHONY: scan-check-final power-sources-check views-check ir-map signoff-1.0 signoff-eco1 eco1-own-checks
-signoff:
-	$(MAKE) -k -j2 signoff-1.0 signoff-eco1; status=$$?; \
-	  grep -H "^SIGNOFF" $(BUILD)/signoff.log $(BUILD)/eco1/signoff.log; exit $$status
-
-signoff-1.0: final views
+# The own checks read the parasitics that the sign-off run extracts, so they
+# come after it, and run whatever its verdict. The sign-off run has a line of
+# its own, without $(MAKE), so that make -n prints it and records no run.
+.PHONY: scan-check-final scan-check-final-broken power-sources-check views-check ir-map
+signoff: final views
 	@mkdir -p $(BUILD)
-	flock $(BUILD)/record.lock $(SIGNOFF) run $(CONFIG) --record 2>&1 | tee $(BUILD)/signoff.log; \
-	  $(MAKE) -k own-checks scan-check-final power-sources-check views-check; own=$$?; \
+	$(SIGNOFF) run $(CONFIG) --record 2>&1 | tee $(BUILD)/signoff.log
+	$(MAKE) -k own-checks scan-check-final scan-check-final-broken power-sources-check views-check; own=$$?; \
 	  grep -q "^SIGNOFF PASS" $(BUILD)/signoff.log && test $$own -eq 0
-
-signoff-eco1: eco1-final eco1-views
-	@mkdir -p $(BUILD)/eco1
-	flock $(BUILD)/record.lock $(SIGNOFF) run $(ECO1_CONFIG) --record 2>&1 | tee $(BUILD)/eco1/signoff.log; \
-	  $(MAKE) -k eco1-own-checks; own=$$?; \
-	  grep -q "^SIGNOFF PASS" $(BUILD)/eco1/signoff.log && test $$own -eq 0
-
-# Own checks on the release 1.1 block
-# The idle and workload runs of the bench are the same in both releases, so the
-# idle power is simulated with the release 1.0 bench on the ECO netlist.
-ECO1_SIGNOFF = $(BUILD)/signoff/yildun_btt_eco1
-eco1-own-checks:
-	XPROP_RTL=$(BUILD)/eco1/src/rtl XPROP_OUT=$(BUILD)/eco1/xprop scripts/xprop_sim.sh
-	CLOCK_DB=$(BUILD)/eco1/flow/6_final.odb CLOCK_SPEF=$(ECO1_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(OWN_OPENROAD) scripts/clock_report.tcl
-	UTIL_PLACED=$(FLOW_BUILD)/5_place.odb UTIL_FINAL=$(BUILD)/eco1/flow/6_final.odb $(OWN_OPENROAD) scripts/utilization.tcl
-	POWER_DB=$(BUILD)/eco1/flow/6_final.odb POWER_SPEF=$(ECO1_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
-	  POWER_OUT=$(BUILD)/eco1/power POWER_WORK=$(BUILD)/eco1/power-work scripts/idle_power.sh
-	scripts/scan_shift_sim.sh $(BUILD)/eco1/flow/6_final.odb $(BUILD)/eco1/flow/scan_chains.txt $(BUILD)/eco1/flow/scan_sim_final
-	SOURCES_DB=$(BUILD)/eco1/flow/6_final.odb SOURCES_OUT=$(BUILD)/eco1/power-sources.toml $(OWN_OPENROAD) scripts/power_sources.tcl
-	diff <(grep -v "^#" signoff/yildun_btt.power.toml) <(grep -v "^#" $(BUILD)/eco1/power-sources.toml) && echo "power sources: the committed feed points match the release 1.1 grid"
-	VIEWS_DIR=$(abspath $(BUILD)/eco1/flow/views) $(OWN_OPENROAD) scripts/check_views.tcl
-	$${PYTHON_EXE:-python3} scripts/check_gds.py $(BUILD)/eco1/flow/views/yildun_btt.gds
 
 scan-check-final: final
 	scripts/scan_shift_sim.sh $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/scan_chains.txt $(FLOW_BUILD)/scan_sim_final
+
+# The final shift with one link of chain 3 tied low, which must fail
+scan-check-final-broken: final
+	scripts/scan_shift_sim.sh --break 3 $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/scan_chains.txt $(FLOW_BUILD)/scan_sim_final_broken; \
+	  test $$? -eq 1 && echo "scan-check-final-broken: the broken link was caught"
 
 # Read every hand-off view back
 views-check: views
