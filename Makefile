@@ -51,6 +51,14 @@ early: place
 check-floorplan: place
 	openroad -exit -no_init scripts/check_floorplan.tcl
 
+# Pins, rows and die of the frozen start, from a routed database
+# The sign-off's [frozen] check compares the final layout with this file.
+.PHONY: start-def
+start-def:
+	@test -n "$(START_DB)" -a -n "$(START_FROM)" || { echo "start-def: give START_DB=FILE START_FROM=\"RELEASE, RUN\""; exit 2; }
+	START_DB=$(abspath $(START_DB)) START_DEF=signoff/yildun_btt_start.def START_FROM="$(START_FROM)" \
+	  $(OWN_OPENROAD) scripts/write_start_def.tcl
+
 # Scan shift through every chain of the placed block
 scan-check: place
 	scripts/scan_shift_sim.sh $(PLACED_ODB) $(FLOW_BUILD)/scan_chains.txt $(FLOW_BUILD)/scan_sim
