@@ -96,6 +96,20 @@ probes of E-2 and E-3, which both releases fail.
 | hand-off views | read back | pass | `make views-check` |
 | scan shift | every chain | pass on the final layout | `make scan-check-final` |
 
+## Earlier releases
+
+You can build an earlier release from its commit, each with an empty build
+folder.
+
+| release | commit | command |
+| --- | --- | --- |
+| 1.0 | af13056, its release commit | `git checkout af13056 && make signoff` |
+| 1.1 | db69f14 | `git checkout db69f14 && make signoff` |
+
+At db69f14, `make signoff` rebuilds release 1.0 and makes the release 1.1 ECO
+on its routed block. Run r22 (`runs/r22_release_1_1.rst`) did exactly that from
+an empty build.
+
 ## What you need
 
 The project needs these installed tools: the `signoff` command (the project's
