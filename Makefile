@@ -52,7 +52,7 @@ check-floorplan: place
 	openroad -exit -no_init scripts/check_floorplan.tcl
 
 # Pins, rows and die of the frozen start, from a routed database
-# Sign-off's [frozen] check and make frozen-check compare the final layout with it.
+# The sign-off's [frozen] check compares the final layout with this file.
 .PHONY: start-def
 start-def:
 	@test -n "$(START_DB)" -a -n "$(START_FROM)" || { echo "start-def: give START_DB=FILE START_FROM=\"RELEASE, RUN\""; exit 2; }
@@ -100,8 +100,6 @@ own-checks-bad:
 	! SOURCES_DB=$(FLOW_BUILD)/3_scan.odb SOURCES_OUT=build/power-sources-bad.toml $(OWN_OPENROAD) scripts/power_sources.tcl
 	! VIEWS_DIR=build/no-views $(OWN_OPENROAD) scripts/check_views.tcl
 	! $${PYTHON_EXE:-python3} scripts/check_gds.py $(FLOW_BUILD)/6_3_route.odb
-	MOVE_DB=$(FLOW_BUILD)/6_final.odb MOVE_OUT=build/frozen-bad/moved_pin.odb $(OWN_OPENROAD) scripts/move_pin.tcl
-	$(PYTHON) scripts/check_frozen.py signoff/yildun_btt_start.def build/frozen-bad/moved_pin.odb build/frozen-bad; test $$? -eq 1
 	@echo "own checks: every bad input was rejected"
 
 # Test command of the README, run by CI
@@ -126,11 +124,11 @@ limits:
 # The own checks read the parasitics that the sign-off run extracts, so they
 # come after it, and run whatever its verdict. The sign-off run has a line of
 # its own, without $(MAKE), so that make -n prints it and records no run.
-.PHONY: scan-check-final scan-check-final-broken power-sources-check views-check frozen-check ir-map
+.PHONY: scan-check-final scan-check-final-broken power-sources-check views-check ir-map
 signoff: final views
 	@mkdir -p $(BUILD)
 	$(SIGNOFF) run $(CONFIG) --record 2>&1 | tee $(BUILD)/signoff.log
-	$(MAKE) -k own-checks scan-check-final scan-check-final-broken power-sources-check views-check frozen-check; own=$$?; \
+	$(MAKE) -k own-checks scan-check-final scan-check-final-broken power-sources-check views-check; own=$$?; \
 	  grep -q "^SIGNOFF PASS" $(BUILD)/signoff.log && test $$own -eq 0
 
 scan-check-final: final
@@ -150,11 +148,6 @@ views-check: views
 power-sources-check: final
 	SOURCES_DB=$(FLOW_BUILD)/6_final.odb SOURCES_OUT=$(BUILD)/power-sources.toml $(OWN_OPENROAD) scripts/power_sources.tcl
 	diff <(grep -v "^#" signoff/yildun_btt.power.toml) <(grep -v "^#" $(BUILD)/power-sources.toml) && echo "power sources: the committed feed points match the final grid"
-
-# Pins, their order and the outline must be those of the frozen start
-# This stands in for sign-off's own frozen check, which reads no start without cells.
-frozen-check: final
-	$(PYTHON) scripts/check_frozen.py signoff/yildun_btt_start.def $(FLOW_BUILD)/6_final.odb $(BUILD)/frozen
 
 # Map of the sign-off IR drop, both rails on one scale
 ir-map:
