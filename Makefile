@@ -51,7 +51,7 @@ early: place
 check-floorplan: place
 	openroad -exit -no_init scripts/check_floorplan.tcl
 
-# Pins, rows and die of the frozen start, from a routed database
+# Die, rows, macros and pins of the frozen start, from a routed database
 # The sign-off's [frozen] check compares the final layout with this file.
 .PHONY: start-def
 start-def:
