@@ -28,9 +28,10 @@ module btt_align (
   logic [2:0][15:0]       word_epoch;
   logic [2:0]             aged;
   logic [1:0]             offset_set;
+  logic [1:0]             pair_pending;
 
   // Gate the unit
-  assign unit_enable = (|write_valid) | flush_clear | ~(&aged);
+  assign unit_enable = (|write_valid) | flush_clear | ~(&aged) | (|pair_pending);
 
   btt_clock_gate u_cg_unit (
     .clk         (clk),
@@ -73,9 +74,12 @@ module btt_align (
   // Align each outer station with station 2
   // The offset is set by the first pair of hits of the two stations, and set again by every pair written within 64
   // cycles of each other, which the operating conditions place within 8000 LSB. Either places the outer hit within
-  // half a wrap of the station-2 hit. A changed offset realigns: the words written before it keep the old one.
+  // half a wrap of the station-2 hit. A changed offset realigns: the words written before it keep the old one. The
+  // pair is registered before its offset is compared, so a pair in flight counts as setting the offset.
   for (genvar outer = 0; outer < 2; outer++) begin : gen_outer
     localparam int STATION = 2 * outer;
+    logic        pair_clk;
+    logic        set_seen;
     logic        both;
     logic        from_outer;
     logic        from_seed;
@@ -85,13 +89,18 @@ module btt_align (
     logic [15:0] hit_epoch;
     logic [15:0] hit_time;
     logic [16:0] step;
+    logic        pair_valid;
+    logic [15:0] pair_wraps;
+    logic        pair_ahead;
+    logic        pair_behind;
     logic [15:0] candidate;
     logic        changed;
 
+    assign set_seen = offset_set[outer] | pair_valid;
+    assign pair_pending[outer] = pair_valid;
     assign both = write_valid[1] & write_valid[STATION];
-    assign from_outer = write_valid[STATION] & ~write_valid[1] & started[1] & (recent[1] | ~offset_set[outer]);
-    assign from_seed = write_valid[1] & ~write_valid[STATION] & started[STATION]
-                     & (recent[STATION] | ~offset_set[outer]);
+    assign from_outer = write_valid[STATION] & ~write_valid[1] & started[1] & (recent[1] | ~set_seen);
+    assign from_seed = write_valid[1] & ~write_valid[STATION] & started[STATION] & (recent[STATION] | ~set_seen);
     assign pair = both | from_outer | from_seed;
 
     assign seed_epoch = write_valid[1] ? word_epoch[1] : epoch[1];
@@ -99,9 +108,32 @@ module btt_align (
     assign hit_epoch = write_valid[STATION] ? word_epoch[STATION] : epoch[STATION];
     assign hit_time = write_valid[STATION] ? write_time[STATION] : newest[STATION];
     assign step = {1'b0, hit_time} - {1'b0, seed_time};
-    assign candidate = seed_epoch - hit_epoch - {{15{step[16] & ~step[15]}}, (step[16] & ~step[15]) | (~step[16] & step[15])};
 
-    assign changed = pair & offset_set[outer] & (candidate != offset_new[outer]);
+    // Register the pair
+    btt_clock_gate u_cg_pair (
+      .clk         (clk),
+      .enable      (unit_enable & pair),
+      .test_enable (test_en),
+      .gated_clk   (pair_clk)
+    );
+
+    always_ff @(posedge unit_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pair_valid <= 1'b0;
+      end else begin
+        pair_valid <= pair & ~flush_clear;
+      end
+    end
+
+    always_ff @(posedge pair_clk) begin
+      pair_wraps <= seed_epoch - hit_epoch;
+      pair_ahead <= ~step[16] & step[15];
+      pair_behind <= step[16] & ~step[15];
+    end
+
+    // Set the offset
+    assign candidate = pair_wraps - {{15{pair_behind}}, pair_behind | pair_ahead};
+    assign changed = pair_valid & offset_set[outer] & (candidate != offset_new[outer]);
     assign realign[outer] = changed;
 
     always_ff @(posedge unit_clk or negedge rst_n) begin
@@ -109,13 +141,13 @@ module btt_align (
         offset_set[outer] <= 1'b0;
       end else if (flush_clear) begin
         offset_set[outer] <= 1'b0;
-      end else if (pair) begin
+      end else if (pair_valid) begin
         offset_set[outer] <= 1'b1;
       end
     end
 
     always_ff @(posedge unit_clk) begin
-      if (pair && !offset_set[outer]) begin
+      if (pair_valid && !offset_set[outer]) begin
         offset_old[outer] <= candidate;
         offset_new[outer] <= candidate;
       end else if (changed) begin
