@@ -406,7 +406,7 @@ empty rings.
      - work
    * - before 0
      - ``btt_window``
-     - the seed register loads ring 2's head, the time flags (later, coincident) of every window entry against it are registered and stale entries are retired; a hit that enters the window later gets its flags as it enters
+     - the seed register loads ring 2's head, the time flags (later, coincident) of every window entry against it are registered from the entries' whole distances; a hit that enters the window later gets its flags as it enters
    * - 0
      - ``btt_window``
      - position compare of the window entries against the seed, combination test; the compare register loads
