@@ -121,7 +121,7 @@ module btt_align (
       if (!rst_n) begin
         pair_valid <= 1'b0;
       end else begin
-        pair_valid <= pair & ~flush_clear;
+        pair_valid <= pair;
       end
     end
 

@@ -35,6 +35,7 @@ IDLE = 0x0F
 QUIET_WAIT = 200
 RATE_WAIT = 100
 STEP_WAIT = 70
+LEAD_WAIT = 100
 HELD_CYCLES = 300
 SETTLE_WAIT = 40
 MAX_HIT_STEP = 8000
@@ -1237,7 +1238,11 @@ def build_wrap(case):
     # relate the stations only after their first hits, with the first pair placing the outer stations a wrap early
     # and a wrap late
     realign_early(case, base + 6 * 65536 + 5000)
+    realign_one_side(case, base + 7 * 65536 + 5000, 0)
+    realign_one_side(case, base + 8 * 65536 + 5000, 2)
     realign_late(case, base + 9 * 65536 + 40000)
+    realign_by_hit(case, base + 12 * 65536 + 5000)
+    unrelated_start(case, base + 15 * 65536 + 600)
     case.read_counters()
 
 
@@ -1296,6 +1301,96 @@ def realign_early_sends(case, t, particles):
     results += send_alone(case, [particles[0][1]])
     results += send_alone(case, [particles[1][1], noise(case, 0, t + 38040), noise(case, 2, t + 38040)])
     return results
+
+
+def realign_one_side(case, t, lead):
+    # As realign_early, with only the lead station placed a wrap early. The other outer station sends a hit with
+    # every station-2 hit, so it is related to station 2 throughout, and the first particle's triplet is left out
+    # only by the lead station's offset.
+    other = 2 - lead
+    for attempt in range(20):
+        state = case.random.getstate()
+        particles = [particle_hits(case, t + 30002), particle_hits(case, t + 38000)]
+        trial = copy.deepcopy(case)
+        results = realign_one_side_sends(trial, t, lead, particles)
+        tracks = [len(result.tracks) for result in results]
+        if tracks[-1] == 1 and sum(tracks) == 1:
+            break
+        case.random.setstate(state)
+        case.random.random()
+    else:
+        raise ValueError("wrap: no realigned particle at %d with station %d leading" % (t + 38000, lead + 1))
+    realign_one_side_sends(case, t, lead, particles)
+    case.wait(QUIET_WAIT)
+    case.probe(t + 30000)
+    case.read_counters()
+    case.flush()
+
+
+def realign_one_side_sends(case, t, lead, particles):
+    other = 2 - lead
+    send_alone(case, [hits[lead] for hits in particles])
+    results = []
+    for time in (t, t + 8000, t + 16000, t + 24000):
+        results += send_alone(case, [noise(case, 1, time + (time > t)), noise(case, other, time)]
+                              + ([noise(case, 1, t + 1)] if time == t else []))
+    results += send_alone(case, [particles[0][1], particles[0][other]])
+    results += send_alone(case, [particles[1][1], particles[1][other], noise(case, lead, t + 38040),
+                                 noise(case, other, t + 38040)])
+    return results
+
+
+def realign_by_hit(case, t):
+    # Station 2 sends a hit at t, and stations 1 and 3 their first hits at t + 40000 more than 64 cycles later, so
+    # that the first pair places them a wrap early. Station 2 catches up alone to two seeds of one particle at
+    # t + 40100, and 10 cycles after them stations 1 and 3 send the particle's outer hits, which realign the offset.
+    # Both seeds came before the realignment and pair with hits that came after it.
+    send_alone(case, [noise(case, 1, t)])
+    send_alone(case, [noise(case, station, t + 40000) for station in (0, 2)])
+    for time in (t + 8000, t + 16000, t + 24000, t + 32000, t + 39000):
+        send_alone(case, [noise(case, 1, time)])
+    for attempt in range(20):
+        state = case.random.getstate()
+        hits = particle_hits(case, t + 40100)
+        burst = Burst()
+        station, time, column, row = hits[1]
+        burst.hit(1, time, column, row, cycle=0)
+        burst.hit(1, time + 3, column + case.random.randint(-2, 2), row + case.random.randint(-2, 2), cycle=1)
+        for station, time, column, row in (hits[0], hits[2]):
+            burst.hit(station, time, column, row, cycle=10)
+        for station in (0, 2):
+            case.noise_hit(burst, station, t + 40400)
+            burst.events[station][-1] = burst.events[station][-1][:4] + (40,)
+        model, results = case.trial(burst)
+        if [len(result.tracks) for result in results] == [0, 0, 0, 0, 0, 0, 1, 1]:
+            break
+        case.random.setstate(state)
+        case.random.random()
+    else:
+        raise ValueError("wrap: no pair of seeds for the realigning hits at %d" % (t + 40100))
+    case.send_hits(burst)
+    case.wait(QUIET_WAIT)
+    case.probe(t + 40100)
+    case.read_counters()
+    case.flush()
+
+
+def unrelated_start(case, t):
+    # Stations 1 and 3 send a hit at t - 6000 and the outer hits of a particle at t, just after a wrap, and station 2
+    # sends the particle's seed more than 64 cycles later as its first hit. The first pair then sets an offset of one
+    # wrap, and the seed pairs by it; a closing hit on each outer station follows within 64 cycles.
+    hits = particle_hits(case, t)
+    send_alone(case, [noise(case, station, t - 6000) for station in (0, 2)])
+    send_alone(case, [hits[0], hits[2]])
+    case.wait(LEAD_WAIT - STEP_WAIT)
+    results = send_alone(case, [hits[1], noise(case, 0, t + 300), noise(case, 2, t + 300)])
+    if sum(len(result.tracks) for result in results) != 1:
+        raise ValueError("wrap: the seed at %d after its outer hits forms %d tracks"
+                         % (t, sum(len(result.tracks) for result in results)))
+    case.wait(QUIET_WAIT)
+    case.probe(t)
+    case.read_counters()
+    case.flush()
 
 
 def realign_late(case, t):
