@@ -13,7 +13,9 @@ P-11, which changed the window's compare logic after the RTL freeze.
 Testing the spill start of the released block gave E-1, which release 1.1
 fixes by a functional ECO on the routed release 1.0 block. Simulating the
 sequences that the mutant proofs of release 1.1 list as their limits gave E-2,
-and a pair of inputs that no block can tell apart gave E-3. Both are open.
+and a pair of inputs that no block can tell apart gave E-3. Release 2.0 fixes
+E-2 in the RTL and takes the decision that E-3 asks for. Building it gave E-4
+and P-12, and its specification was reviewed again (findings V-1 onwards).
 
 .. list-table:: Findings
    :header-rows: 1
@@ -162,10 +164,20 @@ and a pair of inputs that no block can tell apart gave E-3. Both are open.
    * - E-2
      - Three sequences within the operating conditions lose tracks on both releases, and in each the conditions relate station 2 to both outer stations before the lost seeds are compared, so the expected triplets are fixed by the inputs. Five close seeds under a long output stall fill the look-ahead, and a hit 40016 LSB after the first seed reads as behind the seed and enters valid behind the four later entries, to be retired at the next seed load, and a candidate for the first particle's track retires that particle's track in the store, which reads as 25536 LSB behind it. The retire of *Spill start* acts whenever no seed is in the block, so it also removes hits that lie ahead of the last seed, which later seeds still need. Where the first seed lies more than 32768 LSB after the first outer hits, the oldest outer hit enters the window as a later entry and the next 16 seeds are compared before their partners enter. The last two also need the distance along one station's hits beyond 2\ :sup:`15` LSB, which no 16-bit difference gives.
      - serious
-     - None made. A head hit that reads as not later while place 0 holds a later entry is later by the time order, so it must wait in its ring, and a stored track accepted after one that a candidate does not find stale is not stale either. The retire must spare hits that lie after the last seed. Each ring would count its station's time wraps at its input and at its head, so that the distance from the head to the newest hit of the station is known beyond 16 bits. How those counts are aligned between stations depends on E-3, so the fix waits for it.
-     - ``make limits`` (``tests/limits``): ``limit_stall_lookahead``, ``limit_retire_gap`` and ``limit_seed_far_ahead`` fail on release 1.0 and release 1.1, listed as misses (run r20)
+     - Release 2.0 compares an outer hit with a seed by its whole distance (*Yildun-BTT specification*, *Time alignment*). Each ring counts its station's time wraps at its head and ``btt_align`` at its input, and an offset places stations 1 and 3 among station 2's wraps. A head hit half a wrap or more after the seed waits in its ring, and the head's and every entry's flags come from the whole distance, so no window entry is retired. A stored track is retired only while every track accepted before it is retired or stale. The spill-start retire and the seed test of release 1.1 are gone, since an old hit or seed is now placed by its whole distance.
+     - ``make limits``, in CI: all six probes pass on the release 2.0 RTL; the ``wrap`` run's spill-start spills
    * - E-3
      - The operating conditions relate the times of two stations only through hits that reach the block within 64 cycles of each other. Where a spill has no such pair for station 2 and an outer station, the times before the wrap can differ by any multiple of 65536 LSB with the same words at the ports. The probes ``limit_unrelated_near`` and ``limit_unrelated_far`` are one stimulus, with the outer hits meant at the seed's time and 65536 LSB later, so every block with these ports fails one of them. A result that depends on the times before the wrap for every input the conditions allow therefore cannot be specified.
      - serious
-     - None made. Either a condition ties the stations' arrivals more closely, or the specification defines the pairing for stations that the conditions do not relate (for example by their 16-bit differences, as both releases do). Both change the operating conditions or the expected results, so they are a decision on the specification, not on the design.
-     - ``make limits``: ``limit_unrelated_far`` fails on both releases by construction, listed as a miss (run r20)
+     - Decided for release 2.0. The operating conditions stay as they are. The first pair of hits of station 2 and an outer station in a spill sets the offset that places them within half a wrap of each other, every pair transferred within 64 cycles of each other sets it again, and a seed and a hit are compared with the offset in force at the later of their transfers. Where the conditions relate the stations by then, that offset is the true one, so the result is the true-time result; otherwise the first pair places them. The result depends only on the words, their order and their transfer cycles.
+     - ``limit_unrelated_near`` and ``limit_unrelated_far`` are kept as one stimulus with one expected result (both pair), and ``make limits`` checks that their folders differ only in ``probe.json``; the ``wrap`` run's spills that place a station a wrap early or late and realign it
+   * - E-4
+     - The first build of release 2.0 still retired a window entry that a seed found more than 4096 LSB behind, with the offset of that seed's pair. In ``limit_far_ahead`` the first pair places stations 1 and 3 a wrap early, so the first seeds find the second particle's outer hits far behind and retire them. The second particle's seed is transferred with a pair that realigns the stations, and by the true times its outer hits are coincident with it, but they were retired, so it formed no triplet.
+     - serious
+     - No window entry is retired. At every seed load each entry's flags come from its whole distance to the seed, with the offset of its own or the seed's realignment, so an entry that the old offset placed far behind is coincident again under the new one. Each entry keeps the two low bits of its wrap count and a realignment bit.
+     - ``limit_far_ahead``; the ``wrap`` run's spills ``realign_early`` and ``realign_by_hit``
+   * - P-12
+     - The first alignment unit formed, in the cycle after a transfer, the wrap count, the offset that the pair gives, its compare with the offset in force and the load of the 32 offset registers: -1.258 ns at placement (trial of run r23). With the pair registered, the path from ring 3's realignment count through the head's wrap adders, the seed completion and the pop into ring 2's realignment count missed by 0.752 ns.
+     - serious
+     - The pair is registered before its offset is compared. The head's wrap counts are formed with both offsets and classed before the realignment bit selects between them, and each ring forms its realignment count with and without the pop, which then only selects.
+     - run r23 and the release 2.0 sign-off run
