@@ -241,9 +241,28 @@ class Item:
         return "Item(%08x, epoch %d, cycle %s, offsets %s)" % (self.word, self.epoch, self.cycle, self.offsets)
 
 
-def distance(hit, seed, outer):
-    # Distance of an outer hit from a seed, with the offset in force at the later of their transfers
-    offset = hit.offsets[outer] if hit.cycle > seed.cycle else seed.offsets[outer]
+class Realignment:
+    # The last change of an outer station's offset: the transfer cycle that caused it, the old and the new offset
+    def __init__(self, cycle, old, new):
+        self.cycle = cycle
+        self.old = old
+        self.new = new
+
+
+def distance(hit, seed, outer, offset, realignment):
+    # Distance of an outer hit from a seed
+    # A seed and a hit on one side of the last realignment take that side's offset. A seed before it places a later
+    # hit with whichever offset places the hit later, and a seed after it places an earlier hit with whichever
+    # places it earlier, so that each seed sees the station's hits in time order.
+    if realignment is not None:
+        seed_after = seed.cycle >= realignment.cycle
+        hit_after = hit.cycle >= realignment.cycle
+        if seed_after == hit_after:
+            offset = realignment.new if seed_after else realignment.old
+        elif hit_after:
+            offset = max(realignment.old, realignment.new)
+        else:
+            offset = min(realignment.old, realignment.new)
     if offset is None:
         raise ValueError("no offset between station 2 and outer station %d for %r and %r" % (outer, hit, seed))
     return (hit.epoch + offset - seed.epoch) * WRAP + hit.time - seed.time
@@ -252,17 +271,21 @@ def distance(hit, seed, outer):
 # outer station window
 
 class Window:
-    def __init__(self, outer):
+    def __init__(self, outer, model):
         self.outer = outer
+        self.model = model
         self.hits = []
         self.next = 0
+
+    def distance(self, hit, seed):
+        return distance(hit, seed, self.outer, self.model.offsets[self.outer], self.model.realignments[self.outer])
 
     def add(self, item):
         self.hits.append(item)
 
     def advance(self, seed, t_half):
         while self.next < len(self.hits):
-            if distance(self.hits[self.next], seed, self.outer) > t_half:
+            if self.distance(self.hits[self.next], seed) > t_half:
                 return True
             self.next += 1
         return False
@@ -281,7 +304,7 @@ class Window:
         for i in self.eligible():
             hit = self.hits[i]
             _, col, row = hit_fields(hit.word)
-            offset = distance(hit, seed, self.outer)
+            offset = self.distance(hit, seed)
             if abs(offset) <= config.t_half and abs(col - seed_col) <= config.col_half \
                     and abs(row - seed_row) <= config.row_half:
                 found.append(hit.word)
@@ -399,9 +422,10 @@ class Model:
     # hits and seeds
 
     def new_spill(self):
-        self.windows = [Window(0), Window(1)]
+        self.windows = [Window(0, self), Window(1, self)]
         self.stations = [Station(), Station(), Station()]
         self.offsets = [None, None]
+        self.realignments = [None, None]
 
     def transfer(self, cycle, words):
         # Take the hits transferred in one cycle, a word or None for each station
@@ -419,7 +443,10 @@ class Model:
                                            (hit_side.started and self.offsets[outer] is None)):
                 pair = (epochs[1], hit_fields(words[1])[0], hit_side.epoch, hit_side.newest)
             if pair is not None:
-                self.offsets[outer] = nearest_offset(*pair)
+                offset = nearest_offset(*pair)
+                if self.offsets[outer] is not None and offset != self.offsets[outer]:
+                    self.realignments[outer] = Realignment(cycle, self.offsets[outer], offset)
+                self.offsets[outer] = offset
         for station, word in enumerate(words):
             if word is None:
                 continue

@@ -13,6 +13,8 @@ module btt_align (
   // wraps from each outer station's count to station 2's
   output logic [1:0][15:0] offset_old,
   output logic [1:0][15:0] offset_new,
+  output logic [1:0]       offset_raised,
+  output logic             offset_loaded,
   output logic [1:0]       realign
 );
 
@@ -29,6 +31,7 @@ module btt_align (
   logic [2:0]             aged;
   logic [1:0]             offset_set;
   logic [1:0]             pair_pending;
+  logic [1:0]             offset_load;
 
   // Gate the unit
   assign unit_enable = (|write_valid) | flush_clear | ~(&aged) | (|pair_pending);
@@ -71,6 +74,8 @@ module btt_align (
     end
   end
 
+  assign offset_loaded = |offset_load;
+
   // Align each outer station with station 2
   // The offset is set by the first pair of hits of the two stations, and set again by every pair written within 64
   // cycles of each other, which the operating conditions place within 8000 LSB. Either places the outer hit within
@@ -94,6 +99,7 @@ module btt_align (
     logic        pair_ahead;
     logic        pair_behind;
     logic [15:0] candidate;
+    logic [15:0] rise;
     logic        changed;
 
     assign set_seen = offset_set[outer] | pair_valid;
@@ -135,6 +141,7 @@ module btt_align (
     assign candidate = pair_wraps - {{15{pair_behind}}, pair_behind | pair_ahead};
     assign changed = pair_valid & offset_set[outer] & (candidate != offset_new[outer]);
     assign realign[outer] = changed;
+    assign offset_load[outer] = (pair_valid & ~offset_set[outer]) | changed;
 
     always_ff @(posedge unit_clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -146,13 +153,20 @@ module btt_align (
       end
     end
 
+    // Keep whether the new offset places the station later than the old one
+    // A seed and a hit on either side of the realignment take the offset that keeps the station's hits in time order
+    // for the seed, which is the hit's own offset after a raise and the seed's after a drop.
+    assign rise = candidate - offset_new[outer];
+
     always_ff @(posedge unit_clk) begin
       if (pair_valid && !offset_set[outer]) begin
         offset_old[outer] <= candidate;
         offset_new[outer] <= candidate;
+        offset_raised[outer] <= 1'b1;
       end else if (changed) begin
         offset_old[outer] <= offset_new[outer];
         offset_new[outer] <= candidate;
+        offset_raised[outer] <= ~rise[15];
       end
     end
   end

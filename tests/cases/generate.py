@@ -1272,13 +1272,14 @@ def realign_early(case, t):
     # Stations 1 and 3 send the outer hits of particles at t + 30000 and t + 38000 more than 64 cycles before the
     # first seeds, t and t + 1, so that the first pair places them a wrap early. Station 2 catches up alone. The
     # first particle's seed comes alone, so the conditions do not relate it and it pairs as the first pair placed
-    # the stations; the second particle's seed comes with a hit of each outer station, which realigns the
-    # offset, and it pairs with its outer hits although they came before the realignment.
+    # the stations. The second particle's seed comes with a hit of each outer station, which realigns the offset,
+    # but its outer hits came before the realignment and stay a wrap early for it. A third particle after the
+    # realignment pairs.
     for attempt in range(20):
         state = case.random.getstate()
-        particles = [particle_hits(case, t + 30002), particle_hits(case, t + 38000)]
+        particles = [particle_hits(case, t + 30002), particle_hits(case, t + 38000), particle_hits(case, t + 38100)]
         trial = copy.deepcopy(case)
-        results = realign_early_sends(trial, t, particles)
+        results = realign_early_sends(trial, t, particles) + trial.model.flush()
         tracks = [len(result.tracks) for result in results]
         if tracks[-1] == 1 and sum(tracks) == 1:
             break
@@ -1294,12 +1295,13 @@ def realign_early(case, t):
 
 
 def realign_early_sends(case, t, particles):
-    send_alone(case, [hits[station] for hits in particles for station in (0, 2)])
+    send_alone(case, [hits[station] for hits in particles[:2] for station in (0, 2)])
     results = []
     for time in (t, t + 8001, t + 16001, t + 24001):
         results += send_alone(case, [noise(case, 1, time)] + ([noise(case, 1, time + 1)] if time == t else []))
     results += send_alone(case, [particles[0][1]])
     results += send_alone(case, [particles[1][1], noise(case, 0, t + 38040), noise(case, 2, t + 38040)])
+    results += send_alone(case, particles[2] + [noise(case, 0, t + 38300), noise(case, 2, t + 38300)])
     return results
 
 
@@ -1310,9 +1312,9 @@ def realign_one_side(case, t, lead):
     other = 2 - lead
     for attempt in range(20):
         state = case.random.getstate()
-        particles = [particle_hits(case, t + 30002), particle_hits(case, t + 38000)]
+        particles = [particle_hits(case, t + 30002), particle_hits(case, t + 38000), particle_hits(case, t + 38100)]
         trial = copy.deepcopy(case)
-        results = realign_one_side_sends(trial, t, lead, particles)
+        results = realign_one_side_sends(trial, t, lead, particles) + trial.model.flush()
         tracks = [len(result.tracks) for result in results]
         if tracks[-1] == 1 and sum(tracks) == 1:
             break
@@ -1329,7 +1331,7 @@ def realign_one_side(case, t, lead):
 
 def realign_one_side_sends(case, t, lead, particles):
     other = 2 - lead
-    send_alone(case, [hits[lead] for hits in particles])
+    send_alone(case, [hits[lead] for hits in particles[:2]])
     results = []
     for time in (t, t + 8000, t + 16000, t + 24000):
         results += send_alone(case, [noise(case, 1, time + (time > t)), noise(case, other, time)]
@@ -1337,6 +1339,7 @@ def realign_one_side_sends(case, t, lead, particles):
     results += send_alone(case, [particles[0][1], particles[0][other]])
     results += send_alone(case, [particles[1][1], particles[1][other], noise(case, lead, t + 38040),
                                  noise(case, other, t + 38040)])
+    results += send_alone(case, particles[2] + [noise(case, 0, t + 38300), noise(case, 2, t + 38300)])
     return results
 
 

@@ -106,6 +106,13 @@ def main():
         print("conditions: kept; every station steps by 0 to %d LSB within a spill, and hits transferred within "
               "%d cycles of each other lie at most %d LSB apart (largest such gap %s)"
               % (RULE_LSB, RULE_CYCLES, RULE_LSB, "%d LSB at %d cycles" % closest if closest else "none"))
+    # Show how fast each station was taken
+    for station in range(3):
+        cycles = [cycle for cycle, _ in arrivals[station]]
+        if cycles:
+            print("transfers: station %d, %d hits in cycles %d to %d" % (station + 1, len(cycles), cycles[0],
+                                                                         cycles[-1]))
+
     # Relate station 2 to each outer station
     # Each station steps by at most 8000 LSB, so one pair of hits of two stations transferred within 64 cycles of
     # each other fixes the offset of their times for the whole spill. Without one, the conditions leave it open.
@@ -167,12 +174,13 @@ def main():
     transferred = [[cycle for cycle, _ in arrivals[station]] for station in range(3)]
 
     def related_pair(seed_index, station, hit_index):
-        # The conditions fix a pair when they relate the stations no later than the later of its two transfers
+        # The specification gives the true-time result where the conditions relate the stations no later than the
+        # earlier of the pair's two transfers
         seed = hits[1][seed_index]
         cycle = related.get((seed["spill"], tuple(sorted((station, 1)))))
         if cycle is None or seed_index >= len(transferred[1]) or hit_index >= len(transferred[station]):
             return False
-        return cycle <= max(transferred[1][seed_index], transferred[station][hit_index])
+        return cycle <= min(transferred[1][seed_index], transferred[station][hit_index])
 
     def expected(index):
         # Matches by the times before the wrap, among the hits that the conditions relate to the seed; the others
@@ -286,8 +294,10 @@ def main():
           "in the model or the RTL" % (len(probe["particles"]), len(probe["particles"]) - len(unrelated), len(lost)))
     for text in lost:
         print("particles: %s" % text)
-    for text in unrelated:
+    for text in unrelated[:8]:
         print("particles: %s" % text)
+    if len(unrelated) > 8:
+        print("particles: ... %d particles not related by the conditions in all" % len(unrelated))
     free = set(text.split()[2].rstrip(":") for text in unrelated)
     unanswered = 0
     for item in probe.get("unanswered", []):

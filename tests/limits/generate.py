@@ -347,6 +347,145 @@ def build_unrelated(case, offset):
     case.finish(30000)
 
 
+# Findings of the release 2.0 review
+
+def build_realign_late(case):
+    # The first pair places station 1 a wrap late: its first hit a0 at t, station 2's first hit s1 at t + 40000
+    # more than 64 cycles later. s1 is compared with a0 as a later hit. Station 1 catches up alone, and a seed s2 at
+    # t + 40010 twenty cycles after a5 realigns the offset, so s2 pairs with a5 and a6 by their true times.
+    t = 5000
+    case.start()
+    first = case.particle(t + 40000)
+    case.begin("station 1 first")
+    case.send([case.lone(0, t)])
+    case.wait(LEAD_WAIT)
+    case.begin("first seed")
+    case.send([first[1], first[2]])
+    case.wait(LEAD_WAIT)
+    case.begin("station 1 catches up")
+    for time in (t + 8000, t + 16000, t + 24000, t + 32000):
+        case.send([case.lone(0, time)])
+        case.wait(LEAD_WAIT)
+    case.send([first[0]])
+    case.wait(20)
+    case.begin("realigning seed")
+    second = case.particle(t + 40010)
+    case.send([second[1], second[2]])
+    case.wait(10)
+    case.send([second[0], case.lone(0, t + 40200), case.lone(2, t + 40200)])
+    case.intend(second)
+    case.wait(gen.QUIET_WAIT)
+    case.read_counters()
+    case.probe_tracks([second])
+    case.finish(t + 40400)
+
+
+def build_realign_pushed_out(case):
+    # The first pair places station 1 a wrap early: seed s1 at t + 10000, station 1's first hit at t + 43000 more
+    # than 64 cycles later. Seeds catch up alone, and then station 1 sends 100 hits at t + 43001 to t + 43100 in
+    # consecutive cycles, which pass through the window as old hits. The seed s6 at t + 43000 right after them
+    # realigns the offset; the hits came before it and stay a wrap early for it, so it pairs with none of them.
+    t = 5000
+    case.start()
+    case.begin("first seed")
+    first = case.particle(t + 10000)
+    case.send([first[1], first[2], case.lone(2, t + 10100)])
+    case.wait(LEAD_WAIT)
+    case.begin("station 1 first")
+    case.send([case.lone(0, t + 43000)])
+    case.wait(LEAD_WAIT)
+    case.begin("seeds catch up")
+    for time in (t + 18000, t + 26000, t + 34000, t + 42000):
+        case.send([case.lone(1, time), case.lone(2, time + 100)])
+        case.wait(LEAD_WAIT)
+    case.begin("station 1 burst")
+    last = case.particle(t + 43050)
+    case.send([(0, t + 43000 + k, last[0][2], last[0][3]) for k in range(1, 101)])
+    case.begin("realigning seed")
+    case.send([(1, t + 43050, last[1][2], last[1][3]), last[2], case.lone(0, t + 43150), case.lone(2, t + 43150)])
+    case.wait(gen.QUIET_WAIT)
+    case.read_counters()
+    case.finish(t + 43400)
+
+
+def build_chain(case):
+    # Station 1 is related to station 3 at the start and station 3 to station 2 later, but station 1 never to
+    # station 2 directly, so the first pair places station 1 (a wrap late here) and the seed at t + 60000 pairs with
+    # no station-1 hit, although the chain through station 3 fixes their true times.
+    t = 3000
+    case.start()
+    case.begin("outer start")
+    case.send([case.lone(0, t), case.lone(2, t + 1)])
+    case.wait(LEAD_WAIT)
+    case.begin("station 3 alone")
+    for time in range(t + 8000, t + 56001, 8000):
+        case.send([case.lone(2, time)])
+        case.wait(LEAD_WAIT)
+    hits = case.particle(t + 60000)
+    case.begin("seed with station 3")
+    case.send([hits[1], hits[2], case.lone(2, t + 60100)])
+    case.wait(LEAD_WAIT)
+    case.begin("station 1 alone")
+    for time in range(t + 8000, t + 56001, 8000):
+        case.send([case.lone(0, time)])
+        case.wait(LEAD_WAIT)
+    case.send([hits[0]])
+    case.intend(hits)
+    case.wait(LEAD_WAIT)
+    case.read_counters()
+    case.finish(t + 60400)
+
+
+def build_store_ahead(case):
+    # Twelve tracks at s + 40016 onwards fill the store, and then a candidate at s + 20 that meets none of them finds
+    # them all more than 4096 LSB behind, with no older live track, so it retires them; a candidate for the fourth
+    # track then finds no track. The candidates keep to the conditions, which do not relate them to the hits.
+    s = 20000
+    case.start()
+    case.begin("tracks")
+    groups = []
+    time = s + 40016
+    for _ in range(12):
+        hits = case.particle(time)
+        groups.append(hits)
+        time += 10
+    case.send([hit for hits in groups for hit in hits] + [case.lone(station, time + 40) for station in (0, 2)])
+    for hits in groups:
+        case.intend(hits)
+    case.wait(gen.QUIET_WAIT)
+    case.read_counters()
+    case.begin("late candidate")
+    case.send_candidates([s + 20, groups[3][1][1]])
+    case.wait(gen.QUIET_WAIT)
+    case.read_counters()
+    case.finish(time + 200)
+
+
+def build_quiet_outer(case):
+    # Station 1 is quiet while stations 2 and 3 deliver 300 particles at one hit a cycle, so the first seed waits
+    # for a later station-1 hit, ring 2 fills and station 2 is held back; 1000 cycles later station 1 delivers its
+    # hits, in the same stream command so that the bench keeps driving it while station 2 is held.
+    t = 2000
+    case.start()
+    case.begin("quiet station 1")
+    particles = [case.particle(t + 24 * k) for k in range(300)]
+    burst = gen.Burst()
+    for k, hits in enumerate(particles):
+        for station, time, column, row in hits:
+            burst.hit(station, time, column, row, cycle=k + (1000 if station == 0 else 0))
+        case.intend(hits)
+    for station in (0, 2):
+        hit = case.lone(station, t + 24 * 300 + 40)
+        burst.hit(*hit, cycle=1400)
+    for station, stream in enumerate(burst.streams()):
+        for _, hit_time, word, _ in stream:
+            case.sent[station].append((hit_time, word, case.spill, case.phase))
+    case.send_hits(burst)
+    case.wait(gen.QUIET_WAIT)
+    case.read_counters()
+    case.finish(t + 24 * 300 + 200)
+
+
 BUILDERS = [
     ("limit_far_ahead", build_far_ahead,
      "outer stations start far ahead of the seeds (hits at t+30000, t+38000; seeds t, t+1)"),
@@ -360,6 +499,16 @@ BUILDERS = [
      "outer hits of a particle more than 64 cycles after its seed s, at s"),
     ("limit_unrelated_far", lambda case: build_unrelated(case, 65536),
      "the same words at the ports, with the outer hits at s+65536"),
+    ("limit_realign_late", build_realign_late,
+     "first pair places station 1 a wrap late; a seed 20 cycles after its catch-up realigns (review V-2, case a)"),
+    ("limit_realign_pushed_out", build_realign_pushed_out,
+     "first pair places station 1 a wrap early; 100 old hits pass the window before the realigning seed (V-2, b)"),
+    ("limit_chain", build_chain,
+     "station 1 related to station 2 only through station 3 (review V-1)"),
+    ("limit_store_ahead", build_store_ahead,
+     "a late candidate retires twelve newer tracks that lie ahead of it (review V-3)"),
+    ("limit_quiet_outer", build_quiet_outer,
+     "station 1 quiet while stations 2 and 3 deliver one hit a cycle (review V-4)"),
 ]
 
 

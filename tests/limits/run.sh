@@ -8,7 +8,7 @@ cd "$root"
 here=tests/limits
 out=build/limits
 cases=(limit_far_ahead limit_seed_far_ahead limit_stall_lookahead limit_retire_gap limit_unrelated_near
-  limit_unrelated_far)
+  limit_unrelated_far limit_realign_late limit_realign_pushed_out limit_chain limit_store_ahead limit_quiet_outer)
 [ $# -gt 0 ] && cases=("$@")
 jobs=2
 seconds=120
