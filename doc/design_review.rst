@@ -181,3 +181,58 @@ and P-12, and its specification was reviewed again (findings V-1 onwards).
      - serious
      - The pair is registered before its offset is compared. The head's wrap counts are formed with both offsets and classed before the realignment bit selects between them, and each ring forms its realignment count with and without the pop, which then only selects.
      - run r23 and the release 2.0 sign-off run
+   * - V-1
+     - Station 1 hits at 0 and station 3 at 0 in cycle 0; station 3 steps to 60,000 and meets seed s1 at 60,000 in cycle 760; station 1 steps to 60,000 by cycle 1,600 without meeting station 2. The conditions fix station 1 against station 2 through station 3, but the rule pairs only station 2 with each outer station, so station 1's first pair places it a wrap late and s1 forms no station-1 triplet.
+     - serious
+     - Not changed: the specification relates two stations only by a direct pair, as decided for E-3, and now says that a relation through the other outer station is not used (*Time alignment*). Pairing every two stations and chaining the offsets is left for a later release.
+     - ``limit_chain``, which passes as the specification states
+   * - V-2
+     - The first draft took the offset in force at the later transfer of a seed and a hit. (a) With station 1 placed a wrap late by its first pair, seed s1 is compared in cycle 1,008 with a0 as a later hit, while the hit a6 that the rule pairs with it arrives in cycle 1,630, after the realignment. (b) With station 1 placed a wrap early, 100 hits pass the window before the seed that realigns it, and the rule paired that seed with hits already pushed out.
+     - serious
+     - A seed and a hit on one side of the last realignment take that side's offset; across it the seed takes the larger offset for a later hit and the smaller for an earlier one, which keeps the station in time order for every seed. The true-time result is promised where the conditions relate the stations by the earlier of the two transfers, which narrows the E-3 decision. The RTL keeps the old and new offsets and whether the new one is larger.
+     - ``limit_realign_late``, ``limit_realign_pushed_out``; the ``wrap`` run's realignment spills
+   * - V-3
+     - Twelve tracks at s + 40,016 fill the store, and a candidate at s + 20 arrives after them. It finds them all more than 4,096 LSB behind, with no older track live, and retires them, so the next candidate, for the fourth track, finds none.
+     - serious
+     - Not changed. With 16-bit times a track 40,000 LSB ahead and one 25,536 LSB behind look the same, and the conditions do not relate candidates to hits, so any retire rule has a limit. A rule that retires only while a newer track lies near the candidate fails the ``wrap`` run's retire of old tracks a wrap later instead. The limit is stated in the specification and the interface.
+     - ``limit_store_ahead``, which passes as the specification states
+   * - V-4
+     - Station 1 is quiet while stations 2 and 3 deliver a hit a cycle. The first seed waits for a later station-1 hit, ring 2 fills and the station-2 and station-3 ports are held back: 320 station-2 hits take 2,710 cycles.
+     - serious
+     - Not changed: a seed must wait for its outer stations wherever they may still deliver its partners. The specification and the interface now state that the rate holds while every outer station keeps delivering. Release 1.1's completion under an old seed depended on whether the ring was empty at the compare, so it was not kept.
+     - ``limit_quiet_outer``
+   * - V-5
+     - The interface document still described the spill-start retire and the seed test of release 1.1 and the 16-bit pairing of unrelated stations.
+     - serious
+     - The interface rows now give the pairing of *Time alignment*, the rate condition of V-4 and the store limit of V-3.
+     - read against the specification
+   * - V-6
+     - The netlist of release 1.0 starts at 54.98% of the fixed core, and release 2.0 adds the alignment unit, wrap counts and exact entry flags, so it cannot fit the waived bound of 55.0%.
+     - serious
+     - The outline and the bound stay as fixed. The utilization check fails with its figure, a listed miss (run record of release 2.0).
+     - utilization check
+   * - V-7
+     - The flush and the core reset did not name the alignment state; a pair could otherwise form across two spills.
+     - minor
+     - Both now clear it (*Flush* step 4, *Resets*), and the RTL clears it with the flush.
+     - no test of its own; the bench's spills after a flush and after a core reset run with it cleared
+   * - V-8
+     - The bookkeeping text did not say that ring 2 and the seed keep one realignment bit for each outer station, put the window's bits among the units that are never held, listed too little of ``btt_align``, and counted 16 steps for any window depth.
+     - minor
+     - *Window depth*, *Stall* and the units table are corrected.
+     - read against the RTL
+   * - V-9
+     - The text said that the matches never depend on back-pressure, though back-pressure moves the transfer cycles and with them the pairs, did not define the offset in force for the transfer that forms a pair, and did not say that the 16-bit counts roll over.
+     - minor
+     - *Time alignment* now says all three.
+     - text only; ``tests/limits/check.py`` replays the model with the transfer cycles of the run
+   * - V-10
+     - A track that no candidate finds too old within a wrap can meet a candidate a wrap later.
+     - minor
+     - Stated as a limit of the retire rule (*Retiring old tracks*).
+     - the ``wrap`` run's retire spills
+   * - V-11
+     - The specification did not say whether release 2.0 is an ECO or a new freeze.
+     - minor
+     - *RTL freeze* names release 2.0 as a new freeze of the RTL at its release commit.
+     - read

@@ -113,7 +113,11 @@ the block accepts any input behaviour, since it samples only at transfers.
 room, and low while the core is in reset, during a flush, and when 252 of the
 256 places are taken. With ready high and valid held high, each port accepts
 one word per cycle. The station ports keep that rate without a break as long
-as no seed has more than two combinations and ``match_ready`` stays high.
+as no seed has more than two combinations, ``match_ready`` stays high, and
+every outer station keeps delivering hits later than the seeds. A seed waits
+for a later hit of each outer station, so while one is quiet ring 2 fills and
+the other station ports are held back (*Yildun-BTT specification*, *Spill
+start*).
 
 ``match_valid`` is low while the core is in reset. Records leave in the order
 of their candidates. A low ``match_ready`` never loses a record, and it stalls
@@ -303,13 +307,11 @@ Where requests meet
    * - two tracks accepted in one cycle
      - Lane 0's track counts as the older in the store, and so loses a tie in the matcher.
    * - a candidate and tracks arriving
-     - A candidate meets the store as it stands in the cycle of its compare, which comes at least 6 cycles after the candidate's transfer. A track enters the store 6 cycles after its seed's compare when nothing stalls. If the station ports have been idle for 64 cycles before the candidate's transfer and no flush runs, the candidate meets exactly the newest 12 tracks of the seeds compared so far. Otherwise a track accepted within that time may or may not be met. In every case a record pairs the candidate with a track that is in range and was accepted in the current spill, each candidate gives at most one record, and records keep the candidates' order.
+     - A candidate meets the store as it stands in the cycle of its compare, which comes at least 6 cycles after the candidate's transfer. A track enters the store 6 cycles after its seed's compare when nothing stalls. If the station ports have been idle for 64 cycles before the candidate's transfer and no flush runs, the candidate meets exactly the newest 12 tracks of the seeds compared so far, except those that an earlier candidate retired. A candidate that arrives more than 2\ :sup:`15` LSB behind every stored track, with no older track live, retires them all, although they lie ahead of it. Otherwise a track accepted within that time may or may not be met. In every case a record pairs the candidate with a track that is in range and was accepted in the current spill, each candidate gives at most one record, and records keep the candidates' order.
    * - a flush and traffic
      - The ready outputs fall in the cycle after the flush request reaches the core. Words transferred before that belong to the ending spill and are processed. Station-1 and station-3 hits still in their rings when the pipeline has drained are discarded, because no seed of this spill can pair with them.
-   * - outer hits waiting with no seed, at a spill start
-     - While the seed register and ring 2 are empty, a station-1 or station-3 hit at its ring's head that lies four or more blocks of 4096 LSB behind the newest hit accepted on its station is retired (always from 16384 LSB behind on, never below 12289 LSB): it is counted in HITS1 or HITS3, forms no triplet and is never taken for a later hit. Hits behind it are kept. Which old hits are retired can depend on when the first seed arrives. The triplets, tracks and records do not, as long as every seed reaches the block within 64 cycles of a hit of each outer station. Where station 2 pauses for longer after a seed, the retire can remove hits that later seeds need (design review E-2), and where the operating conditions never relate station 2 to an outer station in a spill, the block pairs them by the 16-bit difference (E-3, *Yildun-BTT specification*, *Spill start*).
-   * - seeds waiting with no outer hit, at a spill start
-     - A seed whose outer station has an empty ring is compared without waiting for that station's later hit once the newest seed accepted lies four or more blocks of 4096 LSB after it. It is counted in SEEDS and pairs only with the hits already in the window.
+   * - hits of stations that reach the block far apart in time
+     - An outer hit is paired with a seed by its whole distance, with the station's wrap count and the offset that *Time alignment* in the specification gives. Where the operating conditions relate station 2 and the outer station, through a station-2 hit and an outer hit transferred within 64 cycles of each other, no later than the earlier of the two transfers, the pairing is the true-time one. Otherwise the first pair of hits of the two stations in the spill places them within half a wrap of each other, so the result depends on the transfer cycles. Old hits waiting at a spill start pass through the window without pairing, and a seed waits for a later hit of each outer station.
    * - a configuration access and a core reset
      - Configuration-side registers answer as usual. A core-side access that the core has not yet served when its reset starts is not acknowledged until the reset has ended. One that the core served just before its reset may be acknowledged during it, with the value from before the reset. A table write that meets the start of a core reset may be carried out twice, which leaves the same contents. A counter read served after the reset returns the count since the reset.
    * - a configuration access and a configuration reset

@@ -70,10 +70,10 @@ Time alignment
 ~~~~~~~~~~~~~~
 
 Each station counts the wraps of its own times from its first hit after a
-flush: a hit whose time is less than that of the station's previous hit, both
-read as unsigned, starts a new wrap. A station steps forward by at most
-8000 LSB, so the wrap count ``w`` and the time ``t`` give every hit its whole
-time ``65536 * w + t`` along its station, exactly.
+flush or a core reset: a hit whose time is less than that of the station's
+previous hit, both read as unsigned, starts a new wrap. A station steps forward
+by at most 8000 LSB, so the wrap count ``w`` and the time ``t`` give every hit
+its whole time ``65536 * w + t`` along its station, exactly.
 
 Station 2's whole times are the reference. For station 1 and for station 3,
 an offset ``K`` in whole wraps places the station's hits among them, at
@@ -88,31 +88,68 @@ station 2 and one of the outer station:
 
 Each pair sets ``K`` so that its two hits lie within half a wrap of each
 other, that is, so that ``x`` of the outer hit minus ``x`` of the station-2 hit
-equals their ``diff``. A pair that changes ``K`` realigns the station.
+equals their ``diff``. A pair that changes ``K`` realigns the station. A hit
+is transferred before a realignment when its transfer cycle is earlier than
+that of the transfer that formed the pair, and after it otherwise. Only the
+last realignment of each outer station counts.
 
-The distance of an outer hit from a seed is ``x`` of the hit minus ``x`` of
-the seed, taken with the offset in force at the later of their two transfers
-(for two hits transferred in one cycle, the offset after that cycle's pairs).
-A seed and a hit therefore compare as they stood when the second of them
-reached the block, and the result depends only on what the ports show: the
-words, their order and their transfer cycles.
+The distance ``d(h, s)`` of an outer hit from a seed is ``x`` of the hit minus
+``x`` of the seed. A seed and a hit transferred on the same side of the last
+realignment take the offset of that side. When they lie on different sides,
+the seed takes the offset that keeps the station's hits in time order for it:
+
+.. list-table:: Offset of a seed and an outer hit
+   :header-rows: 1
+
+   * - seed
+     - hit
+     - offset
+   * - before the realignment
+     - before it
+     - the old offset
+   * - after it
+     - after it
+     - the new offset
+   * - before it
+     - after it
+     - the larger of the two
+   * - after it
+     - before it
+     - the smaller of the two
+
+The result depends only on what the ports show: the words, their order and
+their transfer cycles. Back-pressure can shift the transfer cycles, and with
+them the pairs that form, so a testbench predicts the result from the observed
+transfers.
 
 The operating conditions place two hits transferred within 64 cycles of each
 other at most 8000 LSB apart, so every such pair sets the offset that the
 stations' true times give, and every later pair sets the same one, since each
-station's whole times follow its true times exactly. Wherever the conditions
-relate station 2 and an outer station, by such a pair, no later than the later
-transfer of a seed and a hit, the offset in force at that transfer is the true
-one and the distance is the true distance. Where they do not, the first pair's
-offset places the stations, and no block can do better: the limit probes
-``limit_unrelated_near`` and ``limit_unrelated_far`` are the same at the ports,
-with the outer hits meant at the seed's time and 65536 LSB later, and both
-pair as this rule says. Within the conditions the offset changes at most once
-in a spill, from the first pair's value to the true one.
+station's whole times follow its true times exactly. The offset therefore
+changes at most once in a spill, from the first pair's value to the true one.
+Where the conditions relate station 2 and an outer station, by such a pair, no
+later than the earlier of the transfers of a seed and a hit, both lie after
+the last realignment or the first pair was already true, so the distance is
+the true distance. Elsewhere the offsets of the table place the stations, and
+no block with these ports can do better in every case:
 
-The block keeps the wrap counts and offsets in 16 bits, so a distance is exact
-while the wrap counts of a compared seed and hit, after the offset, lie within
-2\ :sup:`15` of each other (0.21 s of beam time between the two).
+* The limit probes ``limit_unrelated_near`` and ``limit_unrelated_far`` are
+  the same at the ports, with the outer hits meant at the seed's time and
+  65536 LSB later, and both pair as the first pair places them.
+* A seed can be compared before the pair that realigns its station comes, and
+  a hit can leave the window before it (``limit_realign_late`` and
+  ``limit_realign_pushed_out``), so the offset of the later transfer cannot be
+  kept in every case.
+* Station 1 and station 3 are not paired with each other. An outer station
+  that the conditions relate to station 2 only through the other outer station
+  is placed by its own first pair (``limit_chain``).
+
+The block keeps the wrap counts and offsets in 16 bits and takes their
+differences modulo 2\ :sup:`16`, so the counts themselves roll over. A
+distance is exact while the wrap counts of a compared seed and hit, after the
+offset, lie within 2\ :sup:`15` of each other. Within the conditions the
+rings' depth keeps this below about 62 wraps, except where a realignment
+moves a station by more than the remaining range.
 
 Windows and seeds
 ~~~~~~~~~~~~~~~~~
@@ -255,6 +292,14 @@ order, so a track accepted after one that the candidate finds live lies at
 most 340 LSB before it, however far behind its 16-bit difference reads, and it
 stays. A flush empties the windows and the track store as well.
 
+The rule has two limits, because the operating conditions do not relate
+candidates to hits. A candidate that arrives more than 2\ :sup:`15` LSB
+behind every stored track, with no older track live, retires them all,
+although they lie ahead of it (``limit_store_ahead``). And an old track is
+retired only when a candidate finds it more than 4096 LSB behind, so a track
+that no candidate reaches within a wrap can meet a candidate one wrap later,
+if the candidates step by more than about 28,000 LSB.
+
 Window entries are never retired. Each entry's flags against a seed come from
 its whole distance, so an entry far behind is neither later nor coincident.
 
@@ -272,6 +317,17 @@ compared once its outer stations show a later hit, or at the flush. Where the
 first hits of the two stations are not related by the conditions, the first
 pair's offset places them (*Time alignment*).
 
+A seed therefore waits while an outer station is quiet, and once ring 2 is
+full station 2 is held back, together with the other outer station once its
+ring fills (``limit_quiet_outer``: 320 station-2 hits take 2,710 cycles while
+station 1 is quiet for 1,000). The rate of one hit per station and cycle, and
+the seed-to-track latency counted from the compare, hold while every outer
+station keeps delivering hits later than the seeds, as in release 1.0. Release
+1.1 compared a seed four blocks of 4096 LSB behind the newest seed without a
+quiet station's hits, but whether it applied depended on whether the ring was
+empty when the seed was compared, which the ports do not fix, so release 2.0
+does not keep it.
+
 Flush
 ~~~~~
 
@@ -283,7 +339,9 @@ A flush ends a spill. Software sets CTRL.FLUSH, and the block then:
 3. waits until ring 2, the seed and compare stages, the selector, both lanes,
    the candidate buffer and the matcher's candidate stages are empty;
 4. in one cycle, discards every hit left in rings 1 and 3 (prefetched ones
-   too), empties both windows and the track store;
+   too), empties both windows and the track store, and clears the alignment
+   state (the wrap counts, newest times and offsets of ``btt_align``, and the
+   rings' wrap and realignment counts), so no pair forms across two spills;
 5. clears CTRL.FLUSH, after which the ready outputs follow the fill levels
    again.
 
@@ -308,7 +366,7 @@ Units
      - input register, ring buffer in two-port SRAM, read capture, prefetch and head register; three for the stations (32 bits) and one for the candidates (64 bits over two SRAMs); the station rings also count the wraps along the head and the words transferred before the last realignment
    * - ``btt_align``
      - 1
-     - wrap count and newest time of each station at the ring inputs, the offsets of stations 1 and 3 to station 2, realignment
+     - wrap count, newest time and age of the newest transfer of each station at the ring inputs, the old and new offsets of stations 1 and 3 to station 2, whether each offset is set and whether the last realignment raised it, the realignment pulses
    * - ``btt_window``
      - 1
      - station-1 and station-3 windows, seed register, coincidence compare, combination test, compare register
@@ -371,10 +429,22 @@ The head hit and every entry get their flags from their whole distance to the
 seed. The rings count the wraps of the words that leave their heads, so the
 head's wrap count comes with it, and the seed register keeps the count of its
 seed. An entry keeps the two low bits of its wrap count, because the entries
-are consecutive hits of one station at most 16 steps of 8000 LSB apart, and
-its lag behind the newest entry gives the rest. Each ring and the window also
-keep, for each word, whether it was transferred before or after the last
-realignment, so that the window picks the offset of the later transfer.
+are consecutive hits of one station, at most ``D + A`` steps of 8000 LSB apart
+(fewer than three wraps for ``D`` up to 16), and its lag behind the newest
+entry gives the rest. Each station ring counts the words it holds that came
+before the last realignment of each outer station (ring 2 keeps one count for
+station 1 and one for station 3), and the window and the seed register keep a
+bit for each entry and for the seed, cleared at a realignment. The window then
+takes the offset that *Time alignment* gives.
+
+The head's class against the seed in the register is formed without a carry
+chain, because it decides the seed's completion. Its equality with -1, 0 and
++1 wraps is tested directly, and its sign comes from the cycle before, which
+is exact because the head's and the seed's wrap counts move by at most one a
+cycle. In the cycle after an offset is set or changed, and after the first
+seed of a spill loads, the count can jump, so the head is neither admitted nor
+taken as complete in that cycle. This delays the seed by one cycle and
+changes no result.
 
 A seed is compared in the first cycle in which both outer stations are
 complete. An outer station is complete when its window holds a hit later than
@@ -392,11 +462,12 @@ partners still at their ring heads spends its first cycle in the seed register
 taking them into the windows, because an outer hit moves in only while the
 seed register is full, and is compared in its second cycle. From the seed
 register to the matcher therefore takes 7 cycles, or 6 when the partners are
-already in the windows, within the limit of 10 cycles. The ``workload`` run
-measures it at the ports (``FIGURE seed_to_track_cycles``) with probe seeds
-after the measured window, taking 6 cycles from a station-2 transfer to the
-seed register and 6 cycles from a candidate transfer to its compare, both with
-empty rings.
+already in the windows. The first seed of a spill, and a seed in the register
+when an offset is set or changed, wait one cycle more (*Window depth*), so the
+longest is 8 cycles, within the limit of 10. The ``workload`` run measures it
+at the ports (``FIGURE seed_to_track_cycles``) with probe seeds after the
+measured window, taking 6 cycles from a station-2 transfer to the seed register
+and 6 cycles from a candidate transfer to its compare, both with empty rings.
 
 .. list-table:: Seed to track
    :header-rows: 1
@@ -477,8 +548,10 @@ writes keep running, or the extra triplets and the tracks already in the
 lanes would be lost. An output stall holds the selector too, so a pair is never
 issued into lanes that hold. Ring and candidate-buffer writes are never held,
 and the input ports apply back-pressure only from the buffers' fill levels.
-The alignment unit and the realignment counts of the rings, the window and
-the seed register follow the transfers, so they are never held either.
+The alignment unit and the rings' realignment counts follow the transfers, so
+they are never held either. At a realignment the window and the seed register
+clear their realignment bits also in a held cycle, since every word in them
+came before it.
 
 A stalled SRAM read is not issued, because the clock of its read port is
 held (a ring's read enable pin may stay high meanwhile). The register at the
@@ -535,7 +608,7 @@ Both clocks must therefore run while their reset is asserted.
      - what it clears
      - what it keeps
    * - ``rst_n``
-     - rings, windows, seed, compare and selector state, lanes, track store, candidate buffer, output buffer, stall register, counters
+     - rings with their wrap and realignment counts, alignment unit, windows, seed, compare and selector state, lanes, track store, candidate buffer, output buffer, stall register, counters
      - the configuration registers, the table contents, a pending configuration transfer (completed once the core leaves reset)
    * - ``cfg_rst_n``
      - configuration registers to their reset values, TABLE_ADDR, CTRL.FLUSH, a transfer in progress (it is dropped without ``cfg_ack``)

@@ -62,11 +62,16 @@ foreach inst [$block getInsts] {
 # 0.6 ns. The buffers that placement hung on its output go, and the gate moves to
 # the driver of its input with the least slack.
 estimate_parasitics -placement
-foreach name $decision_nets {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
-    error "no driven net $name"
+foreach pattern $decision_sinks {
+  set sinks [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] $pattern]
+  if {[llength $sinks] == 0} {
+    error "no register $pattern"
   }
+  set net [[[$block findInst [lindex $sinks 0]] findITerm D] getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    error "no driven net at $pattern/D"
+  }
+  set name [$net getName]
   set gate [[$net getFirstOutput] getInst]
   set buffers {}
   set nets [list $net]

@@ -72,8 +72,10 @@ set place_density 0.72
 set place_timing_driven 1
 set place_at_loads {u_station1.head_data* u_station2.head_data* u_station3.head_data* u_match.arrival_*}
 # The stall copies sit at the stall decision: in r07 they missed by up to 0.57 ns
-# at their loads, with over 3 ns to spare at their outputs.
-set decision_nets {hold_upstream_next}
+# at their loads, with over 3 ns to spare at their outputs. The decision is found
+# at a copy's D pin, because synthesis can end it in a buffer whose removal
+# renames the net (r24).
+set decision_sinks {u_hold_window.hold*}
 set place_at_drivers {u_hold_*}
 # Tie cells serve up to the library's fanout limit, gathered in columns
 set tie_fanout 8
