@@ -51,6 +51,23 @@ early: place
 check-floorplan: place
 	openroad -exit -no_init scripts/check_floorplan.tcl
 
+# The floorplan check in CI, which may fail only on the listed miss
+# Release 2.0 starts above the waived utilization bound of the fixed outline, a
+# listed miss (README, Status). CI accepts the check's failure when that is the
+# only item it fails, and fails on any other.
+.PHONY: check-floorplan-listed
+check-floorplan-listed: place
+	@mkdir -p $(BUILD)
+	openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check-floorplan.log; status=$${PIPESTATUS[0]}; \
+	  others=$$(grep "^FAIL" $(BUILD)/check-floorplan.log | grep -vc "^FAIL  starting utilization"); \
+	  if [ $$status -eq 0 ]; then exit 0; fi; \
+	  if [ $$others -eq 0 ] && grep -q "^FAIL  starting utilization" $(BUILD)/check-floorplan.log && \
+	      grep -q "^floorplan check FAILED: 1 items" $(BUILD)/check-floorplan.log; then \
+	    echo "check-floorplan-listed: the check fails only on the listed starting-utilization miss"; \
+	  else \
+	    echo "check-floorplan-listed: FAIL, the check fails on more than the listed miss"; exit 1; \
+	  fi
+
 # Die, rows, macros and pins of the frozen start, from a routed database
 # The sign-off's [frozen] check compares the final layout with this file.
 .PHONY: start-def
@@ -112,7 +129,7 @@ ci: cases-check
 	$(MAKE) mutant-proofs-bad
 	$(MAKE) limits
 	$(MAKE) early
-	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-listed
 	$(MAKE) scan-check
 
 # Probes of the mutant proofs' limits

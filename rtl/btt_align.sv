@@ -7,8 +7,8 @@ module btt_align (
   input  logic            flush_clear,
 
   // words written into the rings, one cycle after their transfer
-  input  logic [2:0]       write_valid,
-  input  logic [2:0][15:0] write_time,
+  input  logic [2:0]       ring_write_valid,
+  input  logic [2:0][15:0] ring_write_time,
 
   // wraps from each outer station's count to station 2's
   output logic [1:0][15:0] offset_old,
@@ -22,6 +22,9 @@ module btt_align (
 
   logic                   unit_clk;
   logic                   unit_enable;
+  logic                   word_clk;
+  logic [2:0]             write_valid;
+  logic [2:0][15:0]       write_time;
   logic [2:0]             started;
   logic [2:0][15:0]       epoch;
   logic [2:0][15:0]       newest;
@@ -32,6 +35,29 @@ module btt_align (
   logic [1:0]             offset_set;
   logic [1:0]             pair_pending;
   logic [1:0]             offset_load;
+
+  // Take the written words beside the unit
+  // The rings' input registers lie at the west edge, and the wrap count, the pair and its difference follow, so
+  // the words are registered here first (r24: -0.883 ns at global route on the unregistered path). Every station
+  // is one cycle later, so the distances between transfer cycles stay.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_valid <= '0;
+    end else begin
+      write_valid <= ring_write_valid;
+    end
+  end
+
+  btt_clock_gate u_cg_word (
+    .clk         (clk),
+    .enable      (|ring_write_valid),
+    .test_enable (test_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    write_time <= ring_write_time;
+  end
 
   // Gate the unit
   assign unit_enable = (|write_valid) | flush_clear | ~(&aged) | (|pair_pending);

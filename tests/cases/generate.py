@@ -1243,6 +1243,8 @@ def build_wrap(case):
     realign_late(case, base + 9 * 65536 + 40000)
     realign_by_hit(case, base + 12 * 65536 + 5000)
     unrelated_start(case, base + 15 * 65536 + 600)
+    quiet_station_ahead(case, base + 18 * 65536 + 3000, 2)
+    quiet_station_ahead(case, base + 22 * 65536 + 3000, 0)
     case.read_counters()
 
 
@@ -1392,6 +1394,24 @@ def unrelated_start(case, t):
                          % (t, sum(len(result.tracks) for result in results)))
     case.wait(QUIET_WAIT)
     case.probe(t)
+    case.read_counters()
+    case.flush()
+
+
+def quiet_station_ahead(case, t, quiet):
+    # One outer station stays quiet while 18 seeds, each with a hit of the other outer station, step over two wraps
+    # and wait in ring 2. Its first hit then comes near the newest seed, two wraps ahead of the seed in the register,
+    # which it completes; the counters are read before the flush, while the last seeds still wait.
+    other = 2 - quiet
+    times = [t + (131272 * step) // 17 for step in range(18)]
+    for time in times:
+        send_alone(case, [noise(case, 1, time), noise(case, other, time + 40)])
+    send_alone(case, [noise(case, quiet, times[-1] - 100)])
+    case.wait(QUIET_WAIT)
+    case.read_counters()
+    send_alone(case, [noise(case, quiet, times[-1] + 300), noise(case, other, times[-1] + 300)])
+    case.wait(QUIET_WAIT)
+    case.probe(times[-1])
     case.read_counters()
     case.flush()
 
