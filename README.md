@@ -1,4 +1,4 @@
-# Yildun-BTT, release 1.1
+# Yildun-BTT, release 2.0
 
 Yildun-BTT is the beam-track time-tagger of the kaon beam-line trigger
 processor, built as one flat hard macro, `yildun_btt`, on IHP SG13G2 at
@@ -7,38 +7,22 @@ around each station-2 hit, fits them in two lanes with coefficient tables, and
 matches the accepted tracks in time against downstream candidates. The chip
 carries four instances.
 
-![Routed layout of release 1.1](runs/r21_final.png)
+![Routed layout of release 2.0](runs/r25_final.png)
 
-Release 1.1 is a functional ECO on the routed block of release 1.0. It fixes
-the spill-start case (design review E-1): when one side waits at a spill start
-for more than 2<sup>15</sup> LSB, release 1.0 loses the first tracks of the
-spill (run r16). Release 1.1 retires a waiting outer hit four blocks of 4096
-LSB behind the newest hit of its station while no seed is in the block, and
-completes a seed four blocks behind the newest seed when an outer ring is
-empty (*Yildun-BTT specification*, *Spill start*). `rtl/` and the flow scripts
-of release 1.0 are unchanged, so `make` rebuilds the 1.0 block as released.
-The RTL and test change is `eco/release_1_1.patch`, which make applies to a
-copy in `build/eco1/src`. The ECO is the stage `flow/eco1_patch.tcl` on the
-1.0 routed database, with the gates of `eco/eco1_logic.v`, followed by one
-repair round on the extracted routes (`flow/eco1_repair.tcl`), which extracts
-in a session of its own and routes only the nets whose pins changed.
-
-Both releases were first signed off in run r18 (`runs/r18_release_1_1.rst`), a
-clean clone whose build started empty: the release 1.0 stages ran at commit
-4f156a0, and one `make signoff` at commit 94d1962 ran the ECO and both
-sign-offs. Run r19 (`runs/r19_release_1_1.rst`) repeated it as one `make signoff`
-on a clean clone of commit c40b63e, with the same figures. Run r21
-(`runs/r21_release_1_1.rst`) then put the two registers of release 1.1 on scan
-chain 1: one `make signoff` at commit bbbe3b7 on the r19 clone, which kept the
-release 1.0 stages and remade the ECO. `signoff` gave SIGNOFF PASS for
-`yildun_btt` (release 1.0) and `yildun_btt_eco1` (release 1.1) in each of the
-three runs, and every own check passed on both final layouts. The figures are
-in `runs/signoff.csv`. Run r22 (`runs/r22_release_1_1.rst`) repeated r21 as
-one `make signoff` on a clean clone of commit db69f14 with an empty build,
-with the same verdicts and a byte-identical release 1.1 database. Three
-sequences within the operating conditions still lose tracks on both releases
-(design review E-2, `make limits`), and the conditions leave the pairing of
-some inputs open, so that no block can meet it (E-3), as listed under Status.
+Release 2.0 compares every outer hit with a seed by its whole distance: each
+station counts the wraps of its 16-bit times, an offset places stations 1 and
+3 among station 2's wraps, and the specification now says how stations that
+the operating conditions do not relate are paired (*Yildun-BTT
+specification*, *Time alignment*; design review E-2, E-3 and V-1 to V-11). The
+three sequences of release 1.0 and 1.1 that lost tracks within the operating
+conditions now give the true-time result, and `make limits`, in CI, passes all
+eleven limit probes. The RTL is a new freeze, and the block is implemented
+again with the release 1.0 flow at release 1.1's pins and outline, which
+sign-off's `[frozen]` check holds against `signoff/yildun_btt_start.def`
+(written from the release 1.1 database of run r21 by
+`scripts/write_start_def.tcl`). Release 2.0 was built and signed off in run
+r25 (`runs/r25_release_2_0.rst`), one `make signoff` on a clean clone of its
+release commit with an empty build.
 
 ## Release 1.1 (r21, `signoff/yildun_btt_eco1.toml`)
 
