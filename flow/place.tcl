@@ -71,6 +71,15 @@ foreach pattern $decision_sinks {
   if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
     error "no driven net at $pattern/D"
   }
+
+  # Walk back through the buffers that placement put in front of the copies
+  # In r25 the copy's data came from a repair buffer, which then stood in for the gate.
+  while {[string match sg13g2_buf_* [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
+    set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      error "no driven net behind the buffers at $pattern/D"
+    }
+  }
   set name [$net getName]
   set gate [[$net getFirstOutput] getInst]
   set buffers {}
