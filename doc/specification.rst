@@ -663,7 +663,10 @@ and bottom, whole sites and rows. The netlist of the frozen RTL started at
 53.4% of that core. The window compare was rewritten after the freeze to meet
 setup (design review P-11), and its netlist starts at 54.98%. The outline
 stays as fixed at the freeze, and the utilization and floorplan checks report
-that figure as a waived miss up to 55.0%.
+that figure as a waived miss up to 55.0%. Release 2.0 keeps the outline and
+the pins of release 1.1, which the chip holds, and its netlist starts at
+60.00% (run r25), so both checks fail on the starting utilization, a listed
+miss; the bound is not moved.
 
 .. list-table:: Regions
    :header-rows: 1
@@ -756,8 +759,10 @@ to that figure, as its run record gives.
 RTL freeze
 ----------
 
-The RTL was frozen at commit 2fdf797 for release 1.0. Release 2.0 changes the
-rings, the windows, the track store and adds the alignment unit (design review
-E-2 and E-3). A later change to ``rtl/`` needs a reason from a report, a review
-or a failing test, named in its commit message, and the bench, coverage and
-mutants are run again on it.
+The RTL was frozen at commit 2fdf797 for release 1.0, and release 1.1 changed
+it only as a functional ECO. Release 2.0 is a new freeze, at its release commit
+62f1ee9: it changes the rings, the windows, the track store and the counters,
+and adds the alignment unit (design review E-2, E-3, P-12 and V-1 to V-11). A
+later change to ``rtl/`` needs a reason from a report, a review or a failing
+test, named in its commit message, and the bench, coverage and mutants are run
+again on it.

@@ -1,0 +1,68 @@
+r23 and r24: trial implementations of the release 2.0 RTL
+===========================================================
+
+Runs r23 and r24 took intermediate versions of the release 2.0 RTL through the
+release 1.0 flow, on clean clones with empty builds, to judge the new logic at
+placement and global route before the release run. Both were stopped once
+they had shown what they were run for. Neither was signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run, commit
+     - starting utilization
+     - setup WNS, placement
+     - after the tree
+     - global route, before repair on extracted routes
+   * - r23 first trial, c1052ed
+     - 58.76%
+     - -1.258 ns
+     - not reached
+     - not reached
+   * - r23, 887c0d7
+     - 58.94%
+     - -0.128 ns
+     - not reached
+     - not reached
+   * - r24, 20e6b74
+     - 59.79%
+     - +0.054 ns
+     - -0.196 ns
+     - -0.883 ns, TNS -82.3 ns
+
+What they showed, each answered in the RTL or the flow of the next run:
+
+* The first alignment unit formed the wrap count, the pair's offset, its
+  compare with the offset in force and the load of the offset registers in one
+  cycle after the ring write (-1.258 ns). The pair is registered since 887c0d7
+  (design review P-12).
+* At 887c0d7 the worst path ran from ring 3's realignment count through the
+  head's 16-bit wrap adder, the seed completion and the pop into ring 2's
+  count (-0.128 ns). The head's class against the seed comes from carry-free
+  equalities and the sign of the cycle before since 045dd7d, and the rings
+  form their counts with and without the pop.
+* r24 stopped once at placement (``no driven net hold_upstream_next``): ABC
+  had put a buffer after the stall decision, and the floorplan's buffer
+  removal renamed the net. The stall decision is found at a stall copy's data
+  pin since 20e6b74, and behind placement's buffers since 62f1ee9.
+* At r24's global route the worst paths were ring 1's input register into the
+  alignment pair's difference (-0.883 ns), a configuration counter's 32-bit
+  increment (-0.843 ns), which ABC had mapped as one ripple chain, and ring
+  3's head wrap count through the head's flags against the next seed
+  (-0.712 ns). Commit b94f0f9 registers the ring writes at the alignment unit,
+  classes the head against the next seed like against the current one, and
+  carries each counter's upper half from a register.
+
+.. code-block:: text
+
+   r24 6_2_grt: slow setup WNS   -0.883 ns  TNS    -82.342 ns
+   Startpoint: u_station1.mem_write_data[19]$_DFF_P_
+   Endpoint: u_align.gen_outer[0].pair_wraps[15]$_DFF_P_           -0.883
+   Startpoint: u_cfg.g_counter[8].count_low[0]$_DFF_PN0_
+   Endpoint: u_cfg.g_counter[8].count_high[15]$_DFF_PN0_           -0.843
+   Startpoint: u_station3.head_epoch[1]$_DFF_PN0_
+   Endpoint: u_window.gen_station[1].coincident_bits[0]$_DFF_P_     -0.712
+
+The starting utilization of every trial lies above the waived bound of 55.0%,
+as the release run's does (listed miss). Not checked in these runs: anything
+after global route except what the r24 route gave, and no sign-off run.
