@@ -120,10 +120,8 @@ module btt_align (
     logic [15:0] hit_epoch;
     logic [15:0] hit_time;
     logic [16:0] step;
+    logic [15:0] wrap;
     logic        pair_valid;
-    logic [15:0] pair_wraps;
-    logic        pair_ahead;
-    logic        pair_behind;
     logic [15:0] candidate;
     logic [15:0] rise;
     logic        changed;
@@ -140,6 +138,7 @@ module btt_align (
     assign hit_epoch = write_valid[STATION] ? word_epoch[STATION] : epoch[STATION];
     assign hit_time = write_valid[STATION] ? write_time[STATION] : newest[STATION];
     assign step = {1'b0, hit_time} - {1'b0, seed_time};
+    assign wrap = {{15{step[16] & ~step[15]}}, (step[16] & ~step[15]) | (~step[16] & step[15])};
 
     // Register the pair
     btt_clock_gate u_cg_pair (
@@ -157,14 +156,13 @@ module btt_align (
       end
     end
 
+    // The pair's offset is formed before the register, so that the realignment after it is one compare
+    // (r25: -0.566 ns at global route into the window's realignment gate with the wrap added after it).
     always_ff @(posedge pair_clk) begin
-      pair_wraps <= seed_epoch - hit_epoch;
-      pair_ahead <= ~step[16] & step[15];
-      pair_behind <= step[16] & ~step[15];
+      candidate <= seed_epoch - hit_epoch - wrap;
     end
 
     // Set the offset
-    assign candidate = pair_wraps - {{15{pair_behind}}, pair_behind | pair_ahead};
     assign changed = pair_valid & offset_set[outer] & (candidate != offset_new[outer]);
     assign realign[outer] = changed;
     assign offset_load[outer] = (pair_valid & ~offset_set[outer]) | changed;

@@ -24,7 +24,18 @@ sign-off's `[frozen]` check holds against `signoff/yildun_btt_start.def`
 r25 (`runs/r25_release_2_0.rst`), one `make signoff` on a clean clone of its
 release commit with an empty build.
 
-## Release 1.1 (r21, `signoff/yildun_btt_eco1.toml`)
+## Release 2.0 (r25, commit 62f1ee9)
+
+@@R25_TABLE@@
+
+## Release 1.1 (r21 and r22, commit db69f14)
+
+Release 1.1 is a functional ECO on the routed release 1.0 block, made by the
+release 1.1 commit's `make signoff` (see Earlier releases). Its listed misses
+are the E-2 sequences, which lose tracks on both earlier releases, and the E-3
+pair, which it paired by the 16-bit difference; both are fixed or decided in
+release 2.0.
+
 
 | target | limit | measured (r21) | source |
 | --- | --- | --- | --- |
@@ -46,7 +57,7 @@ release commit with an empty build.
 | mutants | 26 of 30, 14 of 20 control | pass; the 5 survivors proved | sign-off `mutants`, `tests/mutants` in the patched copy |
 | hand-off views, scan shift, feed points | read back, every chain | pass; all 4,782 registers on the eight chains | `make eco1-own-checks` |
 
-## Release 1.0 (r15, and again in r17 and r18)
+## Release 1.0 (r15, and again in r17 and r18, commit af13056)
 
 Release 1.0 was signed off in run r15 from a clean checkout of commit 7704ee4
 (`runs/r15_release.rst`), and r17 and r18 rebuilt it with the same figures.
@@ -98,9 +109,9 @@ an empty build.
 
 The project needs these installed tools: the `signoff` command (the project's
 sign-off), OpenROAD, OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, Verilator,
-Icarus Verilog, KLayout (with its Python module in `$PYTHON_EXE`), Python 3 and
-the IHP SG13G2 kit in `$PDK_ROOT`, and `patch` and `flock`. Only a `signoff` verdict of SIGNOFF PASS
-counts as signed off.
+Icarus Verilog, KLayout (with its Python module in `$PYTHON_EXE`), Python 3,
+`patch` and the IHP SG13G2 kit in `$PDK_ROOT`. Only a `signoff` verdict of
+SIGNOFF PASS counts as signed off.
 
 ## Test command
 
@@ -112,12 +123,11 @@ It checks the committed test cases against their generator, runs
 `signoff run signoff/yildun_btt.toml --only lock,design,bench,coverage,mutants`,
 the four-state simulation, the stall-reach assertions and the seed-to-track
 figure on designs that must fail them, the proofs of the surviving mutants
-(and the same proofs on mutants that must fail them), takes the flow through
-placement, runs
-`signoff run --early` on the placed database, holds it to the floorplan
-targets and shifts a pattern through every scan chain. It then makes the
-patched copy of release 1.1 and runs the same checks on it, from the cases to
-the mutant proofs, with `signoff/yildun_btt_eco1.toml`. CI (`.ci/run`) calls it.
+(and the same proofs on mutants that must fail them) and the eleven limit
+probes, takes the flow through placement, runs `signoff run --early` on the
+placed database, holds it to the floorplan targets (where it accepts only the
+listed starting-utilization miss) and shifts a pattern through every scan
+chain. CI (`.ci/run`) calls it.
 
 ## Make targets
 
@@ -125,53 +135,47 @@ the mutant proofs, with `signoff/yildun_btt_eco1.toml`. CI (`.ci/run`) calls it.
 | --- | --- |
 | `make cases` | generate the test cases from the model |
 | `make bench` | run the bench on the RTL through `signoff` |
+| `make limits` | the eleven limit probes against the model replayed with the run's transfer cycles |
 | `make place` | synthesis, floorplan, scan replacement, power grid, placement |
 | `make eco` | clock tree, global and detailed routing, and three rounds of repair on the extracted routes |
 | `make views` | GDS, LEF, slow and fast Liberty, netlist, SPEF and the SDC of each mode |
-| `make eco1-final` | release 1.1: the patched copy, its synthesis, the netlist change on the 1.0 routed block, one repair round, the GDS and the lists of changed nets and cells |
-| `make eco1-views` | the hand-off views of release 1.1 |
-| `make signoff` | both releases: the whole flow, the ECO, the views, `signoff run --record` of each configuration and the own checks of each |
-| `make eco1-own-checks` | the own checks on the release 1.1 block |
+| `make signoff` | the whole flow, the views, `signoff run --record` and every own check on the final layout |
 | `make own-checks` | four-state simulation, clock report, utilization and idle power |
 | `make own-checks-bad` | each own check on a bad input, which it must reject |
+| `make start-def START_DB=... START_FROM=...` | write the frozen start, `signoff/yildun_btt_start.def`, from a routed database |
 | `make ir-map` | the sign-off IR drop of both rails as `build/ir_map.png` |
-| `make limits` | the limit probes of the mutant proofs on both releases (four of six fail, listed misses) |
 
-Build results go to `build/`, release 1.1's to `build/eco1/`. Each flow stage
-is redone when the content of its inputs changes. Stage times are in
-`runs/r15_release.rst` and `runs/r18_release_1_1.rst`: the release 1.0 flow
-takes about 100 minutes on 4 threads (8 for routing and repair), and the ECO
-about 25 minutes beside the 1.0 sign-off, with about 25 minutes for each
-`signoff run`.
+Build results go to `build/`. Each flow stage is redone when the content of
+its inputs changes. The whole `make signoff` takes about 150 minutes on 4
+threads (8 for routing and repair), as run r25 did.
 
 ## Own checks
 
 `signoff` makes every sign-off check. The project's own scripts cover what it
 does not measure: `scripts/xprop_sim.sh` (Icarus, no control output unknown
 after reset), `scripts/scan_shift_sim.sh` (a pattern through every chain of
-the stitched layout), `scripts/clock_report.tcl` (insertion delay over every
-sink of each clock), `scripts/utilization.tcl`, `scripts/idle_power.sh` (idle
-against workload standard-cell power on the final netlist with its
-parasitics), `scripts/power_sources.tcl` (the TopMetal2 feed points),
+the stitched layout, and with one link broken, which must fail),
+`scripts/clock_report.tcl` (insertion delay over every sink of each clock),
+`scripts/utilization.tcl`, `scripts/idle_power.sh` (idle against workload
+standard-cell power on the final netlist with its parasitics),
+`scripts/power_sources.tcl` (the TopMetal2 feed points),
 `scripts/check_views.tcl` and `scripts/check_gds.py` (each view read back),
 `tests/stall_reach/run.sh`, `tests/latency/run.sh`, `tests/mutants/run.sh`
 (Yosys proofs that the mutants surviving the bench change no defined output)
-and `tests/limits/run.sh` (the sequences that those proofs exclude and a pair
-that no block can tell apart, simulated on both releases against the model;
-four of its six probes fail).
+and `tests/limits/run.sh` (sequences at the edge of the operating conditions,
+checked against the model with the run's transfer cycles).
 
 ## Layout of the repository
 
 | folder | contents |
 | --- | --- |
-| `rtl/` | SystemVerilog, one module per file, as in release 1.0 |
-| `eco/` | release 1.1: the patch of the RTL, model, cases and proofs, and the gate list of the ECO |
+| `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-exact reference model |
 | `tests/` | generated test cases, and the inputs of the own checks |
 | `sdc/` | constraints for the `func` and `shift` modes |
 | `flow/` | ORFS synthesis settings and the project's OpenROAD stages |
-| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `signoff/` | sign-off configuration, the locked limits, the frozen start and the pending list |
 | `scripts/` | the project's own checks |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the run table and a record of each run that decided something |
