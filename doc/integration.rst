@@ -279,6 +279,32 @@ outline, and no fill on these layers either. TopMetal2 belongs to the chip and i
 empty in the block. Use it over the block for the supply straps given above,
 and for other wires only where they leave the straps' positions free.
 
+Release 2.0
+-----------
+
+Release 2.0 changes the RTL (*Yildun-BTT specification*, *Time alignment*) and
+is implemented again with the release 1.0 flow. For the chip this means:
+
+* The pins (names, layers, shapes, edges and order) and the outline are
+  release 1.1's. Sign-off's ``frozen`` check compares them with
+  ``signoff/yildun_btt_start.def``, which holds release 1.1's die, rows,
+  macros and pins from run r21: @@FROZEN@@.
+* Every view is rebuilt (``make views``, in ``build/flow/views``): GDS, LEF,
+  Liberty, netlist, SPEF and SDC. Replace all of them; no view of release 1.0
+  or 1.1 describes the new logic.
+* The clock tree, the placement and the routing are new. The port timing, the
+  drivers and loads, the scan ports and the modes are unchanged. The scan
+  chains carry @@CHAINS@@ flops.
+* The figures that moved are in the table.
+
+.. list-table:: Release 1.1 and 2.0
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (r21)
+     - release 2.0 (r26)
+@@TABLE20@@
+
 Release 1.1
 -----------
 
@@ -291,8 +317,9 @@ chip this means:
   database, and the LEF of release 1.1 is byte for byte that of release 1.0
   (r17, r18 and r21).
 * The GDS, netlist, SPEF, Liberty views and SDC are rebuilt from the ECO's
-  database (``make eco1-views``, in ``build/eco1/flow/views``). Replace all of
-  them; the release 1.0 views do not describe the new logic.
+  database (``make eco1-views`` at release 1.1's commit db69f14, in
+  ``build/eco1/flow/views``). Replace all of them; the release 1.0 views do not
+  describe the new logic.
 * The clock tree is release 1.0's. Its only change is two new sinks at one
   leaf of the window's unit clock.
 * The port timing, the drivers and loads, the scan ports and the modes are

@@ -1,7 +1,7 @@
-r23 and r24: trial implementations of the release 2.0 RTL
-===========================================================
+r23 to r25: trial implementations of the release 2.0 RTL
+==========================================================
 
-Runs r23 and r24 took intermediate versions of the release 2.0 RTL through the
+Runs r23, r24 and r25 took intermediate versions of the release 2.0 RTL through the
 release 1.0 flow, on clean clones with empty builds, to judge the new logic at
 placement and global route before the release run. Both were stopped once
 they had shown what they were run for. Neither was signed off.
@@ -14,9 +14,14 @@ they had shown what they were run for. Neither was signed off.
      - setup WNS, placement
      - after the tree
      - global route, before repair on extracted routes
-   * - r23 first trial, c1052ed
+   * - r23 first trial, 7ec1ba0
      - 58.76%
      - -1.258 ns
+     - not reached
+     - not reached
+   * - r23 second trial, c1052ed
+     - not kept
+     - -0.752 ns
      - not reached
      - not reached
    * - r23, 887c0d7
@@ -29,18 +34,25 @@ they had shown what they were run for. Neither was signed off.
      - +0.054 ns
      - -0.196 ns
      - -0.883 ns, TNS -82.3 ns
+   * - r25, 62f1ee9
+     - 60.00%
+     - +0.019 ns
+     - -0.044 ns
+     - -0.740 ns, TNS -61.6 ns
 
 What they showed, each answered in the RTL or the flow of the next run:
 
 * The first alignment unit formed the wrap count, the pair's offset, its
   compare with the offset in force and the load of the offset registers in one
-  cycle after the ring write (-1.258 ns). The pair is registered since 887c0d7
-  (design review P-12).
-* At 887c0d7 the worst path ran from ring 3's realignment count through the
-  head's 16-bit wrap adder, the seed completion and the pop into ring 2's
-  count (-0.128 ns). The head's class against the seed comes from carry-free
-  equalities and the sign of the cycle before since 045dd7d, and the rings
-  form their counts with and without the pop.
+  cycle after the ring write (-1.258 ns). The pair is registered since c1052ed
+  (design review P-12). At c1052ed the worst path ran from ring 3's
+  realignment count through the head's wrap adder and the seed completion into
+  ring 2's count (-0.752 ns); since 887c0d7 the pop only selects between counts
+  formed before it.
+* At 887c0d7 the worst path ran from ring 1's head wrap count through the
+  head's 16-bit wrap adder and the seed completion into the stall copies
+  (-0.128 ns). The head's class against the seed comes from carry-free
+  equalities and the sign of the cycle before since 045dd7d.
 * r24 stopped once at placement (``no driven net hold_upstream_next``): ABC
   had put a buffer after the stall decision, and the floorplan's buffer
   removal renamed the net. The stall decision is found at a stall copy's data
@@ -52,6 +64,18 @@ What they showed, each answered in the RTL or the flow of the next run:
   (-0.712 ns). Commit b94f0f9 registers the ring writes at the alignment unit,
   classes the head against the next seed like against the current one, and
   carries each counter's upper half from a register.
+
+* r25 stopped once at placement (EST-0104) after moving a repair buffer in
+  place of the stall decision's gate; since 62f1ee9 the stage walks back
+  through buffers to the gate. At r25's global route the worst paths were
+  ring 1's head wrap count through the seed completion and ring 2's pop into
+  the enable of ring 2's wrap-count gate (-0.740 ns) and the alignment pair's
+  offset decrement and compare into the window's realignment gate
+  (-0.566 ns). Commit 5e4c250, the release commit, opens the rings' wrap-count
+  gates with the read side and registers the pair's finished offset. The
+  candidate ring's head into the matcher's arrival register (-0.643 ns) and the
+  selector into lane 1 (-0.537 ns), both release 1.0 logic, were left to the
+  repair rounds.
 
 .. code-block:: text
 

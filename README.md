@@ -7,7 +7,7 @@ around each station-2 hit, fits them in two lanes with coefficient tables, and
 matches the accepted tracks in time against downstream candidates. The chip
 carries four instances.
 
-![Routed layout of release 2.0](runs/r25_final.png)
+![Routed layout of release 2.0](runs/r26_final.png)
 
 Release 2.0 compares every outer hit with a seed by its whole distance: each
 station counts the wraps of its 16-bit times, an offset places stations 1 and
@@ -21,10 +21,10 @@ again with the release 1.0 flow at release 1.1's pins and outline, which
 sign-off's `[frozen]` check holds against `signoff/yildun_btt_start.def`
 (written from the release 1.1 database of run r21 by
 `scripts/write_start_def.tcl`). Release 2.0 was built and signed off in run
-r25 (`runs/r25_release_2_0.rst`), one `make signoff` on a clean clone of its
+r26 (`runs/r26_release_2_0.rst`), one `make signoff` on a clean clone of its
 release commit with an empty build.
 
-## Release 2.0 (r25, commit 62f1ee9)
+## Release 2.0 (r26, commit 5e4c250)
 
 @@R25_TABLE@@
 
@@ -147,7 +147,7 @@ chain. CI (`.ci/run`) calls it.
 
 Build results go to `build/`. Each flow stage is redone when the content of
 its inputs changes. The whole `make signoff` takes about 150 minutes on 4
-threads (8 for routing and repair), as run r25 did.
+threads (8 for routing and repair), as run r26 did.
 
 ## Own checks
 
