@@ -110,6 +110,7 @@ module btt_align (
   for (genvar outer = 0; outer < 2; outer++) begin : gen_outer
     localparam int STATION = 2 * outer;
     logic        pair_clk;
+    logic        candidate_clk;
     logic        set_seen;
     logic        both;
     logic        from_outer;
@@ -120,14 +121,17 @@ module btt_align (
     logic [15:0] hit_epoch;
     logic [15:0] hit_time;
     logic [16:0] step;
-    logic [15:0] wrap;
+    logic        pair_seen;
+    logic [15:0] pair_seed_epoch;
+    logic [15:0] pair_hit_epoch;
+    logic [15:0] pair_wrap;
     logic        pair_valid;
     logic [15:0] candidate;
     logic [15:0] rise;
     logic        changed;
 
-    assign set_seen = offset_set[outer] | pair_valid;
-    assign pair_pending[outer] = pair_valid;
+    assign set_seen = offset_set[outer] | pair_seen | pair_valid;
+    assign pair_pending[outer] = pair_seen | pair_valid;
     assign both = write_valid[1] & write_valid[STATION];
     assign from_outer = write_valid[STATION] & ~write_valid[1] & started[1] & (recent[1] | ~set_seen);
     assign from_seed = write_valid[1] & ~write_valid[STATION] & started[STATION] & (recent[STATION] | ~set_seen);
@@ -138,7 +142,6 @@ module btt_align (
     assign hit_epoch = write_valid[STATION] ? word_epoch[STATION] : epoch[STATION];
     assign hit_time = write_valid[STATION] ? write_time[STATION] : newest[STATION];
     assign step = {1'b0, hit_time} - {1'b0, seed_time};
-    assign wrap = {{15{step[16] & ~step[15]}}, (step[16] & ~step[15]) | (~step[16] & step[15])};
 
     // Register the pair
     btt_clock_gate u_cg_pair (
@@ -150,16 +153,33 @@ module btt_align (
 
     always_ff @(posedge unit_clk or negedge rst_n) begin
       if (!rst_n) begin
+        pair_seen <= 1'b0;
         pair_valid <= 1'b0;
       end else begin
-        pair_valid <= pair;
+        pair_seen <= pair;
+        pair_valid <= pair_seen;
       end
     end
 
-    // The pair's offset is formed before the register, so that the realignment after it is one compare
-    // (r25: -0.566 ns at global route into the window's realignment gate with the wrap added after it).
+    // Form the pair's offset over two registers
+    // The wrap counts and the wrap of the times are registered first, and the finished offset next, so that the
+    // realignment after it is one compare (r25: -0.566 ns at global route into the window's realignment gate with
+    // the wrap added after the register; r26: -1.028 ns with the whole offset before it).
     always_ff @(posedge pair_clk) begin
-      candidate <= seed_epoch - hit_epoch - wrap;
+      pair_seed_epoch <= seed_epoch;
+      pair_hit_epoch <= hit_epoch;
+      pair_wrap <= {{15{step[16] & ~step[15]}}, (step[16] & ~step[15]) | (~step[16] & step[15])};
+    end
+
+    btt_clock_gate u_cg_candidate (
+      .clk         (clk),
+      .enable      (unit_enable & pair_seen),
+      .test_enable (test_en),
+      .gated_clk   (candidate_clk)
+    );
+
+    always_ff @(posedge candidate_clk) begin
+      candidate <= pair_seed_epoch - pair_hit_epoch - pair_wrap;
     end
 
     // Set the offset
