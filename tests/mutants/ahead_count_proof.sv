@@ -1,34 +1,41 @@
-// Look-ahead count invariant of one window
+// Look-ahead invariant of one window
 
 module ahead_count_proof #(
   parameter int STATION = 3
 ) (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        test_en,
-  input  logic        hold,
-  input  logic        flush_active,
-  input  logic        flush_clear,
-  input  logic [7:0]  time_half,
-  input  logic [7:0]  col_half,
-  input  logic [7:0]  row_half,
-  input  logic        seed_head_valid,
-  input  logic [31:0] seed_head_data,
-  input  logic        seed_empty,
-  input  logic [15:0] seed_newest_time,
-  input  logic        outer1_head_valid,
-  input  logic [31:0] outer1_head_data,
-  input  logic        outer1_empty,
-  input  logic [15:0] outer1_newest_time,
-  input  logic        outer3_head_valid,
-  input  logic [31:0] outer3_head_data,
-  input  logic        outer3_empty,
-  input  logic [15:0] outer3_newest_time
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             test_en,
+  input  logic             hold,
+  input  logic             flush_active,
+  input  logic             flush_clear,
+  input  logic [7:0]       time_half,
+  input  logic [7:0]       col_half,
+  input  logic [7:0]       row_half,
+  input  logic             seed_head_valid,
+  input  logic [31:0]      seed_head_data,
+  input  logic [15:0]      seed_head_epoch,
+  input  logic [1:0]       seed_head_realigned,
+  input  logic             outer1_head_valid,
+  input  logic [31:0]      outer1_head_data,
+  input  logic             outer1_empty,
+  input  logic [15:0]      outer1_head_epoch,
+  input  logic             outer1_head_realigned,
+  input  logic             outer3_head_valid,
+  input  logic [31:0]      outer3_head_data,
+  input  logic             outer3_empty,
+  input  logic [15:0]      outer3_head_epoch,
+  input  logic             outer3_head_realigned,
+  input  logic [1:0][15:0] offset_old,
+  input  logic [1:0][15:0] offset_new,
+  input  logic [1:0]       offset_raised,
+  input  logic [1:0]       realign,
+  input  logic             offset_loaded
 );
 
   localparam int ENTRIES = 17;
   localparam int STEP_LIMIT = 8000;
-  localparam int RETIRE_LIMIT = -4096;
+  localparam int WRAP_LIMIT = 16384;
 
   // Station 1 is window 0 of btt_window, station 3 is window 1
   localparam int WINDOW = STATION == 1 ? 0 : 1;
@@ -50,201 +57,175 @@ module ahead_count_proof #(
   logic                     seed_compared;
   logic                     busy;
 
-  btt_window u_window (
-    .clk               (clk),
-    .rst_n             (rst_n),
-    .test_en           (test_en),
-    .hold              (hold),
-    .flush_active      (flush_active),
-    .flush_clear       (flush_clear),
-    .time_half         (time_half),
-    .col_half          (col_half),
-    .row_half          (row_half),
-    .seed_head_valid   (seed_head_valid),
-    .seed_head_data    (seed_head_data),
-    .seed_head_pop     (seed_head_pop),
-    .seed_empty        (seed_empty),
-    .seed_newest_time  (seed_newest_time),
-    .outer1_head_valid (outer1_head_valid),
-    .outer1_head_data  (outer1_head_data),
-    .outer1_head_pop   (outer1_head_pop),
-    .outer1_empty      (outer1_empty),
-    .outer1_newest_time (outer1_newest_time),
-    .outer3_head_valid (outer3_head_valid),
-    .outer3_head_data  (outer3_head_data),
-    .outer3_head_pop   (outer3_head_pop),
-    .outer3_empty      (outer3_empty),
-    .outer3_newest_time (outer3_newest_time),
-    .window1_data      (window1_data),
-    .window3_data      (window3_data),
-    .compare_valid     (compare_valid),
-    .compare_seed      (compare_seed),
-    .compare_match1    (compare_match1),
-    .compare_match3    (compare_match3),
-    .compare_over2     (compare_over2),
-    .seed_compared     (seed_compared),
-    .busy              (busy)
-  );
+  btt_window u_window (.*);
 
   // Name the window state and the head of its ring
-  logic               seed_valid;
-  logic [15:0]        seed_time;
-  logic [8:0]         after_bound;
-  logic [8:0]         before_bound;
-  logic [ENTRIES-1:0] valid;
-  logic [ENTRIES-1:0] later;
-  logic [15:0]        entry_time [ENTRIES];
-  logic               head_valid;
-  logic [15:0]        head_time;
-  logic               head_enter;
-  logic               head_empty;
+  logic                    seed_valid;
+  logic [15:0]             seed_time;
+  logic [15:0]             seed_epoch;
+  logic [15:0]             next_time;
+  logic [ENTRIES-1:0]      valid;
+  logic [ENTRIES-1:0]      later;
+  logic [15:0]             entry_time [ENTRIES];
+  logic [1:0]              lag [ENTRIES];
+  logic [15:0]             newest_epoch;
+  logic                    head_valid;
+  logic [15:0]             head_time;
+  logic [15:0]             head_epoch;
+  logic                    head_empty;
+  logic [15:0]             offset;
+  logic                    bounds_set;
 
   assign seed_valid = u_window.seed_valid;
   assign seed_time = u_window.seed_data[31:16];
-  assign after_bound = u_window.seed_after_bound;
-  assign before_bound = u_window.seed_before_bound;
+  assign seed_epoch = u_window.seed_epoch;
+  assign next_time = seed_head_data[31:16];
   assign valid = u_window.gen_station[WINDOW].valid_bits;
   assign later = u_window.gen_station[WINDOW].later_bits;
+  assign newest_epoch = u_window.gen_station[WINDOW].newest_epoch;
   assign head_valid = STATION == 1 ? outer1_head_valid : outer3_head_valid;
   assign head_time = STATION == 1 ? outer1_head_data[31:16] : outer3_head_data[31:16];
-  assign head_enter = u_window.admit[WINDOW];
+  assign head_epoch = STATION == 1 ? outer1_head_epoch : outer3_head_epoch;
   assign head_empty = STATION == 1 ? outer1_empty : outer3_empty;
+  assign offset = offset_new[WINDOW];
+  assign bounds_set = u_window.seed_after_bound == {1'b0, seed_time[7:0]} + {1'b0, time_half} + 9'd1
+                    && u_window.seed_before_bound == {1'b0, seed_time[7:0]} + 9'd256 - {1'b0, time_half};
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     assign entry_time[i] = u_window.gen_station[WINDOW].data_bits[i][31:16];
+    assign lag[i] = newest_epoch[1:0] - u_window.gen_station[WINDOW].epoch_bits[i];
   end
 
-  // Offsets as signed differences modulo 2^16, widened so that sums do not wrap
-  function automatic logic signed [19:0] offset(input logic [15:0] time_value, input logic [15:0] reference);
-    logic [15:0] difference;
-    difference = time_value - reference;
-    return 20'(signed'(difference));
+  // Whole distances
+  // A distance is 65536 times a wrap difference plus a time difference. The wrap difference is taken in 16 bits, as
+  // the block keeps it, and widened, so that every sum below is exact.
+  function automatic logic signed [35:0] whole(input logic [15:0] wraps, input logic [1:0] lag_wraps,
+                                               input logic [15:0] time_value, input logic [15:0] reference);
+    logic signed [35:0] wide_wraps;
+    wide_wraps = 36'(signed'(wraps)) - 36'(lag_wraps);
+    return (wide_wraps <<< 16) + 36'(time_value) - 36'(reference);
   endfunction
 
-  logic signed [19:0] entry_offset [ENTRIES];
-  logic signed [19:0] head_offset;
-  logic signed [19:0] head_step;
-  logic signed [19:0] seed_step;
-  logic signed [19:0] half;
-  logic signed [19:0] next_offset [ENTRIES];
-  logic signed [19:0] head_next_offset;
+  function automatic logic near(input logic [15:0] wraps);
+    return signed'(wraps) >= -16'(WRAP_LIMIT) && signed'(wraps) <= 16'(WRAP_LIMIT);
+  endfunction
+
+  logic [15:0]        seed_wraps;
+  logic [15:0]        next_wraps;
+  logic [15:0]        head_wraps;
+  logic [15:0]        head_next_wraps;
+  logic signed [35:0] distance [ENTRIES];
+  logic signed [35:0] next_distance [ENTRIES];
+  logic signed [35:0] behind [ENTRIES];
+  logic signed [35:0] head_distance;
+  logic signed [35:0] head_next_distance;
+  logic signed [35:0] head_step;
+  logic signed [35:0] seed_step;
+  logic signed [35:0] half;
+
+  assign seed_wraps = newest_epoch + offset - seed_epoch;
+  assign next_wraps = newest_epoch + offset - seed_head_epoch;
+  assign head_wraps = head_epoch + offset - seed_epoch;
+  assign head_next_wraps = head_epoch + offset - seed_head_epoch;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      entry_offset[i] = offset(entry_time[i], seed_time);
-      next_offset[i] = offset(entry_time[i], seed_head_data[31:16]);
+      distance[i] = whole(seed_wraps, lag[i], entry_time[i], seed_time);
+      next_distance[i] = whole(next_wraps, lag[i], entry_time[i], next_time);
+      behind[i] = whole({14'd0, lag[i]}, 2'd0, entry_time[0], entry_time[i]);
     end
-    head_next_offset = offset(head_time, seed_head_data[31:16]);
-    head_offset = offset(head_time, seed_time);
-    head_step = offset(head_time, entry_time[0]);
-    seed_step = offset(seed_head_data[31:16], seed_time);
-    half = 20'(time_half);
+    head_distance = whole(head_wraps, 2'd0, head_time, seed_time);
+    head_next_distance = whole(head_next_wraps, 2'd0, head_time, next_time);
+    head_step = whole(head_epoch - newest_epoch, 2'd0, head_time, entry_time[0]);
+    seed_step = whole(seed_head_epoch - seed_epoch, 2'd0, next_time, seed_time);
+    half = 36'(time_half);
   end
 
-  // Take the time flags as signed offsets
-  // The flag logic is cut from the window, and the time-flag lemma shows that it gives these values.
-  function automatic logic [2:0] offset_flags(input logic signed [19:0] difference, input logic [7:0] half_width);
-    logic signed [19:0] limit;
-    limit = 20'(half_width);
-    return {difference < RETIRE_LIMIT, difference >= -limit && difference <= limit, difference > limit};
+  // Take the time flags from the whole distances
+  // The flag logic is cut from the window, and the time-flag lemma shows that it gives these values while the wrap
+  // differences are near.
+  function automatic logic [1:0] distance_flags(input logic signed [35:0] difference, input logic signed [35:0] limit);
+    return {difference >= -limit && difference <= limit, difference > limit};
   endfunction
 
-  logic bounds_set;
+  // Take the registered signs of the head's wrap counts as group 6 gives them
+  function automatic logic sign_kept(input logic sign, input logic [15:0] wraps);
+    return sign == wraps[15] || wraps == 16'hFFFF || wraps == 16'h0000 || wraps == 16'h0001;
+  endfunction
 
-  assign bounds_set = after_bound == {1'b0, seed_time[7:0]} + {1'b0, time_half} + 9'd1
-                    && before_bound == {1'b0, seed_time[7:0]} + 9'd256 - {1'b0, time_half};
+  logic        one_offset;
+  logic        head_stale;
+  logic        spill_fresh;
+  logic [1:0]  head_sign;
+  logic [1:0]  head_next_sign;
+  logic [15:0] head_wraps_old;
+  logic [15:0] head_wraps_new;
+  logic [15:0] head_next_wraps_old;
+  logic [15:0] head_next_wraps_new;
+  logic        head_signs_kept;
+  logic        head_next_signs_kept;
+
+  assign one_offset = offset_old[WINDOW] == offset_new[WINDOW];
+  assign head_stale = u_window.head_stale;
+  assign spill_fresh = u_window.spill_fresh;
+  assign head_sign = u_window.gen_station[WINDOW].head_sign;
+  assign head_next_sign = u_window.gen_station[WINDOW].head_next_sign;
+  assign head_wraps_old = head_epoch + offset_old[WINDOW] - seed_epoch;
+  assign head_wraps_new = head_epoch + offset_new[WINDOW] - seed_epoch;
+  assign head_next_wraps_old = head_epoch + offset_old[WINDOW] - seed_head_epoch;
+  assign head_next_wraps_new = head_epoch + offset_new[WINDOW] - seed_head_epoch;
+  assign head_signs_kept = sign_kept(head_sign[0], head_wraps_old) && sign_kept(head_sign[1], head_wraps_new);
+  assign head_next_signs_kept = sign_kept(head_next_sign[0], head_next_wraps_old)
+                             && sign_kept(head_next_sign[1], head_next_wraps_new);
 
   always_comb begin
-    assume (u_window.gen_station[WINDOW].head_next_flags == offset_flags(head_next_offset, time_half));
-    if (bounds_set) begin
-      assume (u_window.gen_station[WINDOW].head_flags == offset_flags(head_offset, time_half));
+    if (one_offset && near(head_next_wraps) && head_next_signs_kept) begin
+      assume (u_window.gen_station[WINDOW].head_next_flags[1:0] == distance_flags(head_next_distance, half));
+    end
+    if (one_offset && near(head_wraps) && head_signs_kept) begin
+      assume (u_window.gen_station[WINDOW].head_far[0] == (head_distance >= 36'sd32768));
+      if (bounds_set) begin
+        assume (u_window.gen_station[WINDOW].head_flags[1:0] == distance_flags(head_distance, half));
+      end
     end
   end
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_flags
     always_comb begin
-      assume (u_window.gen_station[WINDOW].gen_entry[i].flags == offset_flags(next_offset[i], time_half));
-    end
-  end
-
-  // State the modular identities of the offsets
-  // Each holds for any 16-bit times, as the time-flag lemma shows, and is assumed here only to spare the solver
-  // from deriving 16-bit sums again for every entry.
-  function automatic logic in_range(input logic signed [19:0] value);
-    return value >= -20'sd32768 && value <= 20'sd32767;
-  endfunction
-
-  always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (in_range(entry_offset[i] - seed_step)) begin
-        assume (next_offset[i] == entry_offset[i] - seed_step);
+      if (one_offset && near(next_wraps)) begin
+        assume (u_window.gen_station[WINDOW].gen_entry[i].exact[1:0] == distance_flags(next_distance[i], half));
       end
-    end
-    if (in_range(head_offset - seed_step)) begin
-      assume (head_next_offset == head_offset - seed_step);
-    end
-    if (in_range(entry_offset[0] + head_step)) begin
-      assume (head_offset == entry_offset[0] + head_step);
-    end
-  end
-
-  // Carry each offset into the next cycle
-  // An offset of a shifted entry, or of the seed that loads, is the offset that was formed one cycle before for the
-  // same two times. Stating this spares the solver from forming the same 16-bit difference again.
-  logic [ENTRIES-1:0][15:0] time_before;
-  logic [15:0]              head_time_before;
-  logic [15:0]              seed_time_before;
-  logic [15:0]              next_seed_time_before;
-  logic [ENTRIES-1:0][19:0] offset_before;
-  logic [ENTRIES-1:0][19:0] next_offset_before;
-  logic [19:0]              head_offset_before;
-  logic [19:0]              head_next_offset_before;
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      time_before[i] <= entry_time[i];
-      offset_before[i] <= entry_offset[i];
-      next_offset_before[i] <= next_offset[i];
-    end
-    head_time_before <= head_time;
-    seed_time_before <= seed_time;
-    next_seed_time_before <= seed_head_data[31:16];
-    head_offset_before <= head_offset;
-    head_next_offset_before <= head_next_offset;
-  end
-
-  always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (seed_time == seed_time_before && entry_time[i] == time_before[i]) begin
-        assume (entry_offset[i] == offset_before[i]);
-      end
-      if (seed_time == next_seed_time_before && entry_time[i] == time_before[i]) begin
-        assume (entry_offset[i] == next_offset_before[i]);
-      end
-      if (i > 0) begin
-        if (seed_time == seed_time_before && entry_time[i] == time_before[i - 1]) begin
-          assume (entry_offset[i] == offset_before[i - 1]);
-        end
-        if (seed_time == next_seed_time_before && entry_time[i] == time_before[i - 1]) begin
-          assume (entry_offset[i] == next_offset_before[i - 1]);
-        end
-      end
-    end
-    if (seed_time == seed_time_before && entry_time[0] == head_time_before) begin
-      assume (entry_offset[0] == head_offset_before);
-    end
-    if (seed_time == next_seed_time_before && entry_time[0] == head_time_before) begin
-      assume (entry_offset[0] == head_next_offset_before);
     end
   end
 
   // Start in reset
-  logic       first = 1'b1;
-  logic [7:0] half_before;
+  logic        first = 1'b1;
+  logic [7:0]  half_before;
+  logic        active;
+  logic        active_before;
+  logic [15:0] offset_before;
+  logic        reset_before;
+  logic        flush_before;
+  logic        loaded_before;
+  logic [15:0] head_epoch_before;
+  logic [15:0] next_epoch_before;
+  logic [1:0]  offsets_raised_before;
+  logic [1:0][15:0] offsets_before;
+
+  assign active = valid != '0 || (seed_valid && head_valid);
 
   always_ff @(posedge clk) begin
     first <= 1'b0;
     half_before <= time_half;
+    active_before <= active;
+    offset_before <= offset;
+    reset_before <= !rst_n;
+    flush_before <= flush_clear;
+    loaded_before <= offset_loaded;
+    head_epoch_before <= head_epoch;
+    next_epoch_before <= seed_head_epoch;
+    offsets_raised_before <= offset_raised;
+    offsets_before <= {offset_new[WINDOW], offset_old[WINDOW]};
   end
 
   always_comb begin
@@ -278,45 +259,89 @@ module ahead_count_proof #(
       assume (seed_step >= 0 && seed_step <= STEP_LIMIT);
     end
 
-    // Admit a hit only after the newest entry, and less than half a wrap ahead of the seed
-    // Both are counted without wrap from the newest valid entry. An empty window needs no bound, because every
-    // flag of a first entry is taken from its signed offset alone.
-    if (head_enter && valid[0]) begin
-      assume (head_step >= 0 && in_range(entry_offset[0] + head_step));
+    // Show the next hit of the station at the head, at most 8000 after the newest entry
+    if (head_valid && valid[0]) begin
+      assume (head_step >= 0 && head_step <= STEP_LIMIT);
+    end
+
+    // Keep one offset while the station has hits in the window or at the head
+    if (active) begin
+      assume (one_offset && !realign[WINDOW]);
+    end
+    if (!first && active && active_before) begin
+      assume (offset == offset_before);
+    end
+
+    // Count the wraps along each ring head by at most one a cycle
+    // Only a flush clear or a core reset takes a ring's wrap count back to 0, and both hold the head in the window.
+    if (!first && !reset_before && !flush_before) begin
+      assume (head_epoch - head_epoch_before <= 16'd1);
+      assume (seed_head_epoch - next_epoch_before <= 16'd1);
+    end
+
+    // Keep the seed ring's wrap count 0 or 1 ahead of the last seed taken
+    if (!spill_fresh) begin
+      assume (seed_head_epoch - seed_epoch <= 16'd1);
+    end
+
+    // Change the offsets only in the cycle after offset_loaded
+    if (!first && !reset_before && !loaded_before) begin
+      assume ({offset_new[WINDOW], offset_old[WINDOW]} == offsets_before);
+      assume (offset_raised[WINDOW] == offsets_raised_before[WINDOW]);
+    end
+
+    // Keep every compared hit within 16384 wraps of its seed
+    if (valid[0]) begin
+      assume (near(seed_wraps));
+      if (seed_head_valid) begin
+        assume (near(next_wraps));
+      end
+    end
+    if (head_valid && seed_valid) begin
+      assume (near(head_wraps));
+    end
+    if (head_valid && seed_head_valid) begin
+      assume (near(head_next_wraps));
     end
   end
 
   // Check the window against its seed
   // Each bit of holds is one group of the invariant. run.sh proves the groups one at a time: all of them in the
-  // first cycle after reset, and each group in a cycle that follows one in which all of them hold. Groups 1 to 4
-  // are proven entry by entry, through detail1 to detail4, because the solver takes far longer on them whole.
+  // first cycle after reset, and each group in a cycle that follows one in which all of them hold. Groups 1 to 3
+  // are proven entry by entry, through detail1 to detail3, because the solver takes far longer on them whole.
   (* keep *) logic [6:0]         holds;
   (* keep *) logic [ENTRIES-1:0] detail1;
   (* keep *) logic [ENTRIES-1:0] detail2;
   (* keep *) logic [ENTRIES-1:0] detail3;
-  (* keep *) logic [ENTRIES-2:0] detail4;
 
   always_comb begin
-    holds = '1;
     detail1 = '1;
     detail2 = '1;
     detail3 = '1;
-    detail4 = '1;
-    if (seed_valid && !bounds_set) holds[0] = 1'b0;
+    if (valid[0] && lag[0] != 2'd0) detail1[0] = 1'b0;
+    for (int i = 1; i < ENTRIES; i++) begin
+      if (valid[i] && !(valid[i - 1] && behind[i] - behind[i - 1] >= 0 && behind[i] - behind[i - 1] <= STEP_LIMIT
+                        && behind[i] <= 36'(STEP_LIMIT * i))) begin
+        detail1[i] = 1'b0;
+      end
+    end
     for (int i = 0; i < ENTRIES; i++) begin
-      if (valid[i] && entry_offset[i] < RETIRE_LIMIT) holds[1] = 1'b0;
-      if (valid[i] && entry_offset[i] < RETIRE_LIMIT) detail1[i] = 1'b0;
-      if (seed_valid && later[i] != (valid[i] && entry_offset[i] > half)) holds[2] = 1'b0;
-      if (seed_valid && later[i] != (valid[i] && entry_offset[i] > half)) detail2[i] = 1'b0;
-      if (valid[i] && i >= 4 && entry_offset[i] > half) holds[3] = 1'b0;
-      if (valid[i] && i >= 4 && entry_offset[i] > half) detail3[i] = 1'b0;
+      if (seed_valid && later[i] != (valid[i] && distance[i] > half)) detail2[i] = 1'b0;
+      if (i >= 4 && valid[i] && distance[i] > half) detail3[i] = 1'b0;
     end
+
+    holds = '1;
+    if (seed_valid && !bounds_set) holds[0] = 1'b0;
+    if (detail1 != '1) holds[1] = 1'b0;
+    if (detail2 != '1) holds[2] = 1'b0;
+    if (detail3 != '1) holds[3] = 1'b0;
     for (int i = 0; i < ENTRIES - 1; i++) begin
-      if (valid[i + 1] && !(valid[i] && entry_offset[i] >= entry_offset[i + 1])) holds[4] = 1'b0;
-      if (valid[i + 1] && !(valid[i] && entry_offset[i] >= entry_offset[i + 1])) detail4[i] = 1'b0;
-      if (seed_valid && later[i + 1] && !later[i]) holds[5] = 1'b0;
+      if (seed_valid && later[i + 1] && !later[i]) holds[4] = 1'b0;
     end
-    if (seed_valid && later[ENTRIES-1:4] != '0) holds[6] = 1'b0;
+    if (seed_valid && later[ENTRIES-1:4] != '0) holds[5] = 1'b0;
+    if (seed_valid && head_valid && !head_stale && !(head_signs_kept && (!seed_head_valid || head_next_signs_kept))) begin
+      holds[6] = 1'b0;
+    end
   end
 
 endmodule

@@ -4,32 +4,37 @@ module flag_link_proof #(
   parameter int STATION = 3,
   parameter int ENTRY = 15
 ) (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        test_en,
-  input  logic        hold,
-  input  logic        flush_active,
-  input  logic        flush_clear,
-  input  logic [7:0]  time_half,
-  input  logic [7:0]  col_half,
-  input  logic [7:0]  row_half,
-  input  logic        seed_head_valid,
-  input  logic [31:0] seed_head_data,
-  input  logic        seed_empty,
-  input  logic [15:0] seed_newest_time,
-  input  logic        outer1_head_valid,
-  input  logic [31:0] outer1_head_data,
-  input  logic        outer1_empty,
-  input  logic [15:0] outer1_newest_time,
-  input  logic        outer3_head_valid,
-  input  logic [31:0] outer3_head_data,
-  input  logic        outer3_empty,
-  input  logic [15:0] outer3_newest_time
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             test_en,
+  input  logic             hold,
+  input  logic             flush_active,
+  input  logic             flush_clear,
+  input  logic [7:0]       time_half,
+  input  logic [7:0]       col_half,
+  input  logic [7:0]       row_half,
+  input  logic             seed_head_valid,
+  input  logic [31:0]      seed_head_data,
+  input  logic [15:0]      seed_head_epoch,
+  input  logic [1:0]       seed_head_realigned,
+  input  logic             outer1_head_valid,
+  input  logic [31:0]      outer1_head_data,
+  input  logic             outer1_empty,
+  input  logic [15:0]      outer1_head_epoch,
+  input  logic             outer1_head_realigned,
+  input  logic             outer3_head_valid,
+  input  logic [31:0]      outer3_head_data,
+  input  logic             outer3_empty,
+  input  logic [15:0]      outer3_head_epoch,
+  input  logic             outer3_head_realigned,
+  input  logic [1:0][15:0] offset_old,
+  input  logic [1:0][15:0] offset_new,
+  input  logic [1:0]       offset_raised,
+  input  logic [1:0]       realign,
+  input  logic             offset_loaded
 );
 
   localparam int ENTRIES = 17;
-  localparam int STEP_LIMIT = 8000;
-  localparam int RETIRE_LIMIT = -4096;
 
   // Station 1 is window 0 of btt_window, station 3 is window 1
   localparam int WINDOW = STATION == 1 ? 0 : 1;
@@ -38,7 +43,7 @@ module flag_link_proof #(
     $error("STATION must be 1 or 3");
   end
 
-  // The look-ahead invariant bounds only the entries beyond the look-ahead places, and the last one has no next place
+  // The look-ahead invariant covers only the places beyond the look-ahead, and the last one has no next place
   if (ENTRY < 4 || ENTRY > ENTRIES - 2) begin : g_entry_check
     $error("ENTRY must be 4 to 15");
   end
@@ -69,75 +74,35 @@ module flag_link_proof #(
   logic                     mutant_busy;
 
   btt_window u_original (
-    .clk               (clk),
-    .rst_n             (rst_n),
-    .test_en           (test_en),
-    .hold              (hold),
-    .flush_active      (flush_active),
-    .flush_clear       (flush_clear),
-    .time_half         (time_half),
-    .col_half          (col_half),
-    .row_half          (row_half),
-    .seed_head_valid   (seed_head_valid),
-    .seed_head_data    (seed_head_data),
-    .seed_head_pop     (original_seed_head_pop),
-    .seed_empty        (seed_empty),
-    .seed_newest_time  (seed_newest_time),
-    .outer1_head_valid (outer1_head_valid),
-    .outer1_head_data  (outer1_head_data),
-    .outer1_head_pop   (original_outer1_head_pop),
-    .outer1_empty      (outer1_empty),
-    .outer1_newest_time (outer1_newest_time),
-    .outer3_head_valid (outer3_head_valid),
-    .outer3_head_data  (outer3_head_data),
-    .outer3_head_pop   (original_outer3_head_pop),
-    .outer3_empty      (outer3_empty),
-    .outer3_newest_time (outer3_newest_time),
-    .window1_data      (original_window1_data),
-    .window3_data      (original_window3_data),
-    .compare_valid     (original_compare_valid),
-    .compare_seed      (original_compare_seed),
-    .compare_match1    (original_compare_match1),
-    .compare_match3    (original_compare_match3),
-    .compare_over2     (original_compare_over2),
-    .seed_compared     (original_seed_compared),
-    .busy              (original_busy)
+    .*,
+    .seed_head_pop   (original_seed_head_pop),
+    .outer1_head_pop (original_outer1_head_pop),
+    .outer3_head_pop (original_outer3_head_pop),
+    .window1_data    (original_window1_data),
+    .window3_data    (original_window3_data),
+    .compare_valid   (original_compare_valid),
+    .compare_seed    (original_compare_seed),
+    .compare_match1  (original_compare_match1),
+    .compare_match3  (original_compare_match3),
+    .compare_over2   (original_compare_over2),
+    .seed_compared   (original_seed_compared),
+    .busy            (original_busy)
   );
 
   btt_window_mutant u_mutant (
-    .clk               (clk),
-    .rst_n             (rst_n),
-    .test_en           (test_en),
-    .hold              (hold),
-    .flush_active      (flush_active),
-    .flush_clear       (flush_clear),
-    .time_half         (time_half),
-    .col_half          (col_half),
-    .row_half          (row_half),
-    .seed_head_valid   (seed_head_valid),
-    .seed_head_data    (seed_head_data),
-    .seed_head_pop     (mutant_seed_head_pop),
-    .seed_empty        (seed_empty),
-    .seed_newest_time  (seed_newest_time),
-    .outer1_head_valid (outer1_head_valid),
-    .outer1_head_data  (outer1_head_data),
-    .outer1_head_pop   (mutant_outer1_head_pop),
-    .outer1_empty      (outer1_empty),
-    .outer1_newest_time (outer1_newest_time),
-    .outer3_head_valid (outer3_head_valid),
-    .outer3_head_data  (outer3_head_data),
-    .outer3_head_pop   (mutant_outer3_head_pop),
-    .outer3_empty      (outer3_empty),
-    .outer3_newest_time (outer3_newest_time),
-    .window1_data      (mutant_window1_data),
-    .window3_data      (mutant_window3_data),
-    .compare_valid     (mutant_compare_valid),
-    .compare_seed      (mutant_compare_seed),
-    .compare_match1    (mutant_compare_match1),
-    .compare_match3    (mutant_compare_match3),
-    .compare_over2     (mutant_compare_over2),
-    .seed_compared     (mutant_seed_compared),
-    .busy              (mutant_busy)
+    .*,
+    .seed_head_pop   (mutant_seed_head_pop),
+    .outer1_head_pop (mutant_outer1_head_pop),
+    .outer3_head_pop (mutant_outer3_head_pop),
+    .window1_data    (mutant_window1_data),
+    .window3_data    (mutant_window3_data),
+    .compare_valid   (mutant_compare_valid),
+    .compare_seed    (mutant_compare_seed),
+    .compare_match1  (mutant_compare_match1),
+    .compare_match3  (mutant_compare_match3),
+    .compare_over2   (mutant_compare_over2),
+    .seed_compared   (mutant_seed_compared),
+    .busy            (mutant_busy)
   );
 
   // Give both copies one window state
@@ -145,8 +110,12 @@ module flag_link_proof #(
   always_comb begin
     assume (u_mutant.seed_valid == u_original.seed_valid);
     assume (u_mutant.seed_data == u_original.seed_data);
+    assume (u_mutant.seed_epoch == u_original.seed_epoch);
+    assume (u_mutant.seed_realigned == u_original.seed_realigned);
     assume (u_mutant.seed_after_bound == u_original.seed_after_bound);
     assume (u_mutant.seed_before_bound == u_original.seed_before_bound);
+    assume (u_mutant.spill_fresh == u_original.spill_fresh);
+    assume (u_mutant.head_stale == u_original.head_stale);
   end
 
   for (genvar window = 0; window < 2; window++) begin : g_state
@@ -154,38 +123,17 @@ module flag_link_proof #(
       assume (u_mutant.gen_station[window].valid_bits == u_original.gen_station[window].valid_bits);
       assume (u_mutant.gen_station[window].data_bits == u_original.gen_station[window].data_bits);
       assume (u_mutant.gen_station[window].later_bits == u_original.gen_station[window].later_bits);
+      assume (u_mutant.gen_station[window].epoch_bits == u_original.gen_station[window].epoch_bits);
+      assume (u_mutant.gen_station[window].newest_epoch == u_original.gen_station[window].newest_epoch);
+      assume (u_mutant.gen_station[window].version_bits == u_original.gen_station[window].version_bits);
+      assume (u_mutant.gen_station[window].head_sign == u_original.gen_station[window].head_sign);
+      assume (u_mutant.gen_station[window].head_next_sign == u_original.gen_station[window].head_next_sign);
     end
   end
 
-  // Bound the entry against the seeds
-  // The look-ahead proof shows for the original that a valid entry lies no more than 4096 LSB behind the seed and,
-  // beyond the fourth place, no more than T_HALF ahead of it. Seeds come in time order, at most 8000 LSB apart.
-  function automatic logic signed [19:0] offset(input logic [15:0] time_value, input logic [15:0] reference);
-    logic [15:0] difference;
-    difference = time_value - reference;
-    return 20'(signed'(difference));
-  endfunction
-
-  logic               entry_valid;
-  logic signed [19:0] entry_offset;
-  logic signed [19:0] seed_step;
-
-  assign entry_valid = u_original.gen_station[WINDOW].valid_bits[ENTRY];
-  assign entry_offset = offset(u_original.gen_station[WINDOW].data_bits[ENTRY][31:16], u_original.seed_data[31:16]);
-  assign seed_step = offset(seed_head_data[31:16], u_original.seed_data[31:16]);
-
-  always_comb begin
-    if (entry_valid) begin
-      assume (entry_offset >= RETIRE_LIMIT && entry_offset <= 20'(time_half));
-    end
-    if ((u_original.seed_valid || u_original.gen_station[WINDOW].valid_bits != '0) && seed_head_valid) begin
-      assume (seed_step >= 0 && seed_step <= STEP_LIMIT);
-    end
-  end
-
-  // Compare what the entry's flags feed
-  // The mutant changes only the later flag, which reaches state only as the later flag of this entry, or of the next
-  // place when the window shifts, loaded at a seed load.
+  // Load no later flag beyond the look-ahead places in the original
+  // A seed load writes these flags into later_bits and fills the seed register, and the look-ahead proof shows
+  // that the original then holds no later flag beyond place 3.
   logic [1:0] original_loaded;
   logic [1:0] mutant_loaded;
 
@@ -195,8 +143,16 @@ module flag_link_proof #(
                        & u_mutant.gen_station[WINDOW].moved_later[ENTRY+1:ENTRY];
 
   always_comb begin
-    assert (u_mutant.gen_station[WINDOW].gen_entry[ENTRY].flags[2:1]
-            == u_original.gen_station[WINDOW].gen_entry[ENTRY].flags[2:1]);
+    if (u_original.seed_head_pop) begin
+      assume (original_loaded == 2'b00);
+    end
+  end
+
+  // Compare what the entry's flags feed
+  // The mutant changes only the later flag, which reaches state only as the later flag of this entry, or of the next
+  // place when the window shifts, loaded at a seed load.
+  always_comb begin
+    assert (u_mutant.gen_station[WINDOW].next_coincident[ENTRY] == u_original.gen_station[WINDOW].next_coincident[ENTRY]);
     if (u_original.seed_head_pop) begin
       assert (mutant_loaded == original_loaded);
     end

@@ -71,7 +71,7 @@ COUNT_CALL = "    assign later_count = count_bits(later_bits);\n"
 Copy = collections.namedtuple("Copy", "name edits absent")
 
 # Later flag of one window entry with after_seed forced
-# Mutant 19 holds '(|high[6:0]) | low_after' at 0 in entry 15 of window 1 (station 3), and mutant 23 holds '~high[7]' at
+# Mutant 25 holds '(|high[6:0]) | low_after' at 0 in entry 15 of window 1 (station 3), and mutant 29 holds '~high[7]' at
 # 0 in entry 10 of window 0 (station 1). Their bad variants hold the same term at 1. The sign-off netlist has one
 # instance of high_flags for each call, and the mutant sits in one of them. The copies force after_seed in both calls
 # of the entry, so the later flag is low whenever the mutant in either call would lower it.
@@ -102,7 +102,7 @@ MUTANTS = {
         bad=[("assign output_load = (~match_valid | match_ready) & (skid_valid | push);",
               "assign output_load = (~match_valid | ~match_ready) & (skid_valid | push);")],
     ),
-    "13": dict(
+    "14": dict(
         source="rtl/btt_stall_copy.sv",
         module="btt_stall_copy",
         survivor=[("  always_ff @(posedge clk or negedge rst_n) begin\n"
@@ -127,13 +127,13 @@ MUTANTS = {
              (COUNT_CALL, "    assign later_count = (station == 1) ? count_bits_mutant(later_bits)"
                           " : count_bits(later_bits);\n")],
     ),
-    "19": dict(
+    "25": dict(
         source="rtl/btt_window.sv",
         module="btt_window",
         survivor=forced_flags(1, 15, "~high[7] & 1'b0"),
         bad=forced_flags(1, 15, "~high[7] & 1'b1"),
     ),
-    "23": dict(
+    "29": dict(
         source="rtl/btt_window.sv",
         module="btt_window",
         survivor=forced_flags(0, 10, "1'b0 & ((|high[6:0]) | low_after)"),

@@ -18,7 +18,7 @@ elif [ $# -gt 0 ]; then
   exit 2
 fi
 
-mutants="5 13 94 19 23"
+mutants="5 14 25 29 94"
 
 # Stop a run that cannot start
 # A bad run that cannot run must not look like one in which every mutant failed, so it exits with 0.
@@ -87,11 +87,11 @@ EOF
   echo "sat -tempinduct -prove-asserts -set-assumes -maxsteps 2 -timeout $seconds -verify"
 } > "$work/output_load.ys"
 
-# Block outputs while the core is in reset (mutant 13, lemma)
+# Block outputs while the core is in reset (mutant 14, lemma)
 # The SRAMs and the matcher's stall copy are cut, so that the lemma holds for any of their values, mutant or not.
 {
   echo "read_slang $cell $rtl/btt_sync.sv $rtl/btt_reset_sync.sv $here/sram_boxes.sv $rtl/btt_ring.sv" \
-       "$rtl/btt_window.sv $rtl/btt_select.sv $rtl/btt_lane.sv $rtl/btt_match.sv $rtl/btt_stall.sv" \
+       "$rtl/btt_align.sv $rtl/btt_window.sv $rtl/btt_select.sv $rtl/btt_lane.sv $rtl/btt_match.sv $rtl/btt_stall.sv" \
        "$rtl/btt_stall_copy.sv $rtl/btt_cfg.sv $rtl/yildun_btt.sv --top yildun_btt"
   echo "hierarchy -top yildun_btt"
   echo "chformal -remove"
@@ -112,9 +112,9 @@ EOF
        "-prove track0_valid 0 -prove track1_valid 0 -prove cand_head_valid 0 -timeout $seconds -verify"
 } > "$work/reset_outputs.ys"
 
-# Matcher and its stall copy (mutant 13)
+# Matcher and its stall copy (mutant 14)
 {
-  echo "read_slang $cell $rtl/btt_match.sv $rtl/btt_stall_copy.sv $work/btt_stall_copy_mutant13.sv" \
+  echo "read_slang $cell $rtl/btt_match.sv $rtl/btt_stall_copy.sv $work/btt_stall_copy_mutant14.sv" \
        "$here/stall_copy_proof.sv --top stall_copy_proof"
   unit_passes stall_copy_proof
   echo "async2sync"
@@ -124,10 +124,10 @@ EOF
   echo "sat -tempinduct -prove-asserts -set-assumes -maxsteps 2 -timeout $seconds -verify"
 } > "$work/stall_copy.ys"
 
-# Time flags of each window (mutants 94, 19 and 23, lemma)
+# Time flags of each window (mutants 25, 29 and 94, lemma)
 # Each flag set and identity is proven on its own, because the solver is far slower on all of them at once.
 for station in 1 3; do
-  targets="head_agrees[0] head_agrees[1] identities[0] identities[1]"
+  targets="head_agrees[0] head_agrees[1] head_agrees[2]"
   targets="$targets $(for entry in $(seq 0 16); do echo "entry_agrees[$entry]"; done)"
   {
     echo "read_slang $cell $rtl/btt_window.sv $here/time_flag_proof.sv --top time_flag_proof -G STATION=$station"
@@ -140,24 +140,29 @@ for station in 1 3; do
   } > "$work/time_flags$station.ys"
 done
 
-# Look-ahead invariant of each window (mutants 94, 19 and 23)
+# Look-ahead invariant of each window (mutants 25, 29 and 94)
 # The base proves every group of the invariant in the first cycle, which is in reset. Each step proves one group
 # after a cycle in which every group holds, from any state, so the init value of first is dropped there. The time
-# flags of the window are cut, and so is the other window.
+# flags of the window are cut, and so is the other window. Hold clk low in every step, because the gate model
+# latches its enable only then, and a high clk in the first step would let every gated register load or not at
+# random.
 ahead_prologue() {
   local station=$1
   local window=$(( station == 1 ? 0 : 1 ))
   local other=$(( 1 - window ))
-  local flags="w:u_window.gen_station?$window?.gen_entry?*?.flags w:u_window.gen_station?$window?.head_flags"
-  flags="$flags w:u_window.gen_station?$window?.head_next_flags"
+  local flags="w:u_window.gen_station?$window?.gen_entry?*?.exact w:u_window.gen_station?$window?.head_flags"
+  flags="$flags w:u_window.gen_station?$window?.head_next_flags w:u_window.gen_station?$window?.head_far"
   local cut="w:u_window.gen_station?$other?.data_bits w:u_window.gen_station?$other?.valid_bits"
   cut="$cut w:u_window.gen_station?$other?.later_bits w:u_window.gen_station?$other?.coincident_bits"
+  cut="$cut w:u_window.gen_station?$other?.epoch_bits w:u_window.gen_station?$other?.newest_epoch"
+  cut="$cut w:u_window.gen_station?$other?.version_bits"
   cut="$cut w:u_window.gen_station?$other?.seed_col_* w:u_window.gen_station?$other?.seed_row_*"
   local unused="w:u_window.gen_station?$window?.coincident_bits w:u_window.gen_station?$window?.seed_col_*"
-  unused="$unused w:u_window.gen_station?$window?.seed_row_* w:u_window.compare_match? w:u_window.compare_seed"
+  unused="$unused w:u_window.gen_station?$window?.seed_row_* w:u_window.gen_station?$window?.version_bits"
+  unused="$unused w:u_window.compare_match? w:u_window.compare_seed w:u_window.seed_realigned"
   echo "read_slang $cell $rtl/btt_window.sv $here/ahead_count_proof.sv --top ahead_count_proof -G STATION=$station"
   unit_passes ahead_count_proof
-  echo "select -assert-count 19 $flags"
+  echo "select -assert-count 20 $flags"
   echo "cutpoint $flags"
   echo "cutpoint $cut $unused"
   echo "async2sync"
@@ -168,26 +173,31 @@ ahead_prologue() {
 for station in 1 3; do
   {
     ahead_prologue $station
-    echo "sat -seq 1 -set-assumes -prove holds 7'b1111111 -timeout $seconds -verify"
+    echo "sat -seq 1 -set-assumes -set clk 0 -prove holds 7'b1111111 -timeout $seconds -verify"
   } > "$work/ahead${station}_base.ys"
 
-  for group in 0 1 2 3 4 5 6; do
+  for group in 0 1 2 3 6; do
     case $group in
       1) targets=$(for entry in $(seq 0 16); do echo "detail1[$entry]"; done) ;;
       2) targets=$(for entry in $(seq 0 16); do echo "detail2[$entry]"; done) ;;
       3) targets=$(for entry in $(seq 4 16); do echo "detail3[$entry]"; done) ;;
-      4) targets=$(for entry in $(seq 0 15); do echo "detail4[$entry]"; done) ;;
       *) targets="holds[$group]" ;;
     esac
     {
       ahead_prologue $station
       echo "setattr -unset init w:first"
       for target in $targets; do
-        echo "sat -seq 2 -set-assumes -set-at 1 holds 7'b1111111 -prove $target 1 -prove-skip 1" \
+        echo "sat -seq 2 -set-assumes -set clk 0 -set-at 1 holds 7'b1111111 -prove $target 1 -prove-skip 1" \
              "-timeout $seconds -verify"
       done
     } > "$work/ahead${station}_step$group.ys"
   done
+
+  {
+    ahead_prologue $station
+    echo "setattr -unset init w:first"
+    echo "sat -seq 1 -set-assumes -set clk 0 -set holds[3:0] 4'b1111 -prove holds[5:4] 2'b11 -timeout $seconds -verify"
+  } > "$work/ahead${station}_implied.ys"
 done
 
 # Look-ahead flag against the mutant (mutant 94)
@@ -202,7 +212,7 @@ done
   echo "sat -seq 1 -prove-asserts -set-assumes -timeout $seconds -verify"
 } > "$work/window_link.ys"
 
-# Later flag of one entry against the mutant (mutants 19 and 23)
+# Later flag of one entry against the mutant (mutants 25 and 29)
 flag_link() {
   local station=$1
   local entry=$2
@@ -219,8 +229,8 @@ flag_link() {
   } > "$work/flag_link$station.ys"
 }
 
-flag_link 3 15 19
-flag_link 1 10 23
+flag_link 3 15 25
+flag_link 1 10 29
 
 # Run the proofs, four at a time
 # The two longest proofs start first. The lemmas and the look-ahead invariants read no mutant, so the bad run
@@ -228,9 +238,10 @@ flag_link 1 10 23
 proofs="stall_copy output_load reset_outputs time_flags1 time_flags3 window_link flag_link1 flag_link3"
 for station in 1 3; do
   proofs="$proofs ahead${station}_base"
-  for group in 0 1 2 3 4 5 6; do
+  for group in 0 1 2 3 6; do
     proofs="$proofs ahead${station}_step$group"
   done
+  proofs="$proofs ahead${station}_implied"
 done
 if [ "$variant" = bad ]; then
   proofs="stall_copy output_load window_link flag_link1 flag_link3"
@@ -311,20 +322,20 @@ report() {
   fi
 }
 
-ahead1="ahead1_base ahead1_step0 ahead1_step1 ahead1_step2 ahead1_step3 ahead1_step4 ahead1_step5 ahead1_step6"
-ahead3="ahead3_base ahead3_step0 ahead3_step1 ahead3_step2 ahead3_step3 ahead3_step4 ahead3_step5 ahead3_step6"
+ahead1="ahead1_base ahead1_step0 ahead1_step1 ahead1_step2 ahead1_step3 ahead1_step6 ahead1_implied"
+ahead3="ahead3_base ahead3_step0 ahead3_step1 ahead3_step2 ahead3_step3 ahead3_step6 ahead3_implied"
 if [ "$variant" = bad ]; then
   report 5 output_load
-  report 13 stall_copy
+  report 14 stall_copy
   report 94 window_link
-  report 19 flag_link3
-  report 23 flag_link1
+  report 25 flag_link3
+  report 29 flag_link1
 else
   report 5 output_load
-  report 13 reset_outputs stall_copy
+  report 14 reset_outputs stall_copy
   report 94 time_flags3 window_link $ahead3
-  report 19 time_flags3 flag_link3 $ahead3
-  report 23 time_flags1 flag_link1 $ahead1
+  report 25 time_flags3 flag_link3 $ahead3
+  report 29 time_flags1 flag_link1 $ahead1
 fi
 
 count=$(echo $mutants | wc -w)

@@ -1,35 +1,40 @@
-// Time flags of one window against offsets
+// Time flags of one window against whole distances
 
 module time_flag_proof #(
   parameter int STATION = 3
 ) (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        test_en,
-  input  logic        hold,
-  input  logic        flush_active,
-  input  logic        flush_clear,
-  input  logic [7:0]  time_half,
-  input  logic [7:0]  col_half,
-  input  logic [7:0]  row_half,
-  input  logic        seed_head_valid,
-  input  logic [31:0] seed_head_data,
-  input  logic        seed_empty,
-  input  logic [15:0] seed_newest_time,
-  input  logic        outer1_head_valid,
-  input  logic [31:0] outer1_head_data,
-  input  logic        outer1_empty,
-  input  logic [15:0] outer1_newest_time,
-  input  logic        outer3_head_valid,
-  input  logic [31:0] outer3_head_data,
-  input  logic        outer3_empty,
-  input  logic [15:0] outer3_newest_time
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             test_en,
+  input  logic             hold,
+  input  logic             flush_active,
+  input  logic             flush_clear,
+  input  logic [7:0]       time_half,
+  input  logic [7:0]       col_half,
+  input  logic [7:0]       row_half,
+  input  logic             seed_head_valid,
+  input  logic [31:0]      seed_head_data,
+  input  logic [15:0]      seed_head_epoch,
+  input  logic [1:0]       seed_head_realigned,
+  input  logic             outer1_head_valid,
+  input  logic [31:0]      outer1_head_data,
+  input  logic             outer1_empty,
+  input  logic [15:0]      outer1_head_epoch,
+  input  logic             outer1_head_realigned,
+  input  logic             outer3_head_valid,
+  input  logic [31:0]      outer3_head_data,
+  input  logic             outer3_empty,
+  input  logic [15:0]      outer3_head_epoch,
+  input  logic             outer3_head_realigned,
+  input  logic [1:0][15:0] offset_old,
+  input  logic [1:0][15:0] offset_new,
+  input  logic [1:0]       offset_raised,
+  input  logic [1:0]       realign,
+  input  logic             offset_loaded
 );
 
   localparam int ENTRIES = 17;
-  localparam int AHEAD_LIMIT = 4 * 8000;
-  localparam int STEP_LIMIT = 8000;
-  localparam int RETIRE_LIMIT = -4096;
+  localparam int WRAP_LIMIT = 16384;
 
   // Station 1 is window 0 of btt_window, station 3 is window 1
   localparam int WINDOW = STATION == 1 ? 0 : 1;
@@ -51,103 +56,93 @@ module time_flag_proof #(
   logic                     seed_compared;
   logic                     busy;
 
-  btt_window u_window (
-    .clk               (clk),
-    .rst_n             (rst_n),
-    .test_en           (test_en),
-    .hold              (hold),
-    .flush_active      (flush_active),
-    .flush_clear       (flush_clear),
-    .time_half         (time_half),
-    .col_half          (col_half),
-    .row_half          (row_half),
-    .seed_head_valid   (seed_head_valid),
-    .seed_head_data    (seed_head_data),
-    .seed_head_pop     (seed_head_pop),
-    .seed_empty        (seed_empty),
-    .seed_newest_time  (seed_newest_time),
-    .outer1_head_valid (outer1_head_valid),
-    .outer1_head_data  (outer1_head_data),
-    .outer1_head_pop   (outer1_head_pop),
-    .outer1_empty      (outer1_empty),
-    .outer1_newest_time (outer1_newest_time),
-    .outer3_head_valid (outer3_head_valid),
-    .outer3_head_data  (outer3_head_data),
-    .outer3_head_pop   (outer3_head_pop),
-    .outer3_empty      (outer3_empty),
-    .outer3_newest_time (outer3_newest_time),
-    .window1_data      (window1_data),
-    .window3_data      (window3_data),
-    .compare_valid     (compare_valid),
-    .compare_seed      (compare_seed),
-    .compare_match1    (compare_match1),
-    .compare_match3    (compare_match3),
-    .compare_over2     (compare_over2),
-    .seed_compared     (seed_compared),
-    .busy              (busy)
-  );
+  btt_window u_window (.*);
 
-  // Compare the flags with the signed offset of each hit
-  function automatic logic [2:0] offset_flags(input logic [15:0] time_value, input logic [15:0] reference,
-                                              input logic [7:0] half);
-    logic [15:0]        difference;
-    logic signed [19:0] offset;
-    logic signed [19:0] limit;
-    difference = time_value - reference;
-    offset = 20'(signed'(difference));
-    limit = 20'(half);
-    return {offset < -20'sd4096, offset >= -limit && offset <= limit, offset > limit};
+  // Whole distances, as the look-ahead proof forms them
+  function automatic logic signed [35:0] whole(input logic [15:0] wraps, input logic [1:0] lag_wraps,
+                                               input logic [15:0] time_value, input logic [15:0] reference);
+    logic signed [35:0] wide_wraps;
+    wide_wraps = 36'(signed'(wraps)) - 36'(lag_wraps);
+    return (wide_wraps <<< 16) + 36'(time_value) - 36'(reference);
+  endfunction
+
+  function automatic logic near(input logic [15:0] wraps);
+    return signed'(wraps) >= -16'(WRAP_LIMIT) && signed'(wraps) <= 16'(WRAP_LIMIT);
+  endfunction
+
+  function automatic logic [1:0] distance_flags(input logic signed [35:0] difference, input logic [7:0] half);
+    logic signed [35:0] limit;
+    limit = 36'(half);
+    return {difference >= -limit && difference <= limit, difference > limit};
   endfunction
 
   logic [15:0] seed_time;
-  logic [15:0] next_seed_time;
+  logic [15:0] next_time;
   logic [15:0] head_time;
+  logic [15:0] head_epoch;
+  logic [15:0] newest_epoch;
+  logic [15:0] offset;
+  logic        one_offset;
   logic        bounds_set;
+  logic [15:0] next_wraps;
+  logic [15:0] head_wraps;
+  logic [15:0] head_next_wraps;
 
   assign seed_time = u_window.seed_data[31:16];
-  assign next_seed_time = seed_head_data[31:16];
+  assign next_time = seed_head_data[31:16];
   assign head_time = STATION == 1 ? outer1_head_data[31:16] : outer3_head_data[31:16];
+  assign head_epoch = STATION == 1 ? outer1_head_epoch : outer3_head_epoch;
+  assign newest_epoch = u_window.gen_station[WINDOW].newest_epoch;
+  assign offset = offset_new[WINDOW];
+  assign one_offset = offset_old[WINDOW] == offset_new[WINDOW];
   assign bounds_set = u_window.seed_after_bound == {1'b0, seed_time[7:0]} + {1'b0, time_half} + 9'd1
                     && u_window.seed_before_bound == {1'b0, seed_time[7:0]} + 9'd256 - {1'b0, time_half};
+  assign next_wraps = newest_epoch + offset - seed_head_epoch;
+  assign head_wraps = head_epoch + offset - u_window.seed_epoch;
+  assign head_next_wraps = head_epoch + offset - seed_head_epoch;
+
+  // Take the registered signs as the wrap counts give them
+  // The head's classes read the sign of its wrap count from the cycle before, and the look-ahead proof shows that
+  // this sign still holds wherever the head's flags are used. Near zero the class needs no sign.
+  function automatic logic sign_kept(input logic sign, input logic [15:0] wraps);
+    return sign == wraps[15] || wraps == 16'hFFFF || wraps == 16'h0000 || wraps == 16'h0001;
+  endfunction
+
+  logic head_signs_kept;
+  logic head_next_signs_kept;
+
+  assign head_signs_kept = sign_kept(u_window.gen_station[WINDOW].head_sign[0], head_wraps)
+                        && sign_kept(u_window.gen_station[WINDOW].head_sign[1], head_wraps);
+  assign head_next_signs_kept = sign_kept(u_window.gen_station[WINDOW].head_next_sign[0], head_next_wraps)
+                             && sign_kept(u_window.gen_station[WINDOW].head_next_sign[1], head_next_wraps);
 
   // Check the flags one set at a time
-  // run.sh proves each bit of head_agrees and entry_agrees on its own, because the solver takes minutes on all of
-  // them at once and about a second on each.
-  (* keep *) logic [1:0]         head_agrees;
+  // run.sh proves each bit of head_agrees and entry_agrees on its own, because the solver is far slower on all of
+  // them at once. Every state and input is free, except that the station has one offset, the wrap differences
+  // are near and the head's registered signs are kept.
+  (* keep *) logic [2:0]         head_agrees;
   (* keep *) logic [ENTRIES-1:0] entry_agrees;
 
   always_comb begin
-    head_agrees[0] = u_window.gen_station[WINDOW].head_next_flags == offset_flags(head_time, next_seed_time, time_half);
-    head_agrees[1] = !bounds_set
-                  || u_window.gen_station[WINDOW].head_flags == offset_flags(head_time, seed_time, time_half);
+    head_agrees[0] = !one_offset || !near(head_next_wraps) || !head_next_signs_kept
+                  || u_window.gen_station[WINDOW].head_next_flags[1:0]
+                     == distance_flags(whole(head_next_wraps, 2'd0, head_time, next_time), time_half);
+    head_agrees[1] = !one_offset || !near(head_wraps) || !head_signs_kept || !bounds_set
+                  || u_window.gen_station[WINDOW].head_flags[1:0]
+                     == distance_flags(whole(head_wraps, 2'd0, head_time, seed_time), time_half);
+    head_agrees[2] = !one_offset || !near(head_wraps) || !head_signs_kept
+                  || u_window.gen_station[WINDOW].head_far[0]
+                     == (whole(head_wraps, 2'd0, head_time, seed_time) >= 36'sd32768);
   end
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
-    assign entry_agrees[i] = u_window.gen_station[WINDOW].gen_entry[i].flags
-                          == offset_flags(u_window.gen_station[WINDOW].data_bits[i][31:16], next_seed_time, time_half);
-  end
+    logic [1:0] lag;
 
-  // Check the modular identities that the look-ahead proof assumes
-  // The times are free here, so each identity holds for any three 16-bit times.
-  function automatic logic signed [19:0] offset(input logic [15:0] time_value, input logic [15:0] reference);
-    logic [15:0] difference;
-    difference = time_value - reference;
-    return 20'(signed'(difference));
-  endfunction
-
-  function automatic logic in_range(input logic signed [19:0] value);
-    return value >= -20'sd32768 && value <= 20'sd32767;
-  endfunction
-
-  logic signed [19:0]    difference_sum;
-  logic signed [19:0]    step_sum;
-  (* keep *) logic [1:0] identities;
-
-  always_comb begin
-    difference_sum = offset(head_time, seed_time) - offset(next_seed_time, seed_time);
-    step_sum = offset(next_seed_time, seed_time) + offset(head_time, next_seed_time);
-    identities[0] = !in_range(difference_sum) || offset(head_time, next_seed_time) == difference_sum;
-    identities[1] = !in_range(step_sum) || offset(head_time, seed_time) == step_sum;
+    assign lag = newest_epoch[1:0] - u_window.gen_station[WINDOW].epoch_bits[i];
+    assign entry_agrees[i] = !one_offset || !near(next_wraps)
+                          || u_window.gen_station[WINDOW].gen_entry[i].exact[1:0]
+                             == distance_flags(whole(next_wraps, lag, u_window.gen_station[WINDOW].data_bits[i][31:16],
+                                                     next_time), time_half);
   end
 
 endmodule
