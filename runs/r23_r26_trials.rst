@@ -1,7 +1,7 @@
-r23 to r25: trial implementations of the release 2.0 RTL
+r23 to r26: trial implementations of the release 2.0 RTL
 ==========================================================
 
-Runs r23, r24 and r25 took intermediate versions of the release 2.0 RTL through the
+Runs r23 to r26 took intermediate versions of the release 2.0 RTL through the
 release 1.0 flow, on clean clones with empty builds, to judge the new logic at
 placement and global route before the release run. Both were stopped once
 they had shown what they were run for. Neither was signed off.
@@ -39,6 +39,11 @@ they had shown what they were run for. Neither was signed off.
      - +0.019 ns
      - -0.044 ns
      - -0.740 ns, TNS -61.6 ns
+   * - r26, 5e4c250
+     - 59.99%
+     - +0.026 ns
+     - +0.029 ns
+     - -1.039 ns, TNS -67.7 ns
 
 What they showed, each answered in the RTL or the flow of the next run:
 
@@ -71,8 +76,15 @@ What they showed, each answered in the RTL or the flow of the next run:
   ring 1's head wrap count through the seed completion and ring 2's pop into
   the enable of ring 2's wrap-count gate (-0.740 ns) and the alignment pair's
   offset decrement and compare into the window's realignment gate
-  (-0.566 ns). Commit 5e4c250, the release commit, opens the rings' wrap-count
-  gates with the read side and registers the pair's finished offset. The
+  (-0.566 ns). Commit 5e4c250 opens the rings' wrap-count gates with the read
+  side and registers the pair's finished offset.
+* At r26's global route the pair's finished offset before its register missed
+  by 1.028 ns (the alignment unit's registered ring writes through the wrap
+  count, the pair's difference and its wrap), and ring 2's wrap count through
+  its compare and increment by 0.581 ns. The release commit bc43661 forms the
+  offset over two registers. A variant of the ring's count that kept the count
+  plus one beside it failed the bench's ``workload`` run and was not kept; the
+  ring path was left to the repair rounds. The
   candidate ring's head into the matcher's arrival register (-0.643 ns) and the
   selector into lane 1 (-0.537 ns), both release 1.0 logic, were left to the
   repair rounds.

@@ -7,7 +7,7 @@ around each station-2 hit, fits them in two lanes with coefficient tables, and
 matches the accepted tracks in time against downstream candidates. The chip
 carries four instances.
 
-![Routed layout of release 2.0](runs/r26_final.png)
+![Routed layout of release 2.0](runs/r27_final.png)
 
 Release 2.0 compares every outer hit with a seed by its whole distance: each
 station counts the wraps of its 16-bit times, an offset places stations 1 and
@@ -21,10 +21,10 @@ again with the release 1.0 flow at release 1.1's pins and outline, which
 sign-off's `[frozen]` check holds against `signoff/yildun_btt_start.def`
 (written from the release 1.1 database of run r21 by
 `scripts/write_start_def.tcl`). Release 2.0 was built and signed off in run
-r26 (`runs/r26_release_2_0.rst`), one `make signoff` on a clean clone of its
+r27 (`runs/r27_release_2_0.rst`), one `make signoff` on a clean clone of its
 release commit with an empty build.
 
-## Release 2.0 (r26, commit 5e4c250)
+## Release 2.0 (r27, commit bc43661)
 
 @@R25_TABLE@@
 
@@ -147,7 +147,7 @@ chain. CI (`.ci/run`) calls it.
 
 Build results go to `build/`. Each flow stage is redone when the content of
 its inputs changes. The whole `make signoff` takes about 150 minutes on 4
-threads (8 for routing and repair), as run r26 did.
+threads (8 for routing and repair), as run r27 did.
 
 ## Own checks
 
@@ -182,65 +182,48 @@ checked against the model with the run's transfer cycles).
 
 ## Status
 
-Release 1.0 was signed off on r15 and again on r17, r18, r19, r21 and r22.
-Release 1.1 was signed off on r18 and r19, and in its present form on r21 and
-r22. `signoff/pending` holds only the four failing limit probes below, under
-keys that no sign-off check uses, and there is no `tool:` row.
+Release 2.0 was built in run r27 from a clean clone of its release commit
+bc43661 with an empty build (`runs/r27_release_2_0.rst`). @@STATUS_VERDICT@@
+Releases 1.0 and 1.1 stay as signed off in runs r15 to r22, buildable from
+their commits (Earlier releases). `signoff/pending` holds one row, the mutant
+draw below, and there is no `tool:` row.
 
-Listed misses (failing tests kept in the project, one row each in `signoff/pending`):
+Listed misses (failing checks kept in the project):
 
-- `make limits` fails three of its six probes on both releases, each a
-  fault of the block on inputs whose expected triplets the operating
-  conditions fix (design review E-2, `tests/limits/README.rst`, run r20). A
-  hit more than 2<sup>15</sup> LSB after the first of five close seeds under a
-  long output stall enters the window behind them and is retired at the next
-  seed load. The retire of the spill start also removes station-1 hits ahead
-  of the last seed while station 2 pauses. The first seed more than
-  2<sup>15</sup> LSB after the first outer hits leaves the oldest outer hit in
-  the window as a later entry, and the next 16 seeds form no triplet. No fix
-  is made.
-- `limit_unrelated_far` fails on both releases and on any block with these
-  ports: it is the same stimulus as `limit_unrelated_near`, with the outer hits
-  meant 65536 LSB later, where the operating conditions relate nothing (design
-  review E-3). The specification does not yet say how such stations pair. The
-  sign-off bench does not run the probes, and CI does not run `make limits`.
-
-Waived, with its reason:
-
-- Starting utilization. The outline was fixed at the RTL freeze from a netlist
-  that started at 53.4% of the core. The compare rewrite of release 1.0 added
-  5,491 synthesized cells, and the netlist now starts at 54.98%. The outline
-  stays fixed, so `make utilization` and `make check-floorplan` print the
-  figure as a waived miss up to 55.0% (`floorplan_utilization_waived` in the
-  flow settings) and fail above it. The final release 1.1 design uses 62.44%
-  of the core and routes without DRC violations.
+- The mutant draw: the bench catches 22 of the 30 drawn mutants against 26
+  (`signoff/pending`). Survivors 5, 14, 25 and 29 are release 1.0's and change
+  no defined output (`tests/mutants`). Survivors 17, 18, 24 and 30 act only
+  across a realignment of an outer station, which no bench case reaches yet.
+  The control draw passes (18 of 20).
+- Starting utilization. The outline and pins are release 1.1's, which the chip
+  holds, and the netlist starts at @@UTIL@@ of the fixed core, above the waived
+  bound of 55.0% (`floorplan_utilization_waived`). `make utilization` and
+  `make check-floorplan` fail on it; CI's `check-floorplan-listed` accepts the
+  floorplan check's failure only when that is its one failing item. The alignment
+  unit, the rings' wrap and realignment counts and the exact window flags add
+  about 5% of the core. The bound is not moved; area recovery is a later job.
 
 Weaknesses:
 
-- The spill-start rules decide from arrival, and a fix of E-2 needs each
-  ring to count its station's time beyond 16 bits. How those counts are
-  aligned between stations depends on the open point E-3.
-- The mutant proofs of 94, 19 and 23 rest on a weaker bound than in release
-  1.0, which the operating conditions imply except in the three sequences that
-  `tests/mutants/README.rst` (in the patched copy) lists under *Limits*, so
-  the proofs still rest on an assumption that the conditions do not imply.
-- The reference model applies the retire rule only to hits given to it in a
-  call without seeds, while the RTL retires whenever no seed is in the block.
-  The cases are written so that the two agree. Where the rule changes a
-  result within the operating conditions (design review E-2), the two can
-  differ, as in `limit_retire_gap`.
-- The placed cell count, 41,719 in release 1.1, is a third above the 31,000
-  that the requirements expect; registers added by the timing fixes before the
-  freeze and the compare rewrite after it account for the difference.
-- Setup holds by 31 ps at the slow corner in release 1.1, and by 25 ps
-  in release 1.0, on paths into the window and the selector.
-- Release 1.0's own repair rounds (`flow/eco.tcl`) extract in the session that
-  saves the block, which drops the router's patches, so each round moves the
-  wires of some 13,000 nets (`runs/r18_release_1_1.rst`). The release 1.0 flow
-  scripts stay as released, so this was not changed there.
-- Each detailed route on the released database finds some 270 to 440 spacing
-  violations of clock nets against their non-default rule, where the release
-  1.0 rounds lost the taper marks, and moves some 200 to 300 nets aside. Of
-  the 572 rerouted nets of release 1.1 in r21, 301 were moved aside by the router.
+- The decision on E-3 promises the true-time result only where the conditions
+  relate station 2 and an outer station no later than the earlier of the
+  transfers of a seed and a hit, and not, as first decided, the later: the
+  review found pairs that no block with these ports can form under the later
+  transfer's offset (V-2, `limit_realign_late`, `limit_realign_pushed_out`).
+  Stations related only through the other outer station are placed by their
+  own first pair (V-1, `limit_chain`).
+- A candidate more than 2<sup>15</sup> LSB behind every stored track, with no
+  older track live, retires them all (V-3, `limit_store_ahead`), and a quiet
+  outer station holds the other station ports back once ring 2 fills (V-4,
+  `limit_quiet_outer`). Both are stated limits of the specification.
+- The window proofs of `tests/mutants` assume that the station is not
+  realigned in the spill, which the operating conditions do not imply
+  (`tests/mutants/README.rst`, *Limits*). The proofs were merged after the
+  release commit and change only `tests/mutants`.
+- The distances are exact while a compared seed and hit lie within 2<sup>15</sup>
+  wraps after the offset; the counts roll over beyond that.
+- The placed cell count (@@CELLS@@) is well above the 31,000 that the
+  requirements expect (*Yildun-BTT specification*, *Size*).
+@@TIMING_WEAKNESS@@
 - The equivalence of release 1.0's rewritten compare with the old one was
   proved once with a Yosys SAT miter and is not repeated in CI.
