@@ -182,6 +182,7 @@ if {[remove_buffer_chains]} {
 unset_case_analysis $test_controls
 repair_timing -hold -hold_margin $cts_hold_margin -verbose
 set_case_analysis 0 $test_controls
+split_scan_holds
 
 # Legalize the repair
 detailed_placement

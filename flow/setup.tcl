@@ -253,3 +253,43 @@ proc upsize_violators {scene rounds} {
     if {!$sized} break
   }
 }
+
+# Take functional loads off the hold cells of scan links
+# Hold repair fixes a scan link, a flop's output to the next flop's scan input,
+# with a delay cell at the driver, which then delays the flop's functional loads
+# too (r27: 0.65 ns on the seed completion). Those loads move back to the delay
+# cell's input; a later hold repair fixes any of them that needs it.
+proc split_scan_holds {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match hold* [$inst getName]]} continue
+    set in_net NULL
+    set out_net NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set in_net [$iterm getNet]
+      } elseif {[$iterm isOutputSignal]} {
+        set out_net [$iterm getNet]
+      }
+    }
+    if {$in_net eq "NULL" || $out_net eq "NULL"} continue
+    set scan 0
+    set others {}
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {[[$iterm getMTerm] getName] eq "SCD" || [string match hold* [[$iterm getInst] getName]]} {
+        incr scan
+      } else {
+        lappend others $iterm
+      }
+    }
+    if {$scan == 0 || [llength $others] == 0} continue
+    foreach iterm $others {
+      $iterm disconnect
+      $iterm connect $in_net
+      incr moved
+    }
+  }
+  puts "scan holds: $moved functional loads moved ahead of their hold cells"
+}
