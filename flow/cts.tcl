@@ -180,9 +180,8 @@ if {[remove_buffer_chains]} {
 # Repair hold with the test controls free
 # Shift paths from each flop to the next one's scan input then get repaired too.
 unset_case_analysis $test_controls
-repair_timing -hold -hold_margin $cts_hold_margin -verbose
+repair_hold_apart $cts_hold_margin
 set_case_analysis 0 $test_controls
-split_scan_holds
 
 # Legalize the repair
 detailed_placement

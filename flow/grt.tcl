@@ -53,8 +53,7 @@ report_corners
 global_route -start_incremental
 repair_design
 unset_case_analysis $test_controls
-repair_timing -hold -hold_margin $cts_hold_margin -verbose
-split_scan_holds
+repair_hold_apart $cts_hold_margin
 set_case_analysis 0 $test_controls
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/6_2_congestion_repair.rpt

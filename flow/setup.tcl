@@ -258,7 +258,7 @@ proc upsize_violators {scene rounds} {
 # Hold repair fixes a scan link, a flop's output to the next flop's scan input,
 # with a delay cell at the driver, which then delays the flop's functional loads
 # too (r27: 0.65 ns on the seed completion). Those loads move back to the delay
-# cell's input; a later hold repair fixes any of them that needs it.
+# cell's input; repair_hold_apart then repairs any of them that needs the delay.
 proc split_scan_holds {} {
   set block [ord::get_db_block]
   set moved 0
@@ -292,4 +292,21 @@ proc split_scan_holds {} {
     }
   }
   puts "scan holds: $moved functional loads moved ahead of their hold cells"
+  return $moved
+}
+
+# Repair hold, keeping functional loads off the scan links' delay cells
+# A load that split_scan_holds moves may need a delay of its own: in r28 the
+# move left ring 3's SRAM address 0.125 ns short of hold at global route. Hold
+# is repaired again after each split, which gives such a load a delay cell that
+# drives no scan input. The repair comes last, so no load is left short.
+proc repair_hold_apart {margin} {
+  repair_timing -hold -hold_margin $margin -verbose
+  for {set round 1} {$round <= 3} {incr round} {
+    if {![split_scan_holds]} {
+      return
+    }
+    repair_timing -hold -hold_margin $margin -verbose
+  }
+  puts "scan holds: loads moved in each of 3 rounds, the last repair's delay cells kept as they are"
 }
