@@ -18,7 +18,7 @@ elif [ $# -gt 0 ]; then
   exit 2
 fi
 
-mutants="5 14 25 29 94"
+mutants="5 14 94 25 29"
 
 # Stop a run that cannot start
 # A bad run that cannot run must not look like one in which every mutant failed, so it exits with 0.
@@ -124,7 +124,7 @@ EOF
   echo "sat -tempinduct -prove-asserts -set-assumes -maxsteps 2 -timeout $seconds -verify"
 } > "$work/stall_copy.ys"
 
-# Time flags of each window (mutants 25, 29 and 94, lemma)
+# Time flags of each window (mutants 94, 25 and 29, lemma)
 # Each flag set and identity is proven on its own, because the solver is far slower on all of them at once.
 for station in 1 3; do
   targets="head_agrees[0] head_agrees[1] head_agrees[2]"
@@ -140,12 +140,10 @@ for station in 1 3; do
   } > "$work/time_flags$station.ys"
 done
 
-# Look-ahead invariant of each window (mutants 25, 29 and 94)
+# Look-ahead invariant of each window (mutants 94, 25 and 29)
 # The base proves every group of the invariant in the first cycle, which is in reset. Each step proves one group
 # after a cycle in which every group holds, from any state, so the init value of first is dropped there. The time
-# flags of the window are cut, and so is the other window. Hold clk low in every step, because the gate model
-# latches its enable only then, and a high clk in the first step would let every gated register load or not at
-# random.
+# flags of the window are cut, and so is the other window.
 ahead_prologue() {
   local station=$1
   local window=$(( station == 1 ? 0 : 1 ))
@@ -158,8 +156,7 @@ ahead_prologue() {
   cut="$cut w:u_window.gen_station?$other?.version_bits"
   cut="$cut w:u_window.gen_station?$other?.seed_col_* w:u_window.gen_station?$other?.seed_row_*"
   local unused="w:u_window.gen_station?$window?.coincident_bits w:u_window.gen_station?$window?.seed_col_*"
-  unused="$unused w:u_window.gen_station?$window?.seed_row_* w:u_window.gen_station?$window?.version_bits"
-  unused="$unused w:u_window.compare_match? w:u_window.compare_seed w:u_window.seed_realigned"
+  unused="$unused w:u_window.gen_station?$window?.seed_row_* w:u_window.compare_match? w:u_window.compare_seed"
   echo "read_slang $cell $rtl/btt_window.sv $here/ahead_count_proof.sv --top ahead_count_proof -G STATION=$station"
   unit_passes ahead_count_proof
   echo "select -assert-count 20 $flags"
@@ -173,21 +170,22 @@ ahead_prologue() {
 for station in 1 3; do
   {
     ahead_prologue $station
-    echo "sat -seq 1 -set-assumes -set clk 0 -prove holds 7'b1111111 -timeout $seconds -verify"
+    echo "sat -seq 1 -set-assumes -set clk 0 -prove holds 8'b11111111 -timeout $seconds -verify"
   } > "$work/ahead${station}_base.ys"
 
-  for group in 0 1 2 3 6; do
+  for group in 0 1 2 3 4 5; do
     case $group in
       1) targets=$(for entry in $(seq 0 16); do echo "detail1[$entry]"; done) ;;
       2) targets=$(for entry in $(seq 0 16); do echo "detail2[$entry]"; done) ;;
       3) targets=$(for entry in $(seq 4 16); do echo "detail3[$entry]"; done) ;;
+      4) targets=$(for entry in $(seq 0 16); do echo "detail4[$entry]"; done) ;;
       *) targets="holds[$group]" ;;
     esac
     {
       ahead_prologue $station
       echo "setattr -unset init w:first"
       for target in $targets; do
-        echo "sat -seq 2 -set-assumes -set clk 0 -set-at 1 holds 7'b1111111 -prove $target 1 -prove-skip 1" \
+        echo "sat -seq 2 -set-assumes -set clk 0 -set-at 1 holds 8'b11111111 -prove $target 1 -prove-skip 1" \
              "-timeout $seconds -verify"
       done
     } > "$work/ahead${station}_step$group.ys"
@@ -196,7 +194,7 @@ for station in 1 3; do
   {
     ahead_prologue $station
     echo "setattr -unset init w:first"
-    echo "sat -seq 1 -set-assumes -set clk 0 -set holds[3:0] 4'b1111 -prove holds[5:4] 2'b11 -timeout $seconds -verify"
+    echo "sat -seq 1 -set-assumes -set clk 0 -set holds[5:0] 6'b111111 -prove holds[7:6] 2'b11 -timeout $seconds -verify"
   } > "$work/ahead${station}_implied.ys"
 done
 
@@ -233,14 +231,12 @@ flag_link 3 15 25
 flag_link 1 10 29
 
 # Run the proofs, four at a time
-# The two longest proofs start first. The lemmas and the look-ahead invariants read no mutant, so the bad run
-# leaves them out.
-proofs="stall_copy output_load reset_outputs time_flags1 time_flags3 window_link flag_link1 flag_link3"
+# The look-ahead steps of groups 2 to 4 and the two matcher miters take longest, so they start first. The lemmas
+# and the look-ahead invariants read no mutant, so the bad run leaves them out.
+proofs="ahead1_step2 ahead3_step2 ahead1_step4 ahead3_step4 ahead1_step3 ahead3_step3 stall_copy output_load"
+proofs="$proofs reset_outputs time_flags1 time_flags3 window_link flag_link1 flag_link3"
 for station in 1 3; do
-  proofs="$proofs ahead${station}_base"
-  for group in 0 1 2 3 6; do
-    proofs="$proofs ahead${station}_step$group"
-  done
+  proofs="$proofs ahead${station}_base ahead${station}_step0 ahead${station}_step1 ahead${station}_step5"
   proofs="$proofs ahead${station}_implied"
 done
 if [ "$variant" = bad ]; then
@@ -322,8 +318,8 @@ report() {
   fi
 }
 
-ahead1="ahead1_base ahead1_step0 ahead1_step1 ahead1_step2 ahead1_step3 ahead1_step6 ahead1_implied"
-ahead3="ahead3_base ahead3_step0 ahead3_step1 ahead3_step2 ahead3_step3 ahead3_step6 ahead3_implied"
+ahead1="ahead1_base ahead1_step0 ahead1_step1 ahead1_step2 ahead1_step3 ahead1_step4 ahead1_step5 ahead1_implied"
+ahead3="ahead3_base ahead3_step0 ahead3_step1 ahead3_step2 ahead3_step3 ahead3_step4 ahead3_step5 ahead3_implied"
 if [ "$variant" = bad ]; then
   report 5 output_load
   report 14 stall_copy

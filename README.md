@@ -7,7 +7,7 @@ around each station-2 hit, fits them in two lanes with coefficient tables, and
 matches the accepted tracks in time against downstream candidates. The chip
 carries four instances.
 
-![Routed layout of release 2.0](runs/r27_final.png)
+![Routed layout of release 2.0](runs/r28_final.png)
 
 Release 2.0 compares every outer hit with a seed by its whole distance: each
 station counts the wraps of its 16-bit times, an offset places stations 1 and
@@ -21,12 +21,36 @@ again with the release 1.0 flow at release 1.1's pins and outline, which
 sign-off's `[frozen]` check holds against `signoff/yildun_btt_start.def`
 (written from the release 1.1 database of run r21 by
 `scripts/write_start_def.tcl`). Release 2.0 was built and signed off in run
-r27 (`runs/r27_release_2_0.rst`), one `make signoff` on a clean clone of its
+r28 (`runs/r28_release_2_0.rst`), one `make signoff` on a clean clone of its
 release commit with an empty build.
 
-## Release 2.0 (r27, commit bc43661)
+## Release 2.0 (r28, commit fc40e42)
 
-@@R25_TABLE@@
+Release 2.0 was built in run r28 (`runs/r28_release_2_0.rst`), one `make
+signoff` on a clean clone of the release commit fc40e42 with an empty build.
+
+| target | limit | measured (r28) | source |
+| --- | --- | --- | --- |
+| throughput (`bench_hit_rate`) | 1.0 hit per station per cycle | 1.0 | sign-off `bench`, run `workload` |
+| seed to track (`bench_seed_to_track_cycles`) | at most 10 cycles | 8 | sign-off `bench`, run `workload` |
+| spill start, realignment, stations a wrap apart | as *Time alignment* gives | pass (the `wrap` run's spills) | sign-off `bench`, `gatesim` |
+| the limit probes | every probe passes | pass, 11 of 11 | `make limits`, in CI |
+| setup, slow corner, `func` | WNS at least 0 | @@SETUP@@ | sign-off `slack` |
+| setup, slow corner, `shift` at 40 ns | WNS at least 0 | @@SHIFT@@ | sign-off `slack` |
+| hold, fast corner, both modes | at least 0 | @@HOLD@@ | sign-off `slack` |
+| clock insertion delay, slow corner | at most 2.7 ns | @@INSERTION@@ | `make clock-report` |
+| port skew, clock-pin slew, electrical | as release 1.0 | @@CLOCKS@@ | sign-off `clocks`, `electrical` |
+| static IR drop | at most 3% per rail | @@IR@@ | sign-off `ir` |
+| idle standard-cell power | at most 15% of the workload's | @@IDLE@@ | `make idle-power` |
+| DRC, LVS, antennas | none | @@DECKS@@ | sign-off `drc`, `lvs`, `antenna` |
+| equivalence, netlist against RTL, gate-level bench | pass | @@EQUIV@@ | sign-off `equiv`, `rtl`, `gatesim` |
+| pins, pin order, outline of release 1.1 | unchanged | @@FROZEN@@ | sign-off `frozen` |
+| starting utilization | 53.0% +- 1.0 of the fixed core, waived to 55.0% | **miss**: 60.22% | `make utilization`, `make check-floorplan` |
+| cells | about 31,000 placed | @@CELLS@@ | sign-off figures |
+| coverage | 90% lines and branches | pass | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 control | **miss**: 22 of 30 (listed); control 18 of 20 | sign-off `mutants`, `make mutant-proofs` |
+| hand-off views, scan shift, feed points | read back, every chain | @@OWN@@ | `make views-check`, `make scan-check-final`, `make power-sources-check` |
+
 
 ## Release 1.1 (r21 and r22, commit db69f14)
 
@@ -147,7 +171,7 @@ chain. CI (`.ci/run`) calls it.
 
 Build results go to `build/`. Each flow stage is redone when the content of
 its inputs changes. The whole `make signoff` takes about 150 minutes on 4
-threads (8 for routing and repair), as run r27 did.
+threads (8 for routing and repair), as run r28 did.
 
 ## Own checks
 
@@ -182,8 +206,8 @@ checked against the model with the run's transfer cycles).
 
 ## Status
 
-Release 2.0 was built in run r27 from a clean clone of its release commit
-bc43661 with an empty build (`runs/r27_release_2_0.rst`). @@STATUS_VERDICT@@
+Release 2.0 was built in run r28 from a clean clone of its release commit
+fc40e42 with an empty build (`runs/r28_release_2_0.rst`). @@STATUS_VERDICT@@
 Releases 1.0 and 1.1 stay as signed off in runs r15 to r22, buildable from
 their commits (Earlier releases). `signoff/pending` holds one row, the mutant
 draw below, and there is no `tool:` row.
@@ -216,10 +240,12 @@ Weaknesses:
   older track live, retires them all (V-3, `limit_store_ahead`), and a quiet
   outer station holds the other station ports back once ring 2 fills (V-4,
   `limit_quiet_outer`). Both are stated limits of the specification.
-- The window proofs of `tests/mutants` assume that the station is not
-  realigned in the spill, which the operating conditions do not imply
-  (`tests/mutants/README.rst`, *Limits*). The proofs were merged after the
-  release commit and change only `tests/mutants`.
+- The window proofs of `tests/mutants` cover a realignment, but assume that
+  every compared wrap difference lies within 16384 wraps, with either offset.
+  The operating conditions imply that only in part: a spill's first pair can
+  join two hits that they do not relate, and a later realignment can then move
+  the offset further (`tests/mutants/README.rst`, *Limits*). The specification
+  states exact distances only within 2<sup>15</sup> wraps.
 - The distances are exact while a compared seed and hit lie within 2<sup>15</sup>
   wraps after the offset; the counts roll over beyond that.
 - The placed cell count (@@CELLS@@) is well above the 31,000 that the
