@@ -1245,6 +1245,8 @@ def build_wrap(case):
     unrelated_start(case, base + 15 * 65536 + 600)
     quiet_station_ahead(case, base + 18 * 65536 + 3000, 2)
     quiet_station_ahead(case, base + 22 * 65536 + 3000, 0)
+    early_hit_waits(case, base + 26 * 65536 + 5000)
+    late_hit_enters(case, base + 29 * 65536 + 45000)
     case.read_counters()
 
 
@@ -1414,6 +1416,83 @@ def quiet_station_ahead(case, t, quiet):
     case.probe(times[-1])
     case.read_counters()
     case.flush()
+
+
+def early_hit_waits(case, t):
+    # Station 2 sends a seed at t with a station-3 hit just before it, and station 1 its first hits more than 64
+    # cycles later from t + 65600 on, so that the first pair places station 1 a wrap early. Four of them fill the
+    # window ahead of the seed, which waits for station 3, and the fifth waits in ring 1 at the old offset's place
+    # of a particle at t + 264. Station 2 then sends the particle's seed and climbs a wrap alone to a pair with
+    # station 1 that raises the offset. The particle's station-3 hit then releases the seeds, and the hit waiting
+    # in ring 1 meets its seed by the old offset, since both came before the realignment.
+    for attempt in range(20):
+        state = case.random.getstate()
+        particle = particle_hits(case, t + 264)
+        trial = copy.deepcopy(case)
+        results = early_hit_waits_sends(trial, t, particle) + trial.model.flush()
+        if sum(len(result.tracks) for result in results) == 1:
+            break
+        case.random.setstate(state)
+        case.random.random()
+    else:
+        raise ValueError("wrap: no particle for the waiting early hit at %d" % (t + 264))
+    early_hit_waits_sends(case, t, particle)
+    case.wait(QUIET_WAIT)
+    case.probe(t + 264)
+    case.read_counters()
+    case.flush()
+
+
+def early_hit_waits_sends(case, t, particle):
+    results = send_alone(case, [noise(case, 1, t), noise(case, 2, t - 100)])
+    station, time, column, row = particle[0]
+    ahead = [noise(case, 0, t + 65600 + 50 * step) for step in range(4)]
+    results += send_alone(case, ahead + [(station, time + 65536, column, row)])
+    results += send_alone(case, [particle[1]])
+    for step in range(1, 8):
+        results += send_alone(case, [noise(case, 1, t + 263 + 8000 * step)])
+    results += send_alone(case, [noise(case, 1, t + 64000), noise(case, 0, t + 65850)])
+    results += send_alone(case, [particle[2], noise(case, 2, t + 400)])
+    return results
+
+
+def late_hit_enters(case, t):
+    # Station 3 sends a hit at t - 38000 more than 64 cycles before the first hits of stations 1 and 2, near
+    # t - 500, so that the first pair places station 3 a wrap late, and then catches up alone to the outer hit of a
+    # particle at t + 30. A station-3 hit paired with a seed at t then lowers the offset, and the particle's seed
+    # follows a cycle later. The waiting station-3 hit enters the window as the seed at t completes, in the cycle
+    # that the particle's seed loads, and takes the new offset for it.
+    for attempt in range(20):
+        state = case.random.getstate()
+        particle = particle_hits(case, t + 30)
+        trial = copy.deepcopy(case)
+        results = late_hit_enters_sends(trial, t, particle) + trial.model.flush()
+        if sum(len(result.tracks) for result in results) == 1:
+            break
+        case.random.setstate(state)
+        case.random.random()
+    else:
+        raise ValueError("wrap: no particle for the entering late hit at %d" % (t + 30))
+    late_hit_enters_sends(case, t, particle)
+    case.wait(QUIET_WAIT)
+    case.probe(t + 30)
+    case.read_counters()
+    case.flush()
+
+
+def late_hit_enters_sends(case, t, particle):
+    results = send_alone(case, [noise(case, 2, t - 38000)])
+    results += send_alone(case, [noise(case, 1, t - 500), noise(case, 0, t - 600)])
+    for time in (t - 30000, t - 22000, t - 14000, t - 6000):
+        results += send_alone(case, [noise(case, 2, time)])
+    results += send_alone(case, [particle[2]])
+    burst = Burst()
+    for (station, time, column, row), cycle in ((noise(case, 1, t), 0), (noise(case, 2, t + 60), 0),
+                                                (particle[1], 1), (particle[0], 1), (noise(case, 0, t + 100), 2)):
+        burst.hit(station, time, column, row, cycle=cycle)
+    results += case.send_hits(burst)
+    case.wait(STEP_WAIT)
+    return results
 
 
 def realign_late(case, t):
