@@ -1247,6 +1247,7 @@ def build_wrap(case):
     quiet_station_ahead(case, base + 22 * 65536 + 3000, 0)
     early_hit_waits(case, base + 26 * 65536 + 5000)
     late_hit_enters(case, base + 29 * 65536 + 45000)
+    realign_deep_ring(case, base + 41 * 65536, 20)
     case.read_counters()
 
 
@@ -1493,6 +1494,38 @@ def late_hit_enters_sends(case, t, particle):
     results += case.send_hits(burst)
     case.wait(STEP_WAIT)
     return results
+
+
+def realign_deep_ring(case, wrap, lead):
+    # Station 3 sends 100 hits and station 1 one, all just under the wrap, before the first seed, which places them
+    # around itself. Station 2 then steps a whole wrap on alone while station 1 stays quiet, so the first seed waits
+    # and ring 3 keeps its backlog. A station-1 hit coincident with the third seed comes lead cycles before the pair
+    # that raises both offsets, so that the second seed drains ring 3 while the pair comes. The last old station-3
+    # hit lies just under the wrap and the third seed just over it, and both meet the old station-1 hit.
+    seeds = [wrap - 536, wrap - 106, wrap + 5] + [wrap + 5 + 8000 * step for step in range(1, 9)]
+    particle = particle_hits(case, wrap)
+    send_alone(case, [noise(case, 0, wrap - 636)] + [noise(case, 2, wrap - 436 + 2 * index) for index in range(100)]
+               + [(2, wrap - 6, *particle[2][2:])])
+    send_alone(case, [noise(case, 1, seeds[0]), noise(case, 1, seeds[1]), (1, seeds[2], *particle[1][2:])])
+    for time in seeds[3:]:
+        send_alone(case, [noise(case, 1, time)])
+
+    # pair after the station-1 hit, then close both outer stations
+    burst = Burst()
+    burst.hit(0, wrap + 2, *particle[0][2:], cycle=0)
+    burst.hit(1, wrap + 65641, case.random.randint(10, 245), case.random.randint(10, 245), cycle=lead)
+    burst.hit(2, wrap + 94, case.random.randint(10, 245), case.random.randint(10, 245), cycle=lead)
+    for station in (0, 2):
+        case.noise_hit(burst, station, wrap + 300)
+        burst.events[station][-1] = burst.events[station][-1][:4] + (lead + 10,)
+    results = case.send_hits(burst)
+    met = [result for result in results if btt.hit_fields(result.seed)[0] == (wrap + 5) & 0xFFFF]
+    if len(met) != 1 or len(met[0].fits) != 1:
+        raise ValueError("wrap: the seed over the wrap at %d does not form one triplet" % (wrap + 5))
+    case.wait(QUIET_WAIT)
+    case.probe(wrap)
+    case.read_counters()
+    case.flush()
 
 
 def realign_late(case, t):
