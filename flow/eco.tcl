@@ -78,7 +78,11 @@ dict for {name terms} $repaired {
   incr touched
 }
 puts "$touched nets to route again"
-global_route -end_incremental -congestion_report_file $flow_dir/reports/${eco_output}_congestion.rpt
+# The first round of release 2.0 reroutes about 7,400 nets, and the incremental
+# global route stopped on congestion in r28 and r29 (GRT-0232) where the main
+# global route had no overflow. The overflow is reported and left to the
+# detailed router, whose violations the stage counts at the end.
+global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/reports/${eco_output}_congestion.rpt
 
 # Route the changed nets
 # The router also refuses some pieces of its own earlier routing at pin access
@@ -104,7 +108,7 @@ for {set attempt 1} {1} {incr attempt} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
   filler_placement $fill_cells
 }
 
