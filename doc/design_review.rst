@@ -177,10 +177,10 @@ and P-12, and its specification was reviewed again (findings V-1 onwards).
      - No window entry is retired. At every seed load each entry's flags come from its whole distance to the seed, with the offset of its own or the seed's realignment, so an entry that the old offset placed far behind is coincident again under the new one. Each entry keeps the two low bits of its wrap count and a realignment bit.
      - ``limit_far_ahead``; the ``wrap`` run's spills ``realign_early`` and ``realign_by_hit``
    * - P-12
-     - The trial runs r23 to r26 (``runs/r23_r26_trials.rst``) missed setup on the new logic: the alignment unit's wrap count, pair offset, compare and offset load in one cycle (-1.258 ns at placement); ring 3's realignment count through the head's 16-bit wrap adder, the seed completion and the pop into ring 2's count (-0.752 ns); the head's wrap adder into the stall copies once the pop only selected (-0.128 ns); at global route, ring 1's input register into the pair's difference (-0.883 ns), a configuration counter's 32-bit increment as one ripple chain (-0.843 ns), the head's flags against the next seed (-0.712 ns), ring 1's head wrap count through the seed completion into ring 2's wrap-count gate (-0.740 ns), and the pair's offset decrement and compare into the window's realignment gate (-0.566 ns), then, with the whole offset before the pair's register, that register (-1.028 ns, r26).
+     - The trial runs r23 to r27 (``runs/r23_r27_trials.rst``) missed setup on the new logic: the alignment unit's wrap count, pair offset, compare and offset load in one cycle (-1.258 ns at placement); ring 3's realignment count through the head's 16-bit wrap adder, the seed completion and the pop into ring 2's count (-0.752 ns); the head's wrap adder into the stall copies once the pop only selected (-0.128 ns); at global route, ring 1's input register into the pair's difference (-0.883 ns), a configuration counter's 32-bit increment as one ripple chain (-0.843 ns), the head's flags against the next seed (-0.712 ns), ring 1's head wrap count through the seed completion into ring 2's wrap-count gate (-0.740 ns), and the pair's offset decrement and compare into the window's realignment gate (-0.566 ns), then, with the whole offset before the pair's register, that register (-1.028 ns, r26).
      - serious
      - The alignment unit registers the ring writes, then the pair's wrap counts and wrap, then its finished offset, so the realignment is one compare. The head's class against the current and the next seed comes from carry-free equalities and the sign of the cycle before, with the head held one cycle after a jump of its wrap count. The rings form their realignment counts with and without the pop, and their wrap-count gates open with the read side. Each counter's upper half steps on a carry from a register.
-     - the release 2.0 sign-off run r27
+     - the release 2.0 sign-off run r30
    * - V-1
      - Station 1 hits at 0 and station 3 at 0 in cycle 0; station 3 steps to 60,000 and meets seed s1 at 60,000 in cycle 760; station 1 steps to 60,000 by cycle 1,600 without meeting station 2. The conditions fix station 1 against station 2 through station 3, but the rule pairs only station 2 with each outer station, so station 1's first pair places it a wrap late and s1 forms no station-1 triplet.
      - serious

@@ -302,7 +302,7 @@ is implemented again with the release 1.0 flow. For the chip this means:
 
    * - figure
      - release 1.1 (r21)
-     - release 2.0 (r27)
+     - release 2.0 (r30)
 @@TABLE20@@
 
 Release 1.1

@@ -665,7 +665,7 @@ setup (design review P-11), and its netlist starts at 54.98%. The outline
 stays as fixed at the freeze, and the utilization and floorplan checks report
 that figure as a waived miss up to 55.0%. Release 2.0 keeps the outline and
 the pins of release 1.1, which the chip holds, and its netlist starts at
-59.99% (run r27), so both checks fail on the starting utilization, a listed
+60.22% (run r30), so both checks fail on the starting utilization, a listed
 miss; the bound is not moved.
 
 .. list-table:: Regions
@@ -760,9 +760,10 @@ RTL freeze
 ----------
 
 The RTL was frozen at commit 2fdf797 for release 1.0, and release 1.1 changed
-it only as a functional ECO. Release 2.0 is a new freeze, at its release commit
-bc43661: it changes the rings, the windows, the track store and the counters,
-and adds the alignment unit (design review E-2, E-3, P-12 and V-1 to V-11). A
+it only as a functional ECO. Release 2.0 is a new freeze, at commit bc43661,
+whose ``rtl/`` the release commit 1202fd2 carries unchanged. It changes the
+rings, the windows, the track store and the counters, and adds the alignment
+unit (design review E-2, E-3, P-12 and V-1 to V-11). A
 later change to ``rtl/`` needs a reason from a report, a review or a failing
 test, named in its commit message, and the bench, coverage and mutants are run
 again on it.

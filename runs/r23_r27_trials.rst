@@ -1,10 +1,10 @@
-r23 to r26: trial implementations of the release 2.0 RTL
+r23 to r27: trial implementations of the release 2.0 RTL
 ==========================================================
 
-Runs r23 to r26 took intermediate versions of the release 2.0 RTL through the
+Runs r23 to r27 took intermediate versions of the release 2.0 RTL through the
 release 1.0 flow, on clean clones with empty builds, to judge the new logic at
-placement and global route before the release run. Both were stopped once
-they had shown what they were run for. Neither was signed off.
+placement and global route before the release run. Each was stopped once it
+had shown what it was run for. None was signed off.
 
 .. list-table::
    :header-rows: 1
@@ -44,6 +44,11 @@ they had shown what they were run for. Neither was signed off.
      - +0.026 ns
      - +0.029 ns
      - -1.039 ns, TNS -67.7 ns
+   * - r27, bc43661
+     - 60.22%
+     - -0.018 ns
+     - -0.459 ns
+     - -1.250 ns, TNS -149.8 ns
 
 What they showed, each answered in the RTL or the flow of the next run:
 
@@ -81,13 +86,22 @@ What they showed, each answered in the RTL or the flow of the next run:
 * At r26's global route the pair's finished offset before its register missed
   by 1.028 ns (the alignment unit's registered ring writes through the wrap
   count, the pair's difference and its wrap), and ring 2's wrap count through
-  its compare and increment by 0.581 ns. The release commit bc43661 forms the
+  its compare and increment by 0.581 ns. Commit bc43661 forms the
   offset over two registers. A variant of the ring's count that kept the count
   plus one beside it failed the bench's ``workload`` run and was not kept; the
   ring path was left to the repair rounds. The
   candidate ring's head into the matcher's arrival register (-0.643 ns) and the
   selector into lane 1 (-0.537 ns), both release 1.0 logic, were left to the
   repair rounds.
+* r27 was meant as the release run. After the tree its worst path ran from
+  ring 3's head wrap count through a hold delay cell of 0.65 ns
+  (``hold21147``), which the hold repair had put on the flop's output for the
+  next flop's scan input and which also drove the seed completion (-0.459 ns,
+  and -1.250 ns at global route). Since fc40e42 the flow moves such functional
+  loads back ahead of the delay cell after each hold repair
+  (``split_scan_holds``), and since 84baddc it repairs hold again after each
+  move (``repair_hold_apart``), because in r28 the move had left ring 3's SRAM
+  address 0.125 ns short of hold. r27 was stopped in detailed routing.
 
 .. code-block:: text
 

@@ -7,7 +7,7 @@ around each station-2 hit, fits them in two lanes with coefficient tables, and
 matches the accepted tracks in time against downstream candidates. The chip
 carries four instances.
 
-![Routed layout of release 2.0](runs/r28_final.png)
+![Routed layout of release 2.0](runs/r30_final.png)
 
 Release 2.0 compares every outer hit with a seed by its whole distance: each
 station counts the wraps of its 16-bit times, an offset places stations 1 and
@@ -21,15 +21,15 @@ again with the release 1.0 flow at release 1.1's pins and outline, which
 sign-off's `[frozen]` check holds against `signoff/yildun_btt_start.def`
 (written from the release 1.1 database of run r21 by
 `scripts/write_start_def.tcl`). Release 2.0 was built and signed off in run
-r28 (`runs/r28_release_2_0.rst`), one `make signoff` on a clean clone of its
+r30 (`runs/r30_release_2_0.rst`), one `make signoff` on a clean clone of its
 release commit with an empty build.
 
-## Release 2.0 (r28, commit fc40e42)
+## Release 2.0 (r30, commit 1202fd2)
 
-Release 2.0 was built in run r28 (`runs/r28_release_2_0.rst`), one `make
-signoff` on a clean clone of the release commit fc40e42 with an empty build.
+Release 2.0 was built in run r30 (`runs/r30_release_2_0.rst`), one `make
+signoff` on a clean clone of the release commit 1202fd2 with an empty build.
 
-| target | limit | measured (r28) | source |
+| target | limit | measured (r30) | source |
 | --- | --- | --- | --- |
 | throughput (`bench_hit_rate`) | 1.0 hit per station per cycle | 1.0 | sign-off `bench`, run `workload` |
 | seed to track (`bench_seed_to_track_cycles`) | at most 10 cycles | 8 | sign-off `bench`, run `workload` |
@@ -48,7 +48,7 @@ signoff` on a clean clone of the release commit fc40e42 with an empty build.
 | starting utilization | 53.0% +- 1.0 of the fixed core, waived to 55.0% | **miss**: 60.22% | `make utilization`, `make check-floorplan` |
 | cells | about 31,000 placed | @@CELLS@@ | sign-off figures |
 | coverage | 90% lines and branches | pass | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 control | **miss**: 22 of 30 (listed); control 18 of 20 | sign-off `mutants`, `make mutant-proofs` |
+| mutants | 26 of 30, 14 of 20 control | @@MUTANTS@@ | sign-off `mutants`, `make mutant-proofs` |
 | hand-off views, scan shift, feed points | read back, every chain | @@OWN@@ | `make views-check`, `make scan-check-final`, `make power-sources-check` |
 
 
@@ -171,7 +171,7 @@ chain. CI (`.ci/run`) calls it.
 
 Build results go to `build/`. Each flow stage is redone when the content of
 its inputs changes. The whole `make signoff` takes about 150 minutes on 4
-threads (8 for routing and repair), as run r28 did.
+threads (8 for routing and repair), as run r30 did.
 
 ## Own checks
 
@@ -206,19 +206,14 @@ checked against the model with the run's transfer cycles).
 
 ## Status
 
-Release 2.0 was built in run r28 from a clean clone of its release commit
-fc40e42 with an empty build (`runs/r28_release_2_0.rst`). @@STATUS_VERDICT@@
+Release 2.0 was built in run r30 from a clean clone of its release commit
+1202fd2 with an empty build (`runs/r30_release_2_0.rst`). @@STATUS_VERDICT@@
 Releases 1.0 and 1.1 stay as signed off in runs r15 to r22, buildable from
-their commits (Earlier releases). `signoff/pending` holds one row, the mutant
-draw below, and there is no `tool:` row.
+their commits (Earlier releases). `signoff/pending` holds no row, and there is
+no `tool:` row.
 
 Listed misses (failing checks kept in the project):
 
-- The mutant draw: the bench catches 22 of the 30 drawn mutants against 26
-  (`signoff/pending`). Survivors 5, 14, 25 and 29 are release 1.0's and change
-  no defined output (`tests/mutants`). Survivors 17, 18, 24 and 30 act only
-  across a realignment of an outer station, which no bench case reaches yet.
-  The control draw passes (18 of 20).
 - Starting utilization. The outline and pins are release 1.1's, which the chip
   holds, and the netlist starts at @@UTIL@@ of the fixed core, above the waived
   bound of 55.0% (`floorplan_utilization_waived`). `make utilization` and
