@@ -169,12 +169,12 @@ detailed_placement
 set test_controls [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -repair_tns 100 -max_iterations 1000 -verbose
+repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100 -max_iterations 1000 -verbose
 
 # Take out runs of buffers in series, and repair again without new buffers
 if {[remove_buffer_chains]} {
   repair_design
-  repair_timing -setup -repair_tns 100 -max_iterations 1000 -skip_buffering -verbose
+  repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100 -max_iterations 1000 -skip_buffering -verbose
 }
 
 # Repair hold with the test controls free

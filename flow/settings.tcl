@@ -88,6 +88,11 @@ set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 300
 set cts_hold_margin 0.05
+# Setup is repaired after the tree with a margin, because routing cost the
+# paths that left the tree near zero about 0.4 ns more than the repair rounds
+# after routing won back (r29: -0.070 ns after the tree, -0.423 ns after the
+# first round, on ring 3's head into its wrap count).
+set cts_setup_margin 0.3
 # A leaf buffer moves to its registers when it stands further from their middle
 set cts_leaf_move_min 30.0
 # Stall register copies clocked late, through a chain of buffers each
