@@ -229,3 +229,53 @@ of its name.
      - 0 (sign-off drc passes)
      - 41,719 final
      - 688,002 final
+   * - r23_r27_trials (r23)
+     - 7ec1ba0, c1052ed, 887c0d7
+     - placement, release 2.0 trials
+     - -1.258, -0.752, -0.128 placement
+     - not kept
+     - not kept
+     - not routed
+     - not routed
+     - not counted
+     - not counted
+   * - r23_r27_trials (r24)
+     - 20e6b74
+     - global route, then detailed route and the old ECO stage
+     - -0.883 global route, -0.799 routed
+     - -82.3, -42.2
+     - -0.087 routed
+     - 0
+     - not checked
+     - not counted
+     - not counted
+   * - r23_r27_trials (r25)
+     - 62f1ee9
+     - global route
+     - -0.740 global route
+     - -61.6
+     - not kept
+     - 0
+     - not routed
+     - not counted
+     - not counted
+   * - r23_r27_trials (r26)
+     - 5e4c250
+     - global route
+     - -1.039 global route
+     - -67.7
+     - not kept
+     - 0
+     - not routed
+     - not counted
+     - not counted
+   * - r23_r27_trials (r27)
+     - bc43661
+     - detailed route, stopped
+     - -1.250 global route
+     - -149.8
+     - +0.041 global route
+     - 0
+     - not checked
+     - not counted
+     - not counted
