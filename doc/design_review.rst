@@ -14,8 +14,8 @@ Testing the spill start of the released block gave E-1, which release 1.1
 fixes by a functional ECO on the routed release 1.0 block. Simulating the
 sequences that the mutant proofs of release 1.1 list as their limits gave E-2,
 and a pair of inputs that no block can tell apart gave E-3. Release 2.0 fixes
-E-2 in the RTL and takes the decision that E-3 asks for. Building it gave E-4
-and P-12, and its specification was reviewed again (findings V-1 onwards).
+E-2 in the RTL and takes the decision that E-3 asks for. Building it gave E-4,
+P-12 and P-13, and its specification was reviewed again (findings V-1 onwards).
 
 .. list-table:: Findings
    :header-rows: 1
@@ -180,7 +180,12 @@ and P-12, and its specification was reviewed again (findings V-1 onwards).
      - The trial runs r23 to r27 (``runs/r23_r27_trials.rst``) missed setup on the new logic: the alignment unit's wrap count, pair offset, compare and offset load in one cycle (-1.258 ns at placement); ring 3's realignment count through the head's 16-bit wrap adder, the seed completion and the pop into ring 2's count (-0.752 ns); the head's wrap adder into the stall copies once the pop only selected (-0.128 ns); at global route, ring 1's input register into the pair's difference (-0.883 ns), a configuration counter's 32-bit increment as one ripple chain (-0.843 ns), the head's flags against the next seed (-0.712 ns), ring 1's head wrap count through the seed completion into ring 2's wrap-count gate (-0.740 ns), and the pair's offset decrement and compare into the window's realignment gate (-0.566 ns), then, with the whole offset before the pair's register, that register (-1.028 ns, r26).
      - serious
      - The alignment unit registers the ring writes, then the pair's wrap counts and wrap, then its finished offset, so the realignment is one compare. The head's class against the current and the next seed comes from carry-free equalities and the sign of the cycle before, with the head held one cycle after a jump of its wrap count. The rings form their realignment counts with and without the pop, and their wrap-count gates open with the read side. Each counter's upper half steps on a carry from a register.
-     - the release 2.0 sign-off run r30
+     - the release 2.0 sign-off run r31
+   * - P-13
+     - In the release runs r30 and r31 every setup miss left after the repair rounds ran from ring 3's head into its wrap count (``u_station3.head_epoch``): the head's time is compared with the next word's, and the compare is the carry into the 16-bit increment, about 36 cells, with the count's gated clock 0.35 ns before the head's. r31 ended its last round at -0.211 ns there, and at -0.065 ns from ring 1's head wrap count through the window's admission into ring 2's prefetch register.
+     - serious
+     - Commit 58a9420 forms the increment from the count register alone and selects it by the compare. It does not change the second path. Neither is yet taken through routing and sign-off.
+     - the bench, coverage, mutant draw, mutant proofs and limit probes on 58a9420, and trial r32 at global route (``runs/r31_release_2_0.rst``)
    * - V-1
      - Station 1 hits at 0 and station 3 at 0 in cycle 0; station 3 steps to 60,000 and meets seed s1 at 60,000 in cycle 760; station 1 steps to 60,000 by cycle 1,600 without meeting station 2. The conditions fix station 1 against station 2 through station 3, but the rule pairs only station 2 with each outer station, so station 1's first pair places it a wrap late and s1 forms no station-1 triplet.
      - serious

@@ -283,12 +283,16 @@ Release 2.0
 -----------
 
 Release 2.0 changes the RTL (*Yildun-BTT specification*, *Time alignment*) and
-is implemented again with the release 1.0 flow. For the chip this means:
+is implemented again with the release 1.0 flow. Its build r31 is not signed
+off (setup, the netlist against the RTL, one clock pin's slew and one SRAM
+pin's slew fail), so its views are for trial integration only. For the chip
+this means:
 
 * The pins (names, layers, shapes, edges and order) and the outline are
   release 1.1's. Sign-off's ``frozen`` check compares them with
   ``signoff/yildun_btt_start.def``, which holds release 1.1's die, rows,
-  macros and pins from run r21: @@FROZEN@@.
+  macros and pins from run r21: 0 changes to pins, pin order and outline in
+  r31.
 * Every view is rebuilt (``make views``, in ``build/flow/views``): GDS, LEF,
   Liberty, netlist, SPEF and SDC. Replace all of them; no view of release 1.0
   or 1.1 describes the new logic.
@@ -302,8 +306,34 @@ is implemented again with the release 1.0 flow. For the chip this means:
 
    * - figure
      - release 1.1 (r21)
-     - release 2.0 (r30)
-@@TABLE20@@
+     - release 2.0 (r31)
+   * - worst setup, slow corner, ``func``
+     - +0.031 ns, no endpoint missing
+     - **-0.211 ns**, 17 endpoints missing (not signed off)
+   * - worst hold, fast corner
+     - +0.040 ns
+     - +0.035 ns
+   * - port skew, ``clk``, slow corner
+     - 0.32 ns
+     - 0.36 ns
+   * - clock insertion delay, ``clk``
+     - 1.51 to 2.07 ns, skew 0.56 ns
+     - 1.57 to 2.26 ns, skew 0.69 ns
+   * - standard-cell power, workload, slow corner
+     - 50.36 mW
+     - @@POWER@@
+   * - idle power against workload
+     - 8.08%
+     - @@IDLEPCT@@
+   * - total power, workload, typical corner (sign-off)
+     - 88.7 mW (r22)
+     - 99.4 mW
+   * - static IR drop, worse rail
+     - 0.163% (VSS)
+     - 0.198% (VDD)
+   * - placed cells
+     - 41,719
+     - 51,999
 
 Release 1.1
 -----------

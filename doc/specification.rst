@@ -665,7 +665,7 @@ setup (design review P-11), and its netlist starts at 54.98%. The outline
 stays as fixed at the freeze, and the utilization and floorplan checks report
 that figure as a waived miss up to 55.0%. Release 2.0 keeps the outline and
 the pins of release 1.1, which the chip holds, and its netlist starts at
-60.22% (run r30), so both checks fail on the starting utilization, a listed
+60.22% (run r31), so both checks fail on the starting utilization, a listed
 miss; the bound is not moved.
 
 .. list-table:: Regions
@@ -753,17 +753,21 @@ about 30,400 placed. The timing fixes before the RTL freeze added about 3,200
 synthesized cells (run r02, 34,242 placed), and the window compare rewrite of
 design review P-11 added 5,491 more (run r13, 41,644 cells in the final
 layout). The functional ECO of release 1.1 ended at 41,719 (run r21). The
-alignment unit, the wrap counts and the exact entry flags of release 2.0 add
-to that figure, as its run record gives.
+alignment unit, the wrap counts and the exact entry flags of release 2.0, and
+the tighter repair after the tree, took it to 51,999 placed cells (42,417
+logic cells without buffers and ties) in run r31, with 5,381 registers against
+4,782 in release 1.1.
 
 RTL freeze
 ----------
 
 The RTL was frozen at commit 2fdf797 for release 1.0, and release 1.1 changed
 it only as a functional ECO. Release 2.0 is a new freeze, at commit bc43661,
-whose ``rtl/`` the release commit 1202fd2 carries unchanged. It changes the
+whose ``rtl/`` the release commit 8119188 carries unchanged. It changes the
 rings, the windows, the track store and the counters, and adds the alignment
 unit (design review E-2, E-3, P-12 and V-1 to V-11). A
 later change to ``rtl/`` needs a reason from a report, a review or a failing
 test, named in its commit message, and the bench, coverage and mutants are run
-again on it.
+again on it. Commit 58a9420 is such a change: it forms each ring's head
+wrap count from an increment that the wrap compare only selects, for setup
+(design review P-13), with the same function.

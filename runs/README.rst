@@ -279,3 +279,53 @@ of its name.
      - not checked
      - not counted
      - not counted
+   * - r31_release_2_0 (r28)
+     - fc40e42, clean clone
+     - first repair round after routing, stopped by GRT-0232
+     - -1.556 routed
+     - -63.3
+     - -0.111 routed
+     - 0 at global route
+     - not checked
+     - not counted
+     - not counted
+   * - r31_release_2_0 (r29)
+     - 84baddc, clean clone; then with 1202fd2's change
+     - first repair round; stopped for r30
+     - -0.423 after round 1
+     - -14.0
+     - +0.010 after round 1
+     - 0 at global route
+     - 0 after round 1
+     - not counted
+     - not counted
+   * - r31_release_2_0 (r30)
+     - 1202fd2, clean clone
+     - second repair round, stopped
+     - -0.455 after round 2
+     - -4.5
+     - +0.025 after round 2
+     - 0 at global route
+     - not checked
+     - not counted
+     - not counted
+   * - r31_release_2_0
+     - 8119188, clean clone, one ``make signoff``
+     - release 2.0 to GDS, views, sign-off (FAIL), own checks
+     - -0.211 sign-off
+     - -0.922 sign-off
+     - +0.035 sign-off
+     - 0 at global route
+     - 0 (sign-off drc passes)
+     - 51,999 final
+     - 830,487 final
+   * - r31_release_2_0 (r32)
+     - 58a9420
+     - global route, trial
+     - -0.559 global route
+     - -27.0
+     - +0.042 global route
+     - 0
+     - not routed
+     - not counted
+     - not counted

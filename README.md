@@ -7,7 +7,7 @@ around each station-2 hit, fits them in two lanes with coefficient tables, and
 matches the accepted tracks in time against downstream candidates. The chip
 carries four instances.
 
-![Routed layout of release 2.0](runs/r30_final.png)
+![Routed layout of release 2.0](runs/r31_final.png)
 
 Release 2.0 compares every outer hit with a seed by its whole distance: each
 station counts the wraps of its 16-bit times, an offset places stations 1 and
@@ -20,35 +20,39 @@ eleven limit probes. The RTL is a new freeze, and the block is implemented
 again with the release 1.0 flow at release 1.1's pins and outline, which
 sign-off's `[frozen]` check holds against `signoff/yildun_btt_start.def`
 (written from the release 1.1 database of run r21 by
-`scripts/write_start_def.tcl`). Release 2.0 was built and signed off in run
-r30 (`runs/r30_release_2_0.rst`), one `make signoff` on a clean clone of its
-release commit with an empty build.
+`scripts/write_start_def.tcl`). Release 2.0 was built in run r31
+(`runs/r31_release_2_0.rst`), one `make signoff` on a clean clone of commit
+8119188 with an empty build, and is **not signed off**: setup misses by
+0.211 ns on ring 3's head wrap count (design review P-13). The head of `main`
+carries the RTL fix for that path (commit 58a9420), which has passed every
+functional check but has not been taken through routing and sign-off.
 
-## Release 2.0 (r30, commit 1202fd2)
+## Release 2.0 (r31, commit 8119188)
 
-Release 2.0 was built in run r30 (`runs/r30_release_2_0.rst`), one `make
-signoff` on a clean clone of the release commit 1202fd2 with an empty build.
+Release 2.0 was built in run r31 (`runs/r31_release_2_0.rst`), one `make
+signoff` on a clean clone of commit 8119188 with an empty build. It is not
+signed off, because setup misses (P-13). The figures are r31's.
 
-| target | limit | measured (r30) | source |
+| target | limit | measured (r31) | source |
 | --- | --- | --- | --- |
 | throughput (`bench_hit_rate`) | 1.0 hit per station per cycle | 1.0 | sign-off `bench`, run `workload` |
 | seed to track (`bench_seed_to_track_cycles`) | at most 10 cycles | 8 | sign-off `bench`, run `workload` |
 | spill start, realignment, stations a wrap apart | as *Time alignment* gives | pass (the `wrap` run's spills) | sign-off `bench`, `gatesim` |
 | the limit probes | every probe passes | pass, 11 of 11 | `make limits`, in CI |
-| setup, slow corner, `func` | WNS at least 0 | @@SETUP@@ | sign-off `slack` |
-| setup, slow corner, `shift` at 40 ns | WNS at least 0 | @@SHIFT@@ | sign-off `slack` |
-| hold, fast corner, both modes | at least 0 | @@HOLD@@ | sign-off `slack` |
-| clock insertion delay, slow corner | at most 2.7 ns | @@INSERTION@@ | `make clock-report` |
-| port skew, clock-pin slew, electrical | as release 1.0 | @@CLOCKS@@ | sign-off `clocks`, `electrical` |
-| static IR drop | at most 3% per rail | @@IR@@ | sign-off `ir` |
+| setup, slow corner, `func` | WNS at least 0 | **miss**: -0.211 ns, 17 of 11,211 endpoints (TNS -0.922 ns), all from ring 3's head into its wrap count but one from ring 1's (P-13) | sign-off `slack` |
+| setup, slow corner, `shift` at 40 ns | WNS at least 0 | +23.830 ns (worst of setup and recovery) | sign-off `slack` |
+| hold, fast corner, both modes | at least 0 | +0.035 ns (fast corner, both modes) | sign-off `slack` |
+| clock insertion delay, slow corner | at most 2.7 ns | 1.57 to 2.26 ns, skew 0.69 ns (`cfg_clk` 0.90 to 0.99 ns) | `make clock-report` |
+| port skew, clock-pin slew, electrical | as release 1.0 | **miss**: port skew 0.358 ns passes; one clock pin (`u_candidates.prefetch_data[54]`) has 217.9 ps of slew at the typical corner against 150; one SRAM address pin (`u_coef0.u_macro/A_ADDR[4]`) 0.6016 ns against 0.5952 | sign-off `clocks`, `electrical` |
+| static IR drop | at most 3% per rail | 0.195% (VSS), 0.198% (VDD) | sign-off `ir` |
 | idle standard-cell power | at most 15% of the workload's | @@IDLE@@ | `make idle-power` |
-| DRC, LVS, antennas | none | @@DECKS@@ | sign-off `drc`, `lvs`, `antenna` |
-| equivalence, netlist against RTL, gate-level bench | pass | @@EQUIV@@ | sign-off `equiv`, `rtl`, `gatesim` |
-| pins, pin order, outline of release 1.1 | unchanged | @@FROZEN@@ | sign-off `frozen` |
+| DRC, LVS, antennas | none | pass | sign-off `drc`, `lvs`, `antenna` |
+| equivalence, netlist against RTL, gate-level bench | pass | equivalence and gate-level bench pass; **miss**: netlist against RTL fails at three register groups with 403 registers unmatched behind them, cause not yet found | sign-off `equiv`, `rtl`, `gatesim` |
+| pins, pin order, outline of release 1.1 | unchanged | pass: 0 changes to pins, pin order and outline | sign-off `frozen` |
 | starting utilization | 53.0% +- 1.0 of the fixed core, waived to 55.0% | **miss**: 60.22% | `make utilization`, `make check-floorplan` |
-| cells | about 31,000 placed | @@CELLS@@ | sign-off figures |
+| cells | about 31,000 placed | 51,999 placed; 42,417 logic cells, buffers and ties aside | sign-off figures |
 | coverage | 90% lines and branches | pass | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 control | @@MUTANTS@@ | sign-off `mutants`, `make mutant-proofs` |
+| mutants | 26 of 30, 14 of 20 control | pass: 26 of 30, the 4 survivors proved; control 19 of 20 | sign-off `mutants`, `make mutant-proofs` |
 | hand-off views, scan shift, feed points | read back, every chain | @@OWN@@ | `make views-check`, `make scan-check-final`, `make power-sources-check` |
 
 
@@ -171,7 +175,7 @@ chain. CI (`.ci/run`) calls it.
 
 Build results go to `build/`. Each flow stage is redone when the content of
 its inputs changes. The whole `make signoff` takes about 150 minutes on 4
-threads (8 for routing and repair), as run r30 did.
+threads (8 for routing and repair), as run r31 did.
 
 ## Own checks
 
@@ -206,16 +210,34 @@ checked against the model with the run's transfer cycles).
 
 ## Status
 
-Release 2.0 was built in run r30 from a clean clone of its release commit
-1202fd2 with an empty build (`runs/r30_release_2_0.rst`). @@STATUS_VERDICT@@
-Releases 1.0 and 1.1 stay as signed off in runs r15 to r22, buildable from
-their commits (Earlier releases). `signoff/pending` holds no row, and there is
-no `tool:` row.
+Release 2.0 was built in run r31 from a clean clone of commit 8119188 with an
+empty build (`runs/r31_release_2_0.rst`). Its sign-off verdict is SIGNOFF
+FAIL, with 26 checks passed and `rtl`, `slack`, `clocks` and `electrical`
+failed. Release 2.0 is therefore not signed off. Releases 1.0 and 1.1 stay as
+signed off in runs r15 to r22, buildable from their commits (Earlier
+releases). `signoff/pending` lists the failing items of r31 with their causes,
+and there is no `tool:` row.
 
 Listed misses (failing checks kept in the project):
 
+- Setup at the slow corner misses by 0.211 ns (17 endpoints), on ring 3's head
+  into its wrap count and on ring 1's head wrap count into ring 2's prefetch
+  register (design review P-13). Commit 58a9420 changes the first path; it
+  passes the bench, coverage, mutants, mutant proofs and limits, and read
+  better at global route in trial r32, but was not routed.
+- The netlist does not match the RTL in sign-off's `rtl` check: three register
+  groups differ (`u_align.write_valid`, `u_cfg.g_counter[5].step`,
+  `u_station3.gen_chain.input_written`), and 403 registers and the SRAMs'
+  write enables cannot be matched behind them. `equiv` (final against
+  synthesised netlist) and `gatesim` (every bench run on both netlists) pass.
+  The cause was not found in this run; the check was not run on release 2.0
+  before r31.
+- One clock pin, `u_candidates.prefetch_data[54]`, has 217.9 ps of slew at the
+  typical corner (limit 150), and `u_coef0.u_macro/A_ADDR[4]` 0.6016 ns at the
+  slow corner (limit 0.5952), both after the repair rounds.
+
 - Starting utilization. The outline and pins are release 1.1's, which the chip
-  holds, and the netlist starts at @@UTIL@@ of the fixed core, above the waived
+  holds, and the netlist starts at 60.22% (r31; 60.04% at 58a9420) of the fixed core, above the waived
   bound of 55.0% (`floorplan_utilization_waived`). `make utilization` and
   `make check-floorplan` fail on it; CI's `check-floorplan-listed` accepts the
   floorplan check's failure only when that is its one failing item. The alignment
@@ -243,8 +265,10 @@ Weaknesses:
   states exact distances only within 2<sup>15</sup> wraps.
 - The distances are exact while a compared seed and hit lie within 2<sup>15</sup>
   wraps after the offset; the counts roll over beyond that.
-- The placed cell count (@@CELLS@@) is well above the 31,000 that the
+- The placed cell count (51,999 in r31) is well above the 31,000 that the
   requirements expect (*Yildun-BTT specification*, *Size*).
-@@TIMING_WEAKNESS@@
+- The repair rounds' incremental global route now allows congestion
+  (1202fd2), and the detailed router clears it. In r29 and r31 it left no
+  violation, but a round can take 30 to 40 minutes.
 - The equivalence of release 1.0's rewritten compare with the old one was
   proved once with a Yosys SAT miter and is not repeated in CI.
