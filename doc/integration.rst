@@ -298,7 +298,8 @@ this means:
   or 1.1 describes the new logic.
 * The clock tree, the placement and the routing are new. The port timing, the
   drivers and loads, the scan ports and the modes are unchanged. The scan
-  chains carry @@CHAINS@@ flops.
+  chains carry 733, 734, 733, 734, 733, 734, 734 and 246 flops (5,381, every
+  register), against 4,782 in release 1.1.
 * The figures that moved are in the table.
 
 .. list-table:: Release 1.1 and 2.0
@@ -321,10 +322,10 @@ this means:
      - 1.57 to 2.26 ns, skew 0.69 ns
    * - standard-cell power, workload, slow corner
      - 50.36 mW
-     - @@POWER@@
+     - 58.99 mW
    * - idle power against workload
      - 8.08%
-     - @@IDLEPCT@@
+     - 8.73%
    * - total power, workload, typical corner (sign-off)
      - 88.7 mW (r22)
      - 99.4 mW

@@ -128,9 +128,14 @@ named in ``points.txt`` as found only in the final netlist), 403 registers
 that it cannot match behind them, 27 undecided, and the write enables and
 selects of five SRAMs. ``equiv`` proves the final netlist equal to the
 synthesised one, and ``gatesim`` passes every bench run on both netlists. The
-cause was not looked into further in this run; registers that synthesis
-merged or renamed are the first suspect, and whether the difference is real
-is open.
+cause was not looked into further in this run. Registers that synthesis
+merged are the first suspect: ``u_align.write_valid[2]`` has no flop of its own
+in the synthesised netlist. It registers ring 3's write enable, which is the
+ring's ``input_valid``, on the same clock and reset as ring 3's
+``input_written[0]`` does, so the two are equal and one flop serves both. The
+check's manual says that it handles merged registers. Whether the difference
+is real, or a limit of the check, is open, and no ``tool:`` row is written
+until that is shown.
 
 The clock pin of ``u_candidates.prefetch_data[54]`` has 217.9 ps of slew at
 the typical corner (limit 150 ps), and ``u_coef0.u_macro/A_ADDR[4]`` has
@@ -170,6 +175,31 @@ not routed, so whether the repair rounds now close setup is open.
 Own checks
 ----------
 
-@@OWN@@
+The own checks ran on r31's final layout after the sign-off run, as
+``make signoff`` runs them:
 
-Not checked or not run: @@NOT_RUN@@
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - four-state simulation
+     - pass, no control output unknown after reset
+   * - clock report, slow corner
+     - pass, ``clk`` 1.569 to 2.264 ns (mean 1.880 ns, limit 2.7 ns), ``cfg_clk`` 0.899 to 0.994 ns
+   * - utilization
+     - **fail** (listed): 60.22% at the floorplan against 53.0% +- 1.0, 64.30% placed, 69.45% final
+   * - idle power, slow corner, extracted
+     - pass, 5.152 of 58.990 mW of standard-cell power, 8.73% (``runs/r31_power_*.txt``)
+   * - scan shift, final layout
+     - pass, chains of 733, 734, 733, 734, 733, 734, 734 and 246 flops, 5,381 in all; with chain 3 broken at ``u_lane0.coefficient[1]`` it fails, as it must
+   * - feed points
+     - pass, the committed points match the final grid
+   * - views read back
+     - pass, LEF, both Liberty views, netlist (52,006 cells), both SDCs and the GDS
+
+``make signoff`` took 165 minutes and exited with an error, because the
+sign-off verdict is FAIL and the utilization check fails.
+
+Not checked or not run: the cause of the ``rtl`` failure and of the two slew
+misses; routing and sign-off of commit 58a9420; ``signoff run --release``.

@@ -23,7 +23,8 @@ sign-off's `[frozen]` check holds against `signoff/yildun_btt_start.def`
 `scripts/write_start_def.tcl`). Release 2.0 was built in run r31
 (`runs/r31_release_2_0.rst`), one `make signoff` on a clean clone of commit
 8119188 with an empty build, and is **not signed off**: setup misses by
-0.211 ns on ring 3's head wrap count (design review P-13). The head of `main`
+0.211 ns on ring 3's head wrap count (design review P-13), and the RTL
+comparison and two slew limits fail (Status). The head of `main`
 carries the RTL fix for that path (commit 58a9420), which has passed every
 functional check but has not been taken through routing and sign-off.
 
@@ -31,7 +32,8 @@ functional check but has not been taken through routing and sign-off.
 
 Release 2.0 was built in run r31 (`runs/r31_release_2_0.rst`), one `make
 signoff` on a clean clone of commit 8119188 with an empty build. It is not
-signed off, because setup misses (P-13). The figures are r31's.
+signed off: setup, the netlist against the RTL, one clock pin's slew and one
+SRAM pin's slew fail. The figures are r31's.
 
 | target | limit | measured (r31) | source |
 | --- | --- | --- | --- |
@@ -39,13 +41,13 @@ signed off, because setup misses (P-13). The figures are r31's.
 | seed to track (`bench_seed_to_track_cycles`) | at most 10 cycles | 8 | sign-off `bench`, run `workload` |
 | spill start, realignment, stations a wrap apart | as *Time alignment* gives | pass (the `wrap` run's spills) | sign-off `bench`, `gatesim` |
 | the limit probes | every probe passes | pass, 11 of 11 | `make limits`, in CI |
-| setup, slow corner, `func` | WNS at least 0 | **miss**: -0.211 ns, 17 of 11,211 endpoints (TNS -0.922 ns), all from ring 3's head into its wrap count but one from ring 1's (P-13) | sign-off `slack` |
+| setup, slow corner, `func` | WNS at least 0 | **miss**: -0.211 ns, 17 of 11,211 endpoints (TNS -0.922 ns), from ring 3's head into its wrap count and from ring 1's head wrap count into ring 2's prefetch register (P-13) | sign-off `slack` |
 | setup, slow corner, `shift` at 40 ns | WNS at least 0 | +23.830 ns (worst of setup and recovery) | sign-off `slack` |
 | hold, fast corner, both modes | at least 0 | +0.035 ns (fast corner, both modes) | sign-off `slack` |
 | clock insertion delay, slow corner | at most 2.7 ns | 1.57 to 2.26 ns, skew 0.69 ns (`cfg_clk` 0.90 to 0.99 ns) | `make clock-report` |
 | port skew, clock-pin slew, electrical | as release 1.0 | **miss**: port skew 0.358 ns passes; one clock pin (`u_candidates.prefetch_data[54]`) has 217.9 ps of slew at the typical corner against 150; one SRAM address pin (`u_coef0.u_macro/A_ADDR[4]`) 0.6016 ns against 0.5952 | sign-off `clocks`, `electrical` |
 | static IR drop | at most 3% per rail | 0.195% (VSS), 0.198% (VDD) | sign-off `ir` |
-| idle standard-cell power | at most 15% of the workload's | @@IDLE@@ | `make idle-power` |
+| idle standard-cell power | at most 15% of the workload's | 8.73% (5.15 of 58.99 mW, slow corner, extracted; `runs/r31_power_*.txt`) | `make idle-power` |
 | DRC, LVS, antennas | none | pass | sign-off `drc`, `lvs`, `antenna` |
 | equivalence, netlist against RTL, gate-level bench | pass | equivalence and gate-level bench pass; **miss**: netlist against RTL fails at three register groups with 403 registers unmatched behind them, cause not yet found | sign-off `equiv`, `rtl`, `gatesim` |
 | pins, pin order, outline of release 1.1 | unchanged | pass: 0 changes to pins, pin order and outline | sign-off `frozen` |
@@ -53,7 +55,7 @@ signed off, because setup misses (P-13). The figures are r31's.
 | cells | about 31,000 placed | 51,999 placed; 42,417 logic cells, buffers and ties aside | sign-off figures |
 | coverage | 90% lines and branches | pass | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 control | pass: 26 of 30, the 4 survivors proved; control 19 of 20 | sign-off `mutants`, `make mutant-proofs` |
-| hand-off views, scan shift, feed points | read back, every chain | @@OWN@@ | `make views-check`, `make scan-check-final`, `make power-sources-check` |
+| hand-off views, scan shift, feed points | read back, every chain | pass: every view read back, the committed feed points match the grid, a pattern shifts through all eight chains (733, 734, 733, 734, 733, 734, 734 and 246 flops, every register) and fails with a link broken | `make views-check`, `make scan-check-final`, `make power-sources-check` |
 
 
 ## Release 1.1 (r21 and r22, commit db69f14)
@@ -174,7 +176,7 @@ chain. CI (`.ci/run`) calls it.
 | `make ir-map` | the sign-off IR drop of both rails as `build/ir_map.png` |
 
 Build results go to `build/`. Each flow stage is redone when the content of
-its inputs changes. The whole `make signoff` takes about 150 minutes on 4
+its inputs changes. The whole `make signoff` takes about 165 minutes on 4
 threads (8 for routing and repair), as run r31 did.
 
 ## Own checks
