@@ -4,8 +4,9 @@ r31: release 2.0 from an empty build, short of setup
 Run r31 is one ``make signoff`` on a clean clone of commit 8119188 with an
 empty build, on 4 threads (8 for routing and repair). It is the last of four
 release runs of the release 2.0 RTL (commit bc43661). It is not signed off:
-setup at the slow corner misses on one group of paths, from ring 3's head into
-its wrap count. The netlist also fails sign-off's comparison with the RTL, and
+setup at the slow corner misses on two groups of paths, from ring 3's head
+into its wrap count and from ring 1's head wrap count into ring 2's prefetch
+register. The netlist also fails sign-off's comparison with the RTL, and
 one clock pin and one SRAM pin miss their slew limits.
 
 .. code-block:: text
@@ -94,13 +95,13 @@ through the window's admission of the station-1 head and ring 2's pop. Every
 other path met. Sign-off read the same -0.211 ns, with 17 endpoints missing
 and 0.922 ns in all.
 
-Every path below 0 ns after the second round starts at ring 3's head
-register (``u_station3.head_data``). The head's time is compared with the next
+The worst paths start at ring 3's head register (``u_station3.head_data``). The head's time is compared with the next
 word's to find a wrap, and the compare drives the carry of the 16-bit
 increment of ``u_station3.head_epoch`` through about 36 cells. The capture
 flops' clock also arrives 0.35 ns before the launch flop's, behind the ring's
-wrap-count gate. Sizing after routing cannot win this back. Commit 58a9420 on
-top of the records forms the increment from the count register alone and only
+wrap-count gate. The three repair rounds after routing, which only size cells,
+took it from -0.673 to -0.211 ns but not to 0. Commit 58a9420, which follows
+the release commit on ``main``, forms the increment from the count register alone and only
 selects it by the compare. Its bench, coverage, mutant draw (the same
 survivors), mutant proofs and limit probes pass, and trial r32 (below) reads
 better at global route, but it was not taken through routing or sign-off.
