@@ -113,8 +113,13 @@ the block accepts any input behaviour, since it samples only at transfers.
 room, and low while the core is in reset, during a flush, and when 252 of the
 256 places are taken. With ready high and valid held high, each port accepts
 one word per cycle. The station ports keep that rate without a break as long
-as no seed has more than two combinations, ``match_ready`` stays high, and
-every outer station keeps delivering hits later than the seeds. A seed waits
+as no seed has more than two combinations, ``match_ready`` stays high, every
+outer station keeps delivering hits later than the seeds, and no outer station
+runs more than 248 hits ahead of station 2: in no cycle has it transferred more
+than 248 hits later than the seed transferred in that cycle. The hits later
+than the seed being compared wait in the station's window, which takes 4 of
+them, and in its ring, which lowers ready when it holds 252 words, so at most
+255 can wait, and a seed is compared 7 cycles after its transfer. A seed waits
 for a later hit of each outer station, so while one is quiet ring 2 fills and
 the other station ports are held back (*Yildun-BTT specification*, *Spill
 start*).
@@ -132,14 +137,15 @@ and the port is idle, and the port captures ``cfg_we``, ``cfg_addr`` and
 ``cfg_wdata`` at that edge. You must keep ``cfg_req`` high until the port
 answers. The port completes the transfer by raising ``cfg_ack`` for exactly one
 cycle. For a read, ``cfg_rdata`` carries the value while ``cfg_ack`` is high, and
-keeps it until the next read completes.
+keeps it until the next read completes or a configuration reset clears it to 0.
 
 After ``cfg_ack`` the port ignores ``cfg_req`` for one cycle, so you can drop
 ``cfg_req``, or present the next transfer, in the cycle that follows
-``cfg_ack``. ``cfg_ack`` therefore comes no earlier than the second edge after
-the start.
+``cfg_ack``. The table counts from the start edge to the edge at which the
+port raises ``cfg_ack``; you therefore see ``cfg_ack`` no earlier than the
+second edge after the start.
 
-.. list-table:: Transfer latency, in ``cfg_clk`` cycles from the start to ``cfg_ack``
+.. list-table:: Transfer latency, in ``cfg_clk`` cycles from the start edge to the edge at which the port raises ``cfg_ack``
    :header-rows: 1
 
    * - register
@@ -177,7 +183,7 @@ are acknowledged like configuration-side registers.
      - CTRL
      - RW
      - cfg
-     - ``[0]`` FLUSH: write 1 to start a flush, reads 1 until it is done; writing 0 has no effect
+     - ``[0]`` FLUSH: write 1 to start a flush, reads 1 until it is done; writing 1 while a flush runs, or writing 0, has no effect
      - 0
    * - 0x02
      - STATUS
@@ -307,7 +313,7 @@ Where requests meet
    * - two tracks accepted in one cycle
      - Lane 0's track counts as the older in the store, and so loses a tie in the matcher.
    * - a candidate and tracks arriving
-     - A candidate meets the store as it stands in the cycle of its compare, which comes at least 6 cycles after the candidate's transfer. A track enters the store 6 cycles after its seed's compare when nothing stalls. If the station ports have been idle for 64 cycles before the candidate's transfer and no flush runs, the candidate meets exactly the newest 12 tracks of the seeds compared so far, except those that an earlier candidate retired. A candidate that arrives more than 2\ :sup:`15` LSB behind every stored track, with no older track live, retires them all, although they lie ahead of it. Otherwise a track accepted within that time may or may not be met. In every case a record pairs the candidate with a track that is in range and was accepted in the current spill, each candidate gives at most one record, and records keep the candidates' order.
+     - A candidate meets the store as it stands in the cycle of its compare, which comes at least 6 cycles after the candidate's transfer. A track enters the store 6 cycles after its seed's compare when nothing stalls. If no seed is compared and no triplet issued from 64 cycles before the candidate's transfer until its compare, ``match_ready`` stays high meanwhile, and no flush runs, the candidate meets exactly the newest 12 tracks of the seeds compared so far, except those that an earlier candidate retired. A candidate that arrives more than 2\ :sup:`15` LSB behind every stored track, with no older track live, retires them all, although they lie ahead of it. Otherwise a track accepted within that time may or may not be met. In every case a record pairs the candidate with a track that is in range and was accepted in the current spill, each candidate gives at most one record, and records keep the candidates' order.
    * - a flush and traffic
      - The ready outputs fall in the cycle after the flush request reaches the core. Words transferred before that belong to the ending spill and are processed. Station-1 and station-3 hits still in their rings when the pipeline has drained are discarded, because no seed of this spill can pair with them.
    * - hits of stations that reach the block far apart in time
@@ -317,7 +323,7 @@ Where requests meet
    * - a configuration access and a configuration reset
      - A transfer in progress is dropped without ``cfg_ack``, and the port accepts nothing until the reset ends. A core-side access that the core has already seen still completes in the core, so a table write may take effect.
    * - a core reset and traffic
-     - The ready outputs and ``match_valid`` go low two ``clk`` cycles after ``rst_n`` falls, and every word inside the core is lost. They follow the fill levels again from the third cycle after ``rst_n`` rises. A valid held high across the reset is accepted only once ready is high again.
+     - The ready outputs and ``match_valid`` go low at the second rising edge of ``clk`` after ``rst_n`` falls, and every word inside the core is lost. They follow the fill levels again from the third rising edge of ``clk`` after ``rst_n`` rises. A valid held high across the reset is accepted only once ready is high again.
    * - a configuration reset and traffic
      - The core keeps running, with the reset values of the configuration registers taking effect at an unspecified cycle. Results are defined again once the next flush has completed.
    * - a configuration write and traffic

@@ -321,8 +321,9 @@ A seed therefore waits while an outer station is quiet, and once ring 2 is
 full station 2 is held back, together with the other outer station once its
 ring fills (``limit_quiet_outer``: 320 station-2 hits take 2,710 cycles while
 station 1 is quiet for 1,000). The rate of one hit per station and cycle, and
-the seed-to-track latency counted from the compare, hold while every outer
-station keeps delivering hits later than the seeds, as in release 1.0. Release
+the seed-to-track latency counted from the compare, hold under the conditions
+that the interface gives (*Yildun-BTT interface*, *Streams*), which bound how
+far an outer station may run ahead of station 2. Release
 1.1 compared a seed four blocks of 4096 LSB behind the newest seed without a
 quiet station's hits, but whether it applied depended on whether the ring was
 empty when the seed was compared, which the ports do not fix, so release 2.0
@@ -611,7 +612,7 @@ Both clocks must therefore run while their reset is asserted.
      - rings with their wrap and realignment counts, alignment unit, windows, seed, compare and selector state, lanes, track store, candidate buffer, output buffer, stall register, counters
      - the configuration registers, the table contents, a pending configuration transfer (completed once the core leaves reset)
    * - ``cfg_rst_n``
-     - configuration registers to their reset values, TABLE_ADDR, CTRL.FLUSH, a transfer in progress (it is dropped without ``cfg_ack``)
+     - configuration registers to their reset values, TABLE_ADDR, CTRL.FLUSH, ``cfg_rdata`` (to 0), a transfer in progress (it is dropped without ``cfg_ack``)
      - all core state; the core keeps running with the reset values of the configuration
 
 No port accepts a transfer while the logic behind it is in reset. The station
