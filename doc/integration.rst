@@ -161,19 +161,20 @@ and position in the block's coordinates:
      - 7
 
 This gives 192 feed points on ``VDD`` and 168 on ``VSS``. The static drop at
-the workload's power is 0.16% of the supply on the worse rail (0.162% on VSS, 0.159% on VDD), against
-the specification's limit of 3%, which the block takes whole. The figure comes
-from the sign-off check ``ir`` on the final database. Place each instance so
+the workload's power is 0.198% of the supply on the worse rail, ``VDD``
+(0.195% on ``VSS``), against the specification's limit of 3%, which the block
+takes whole. The figure comes from the sign-off check ``ir`` on the final
+database of run r31. Place each instance so
 that your straps fall on these positions. If your grid has another pitch or
 phase, generate the feed points for it with
 ``SOURCES_PITCH=P SOURCES_OFFSET=O make power-sources`` (VDD at O um above the
 die's lower edge, VSS half a pitch above) and run the check ``ir`` again,
 because a coarser grid raises the drop.
 
-The standard cells draw 50.3 mW under the sustained workload
-and 4.1 mW when idle, at the slow corner, and the SRAMs 23.8 mW under the
-workload. Both come from
-``make idle-power`` on the final database with its parasitics.
+The standard cells draw 58.99 mW under the sustained workload
+and 5.15 mW when idle, at the slow corner, and the SRAMs 23.8 mW under the
+workload. These come from ``make idle-power`` on the final database of run r31
+with its parasitics.
 
 Clocks
 ------
@@ -185,7 +186,8 @@ and at most one clock gate before it reaches a register or an SRAM clock pin.
 The insertion delay from the ``clk`` pin to every register and SRAM clock pin
 must stay within 2.7 ns at the slow corner, so that the four instances can be
 balanced by the chip's tree. The measured figures come from
-``make clock-report`` on the final database with its extracted parasitics.
+``make clock-report`` on the final database of run r31 with its extracted
+parasitics, except the mean of ``cfg_clk`` (section *Figures*).
 
 .. list-table:: Insertion delay at the slow corner
    :header-rows: 1
@@ -196,19 +198,19 @@ balanced by the chip's tree. The measured figures come from
      - max
      - skew at the registers
    * - ``clk``
-     - 1.512 ns
-     - 1.736 ns
-     - 2.054 ns
-     - 0.542 ns
+     - 1.569 ns
+     - 1.880 ns
+     - 2.264 ns
+     - 0.695 ns
    * - ``cfg_clk``
-     - 0.898 ns
-     - 0.952 ns
-     - 1.008 ns
-     - 0.110 ns
+     - 0.899 ns
+     - 0.947 ns
+     - 0.994 ns
+     - 0.095 ns
 
-The latest ``clk`` sinks are the stall register copies, which are clocked about
-0.3 ns late on purpose. Port registers stay within 0.31 ns of the mean at the
-slow corner.
+The latest ``clk`` sinks are ring 3's read-side registers (``u_station3``) and
+the stall register copies, which are clocked about 0.35 ns late on purpose. Port registers stay within 0.358 ns of the mean
+at the slow corner (the port skew of the sign-off check ``clocks``).
 
 To balance the four instances, build your tree so that the four ``clk`` pins
 see the same edge time within your skew budget, and time every chip register
@@ -226,24 +228,21 @@ Both are active low and may be asserted and released at any time, since each
 is synchronized to its own clock inside the block, for assertion and for
 release, over two stages. The clock of a domain must therefore run while its
 reset is asserted, and the reset must stay low across at least three rising
-edges of that clock to be seen. ``st*_ready``, ``cand_ready`` and
-``match_valid`` go low two ``clk`` cycles after ``rst_n`` falls, and follow the
-fill levels again from the third ``clk`` cycle after ``rst_n`` rises.
-``cfg_ack`` stays low while the configuration domain is in reset.
+edges of that clock to be seen. ``cfg_ack`` stays low while the configuration
+domain is in reset.
 
-The two resets need no order between them. What a reset of one domain alone
-does, and how a configuration access meets a core reset, is given in the
-interface document, section *Where requests meet*.
+The two resets need no order between them. When the ready outputs and
+``match_valid`` fall and rise again around a core reset, what a reset of one
+domain alone does, and how a configuration access meets a core reset, is given
+in the interface document, section *Where requests meet*.
 
 Scan
 ----
 
 Every register is on one of eight scan chains. Chains 0 to 6 run on ``clk``
 and chain 7 on ``cfg_clk``. Chain ``n`` runs from ``scan_in[n]`` to
-``scan_out[n]``, and the chain lengths are 647, 648, 648, 647, 648, 648, 648
-and 246 flops in release 1.0, as stitched in the final database. Release 1.1
-puts its two new registers (``u_window.seed_far`` and ``u_window.seed_loaded``)
-on chain 1, behind ``u_window.seed_valid``, so chain 1 has 650 flops there.
+``scan_out[n]``, and the chain lengths are 733, 734, 733, 734, 733, 734, 734
+and 246 flops, 5,381 in all, as stitched in the final database of run r31.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -298,8 +297,8 @@ this means:
   or 1.1 describes the new logic.
 * The clock tree, the placement and the routing are new. The port timing, the
   drivers and loads, the scan ports and the modes are unchanged. The scan
-  chains carry 733, 734, 733, 734, 733, 734, 734 and 246 flops (5,381, every
-  register), against 4,782 in release 1.1.
+  chains are restitched, with every register of release 2.0 on them, 599 more
+  than in release 1.1 (section *Scan*).
 * The figures that moved are in the table.
 
 .. list-table:: Release 1.1 and 2.0
@@ -354,8 +353,10 @@ chip this means:
 * The clock tree is release 1.0's. Its only change is two new sinks at one
   leaf of the window's unit clock.
 * The port timing, the drivers and loads, the scan ports and the modes are
-  those of release 1.0. Scan chain 1 has two more flops (650), the new
-  registers. The figures that moved are in the table.
+  those of release 1.0. The two new registers (``u_window.seed_far`` and
+  ``u_window.seed_loaded``) are on scan chain 1, behind
+  ``u_window.seed_valid``, which has 650 flops against 648 in release 1.0. The
+  figures that moved are in the table.
 
 .. list-table:: Release 1.0 and 1.1
    :header-rows: 1
@@ -391,14 +392,25 @@ chip this means:
 Figures
 -------
 
-The figures in these notes come from the full run r15 of release 1.0 (a clean
-checkout of commit 7704ee4), which built the views: the drop from the sign-off
-check ``ir``, the power from ``make idle-power`` at the slow corner with
-extracted parasitics, the insertion delay from ``make clock-report``, and the
-chain lengths from the scan stitching of that run. Release 1.0 is signed off:
-``signoff`` gave SIGNOFF PASS on that run and again on r17, r18, r19 and r21.
-The release 1.1 column comes from run r21, which remade the ECO with the two
-new registers on scan chain 1 and built both releases' views, and in which
-``signoff`` gave SIGNOFF PASS for both releases. Release 1.1 without the scan
+The figures in the body of these notes are release 2.0's, from run r31, one
+``make signoff`` on a clean checkout of commit 8119188 with an empty build,
+which built the views: the drop from the sign-off check ``ir``, the port skew
+from the sign-off check ``clocks``, the power from ``make idle-power`` at the
+slow corner with extracted parasitics, the insertion delay from
+``make clock-report``, and the chain lengths from the scan stitching of that
+run. r31 is not signed off (section *Release 2.0*). Its record keeps the
+minimum and maximum insertion delay of ``cfg_clk`` but not the mean, so that
+mean and the latest sinks come from run r33, which repeated r31 on the same
+commit with the same figures up to its first repair round after routing
+(setup -0.395 ns, TNS -6.68 ns) and was stopped in the second: ``cfg_clk``
+0.899 to 0.995 ns, mean 0.947 ns, on the flow's own extraction after that
+round.
+
+The release tables give release 1.0's figures from run r15 (a clean checkout
+of commit 7704ee4) and release 1.1's from run r21. Release 1.0 is signed off:
+``signoff`` gave SIGNOFF PASS on r15 and again on r17, r18, r19 and r21.
+Run r21 remade the ECO with the two new registers on scan chain 1 and built
+both releases' views, and ``signoff`` gave SIGNOFF PASS for both releases in
+it. Release 1.1 without the scan
 link was signed off in r18 and r19. Run r22 rebuilt both releases from an empty
 build with the same figures.

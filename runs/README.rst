@@ -329,3 +329,13 @@ of its name.
      - not routed
      - not counted
      - not counted
+   * - r33_r31_repeat
+     - 8119188, clean clone, ``make signoff`` stopped in repair round 2
+     - repair round 1 after routing (r31 repeated, for the clock figures)
+     - -0.395 after round 1
+     - -6.676
+     - +0.022 after round 1
+     - 0 at global route
+     - 0 routing violations after round 1
+     - not counted
+     - not counted
