@@ -119,7 +119,8 @@ runs more than 248 hits ahead of station 2: in no cycle has it transferred more
 than 248 hits later than the seed transferred in that cycle. The hits later
 than the seed being compared wait in the station's window, which takes 4 of
 them, and in its ring, which lowers ready when it holds 252 words, so at most
-255 can wait, and a seed is compared 7 cycles after its transfer. A seed waits
+255 can wait; a seed is compared 7 cycles after its transfer, which leaves 248
+at the transfer. A seed waits
 for a later hit of each outer station, so while one is quiet ring 2 fills and
 the other station ports are held back (*Yildun-BTT specification*, *Spill
 start*).
