@@ -5,6 +5,8 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/yildun_btt.toml
 BUILD := build
+START_TABLE := signoff/yildun_btt_start.txt
+FROZEN_START := $(BUILD)/frozen/yildun_btt_start.def
 
 .PHONY: all cases cases-check bench mutants coverage ci signoff early check-floorplan scan-check scan-check-broken stall-reach latency clean
 
@@ -18,13 +20,13 @@ cases-check:
 	scripts/check_cases.sh
 
 # Bench on the RTL
-bench:
+bench: $(FROZEN_START)
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
 
-mutants:
+mutants: $(FROZEN_START)
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
 
-coverage:
+coverage: $(FROZEN_START)
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage
 
 # Stall-reach assertions and the seed-to-track figure, each also on designs that must fail
@@ -45,7 +47,7 @@ mutant-proofs-bad:
 -include flow/flow.mk
 
 # Checks on the placed database
-early: place
+early: place $(FROZEN_START)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB)
 
 check-floorplan: place
@@ -68,13 +70,28 @@ check-floorplan-listed: place
 	    echo "check-floorplan-listed: FAIL, the check fails on more than the listed miss"; exit 1; \
 	  fi
 
-# Die, rows, macros and pins of the frozen start, from a routed database
-# The sign-off's [frozen] check compares the final layout with this file.
+# Die, rows, macros and pins of the frozen start: the committed table, written from a routed database
 .PHONY: start-def
 start-def:
 	@test -n "$(START_DB)" -a -n "$(START_FROM)" || { echo "start-def: give START_DB=FILE START_FROM=\"RELEASE, RUN\""; exit 2; }
-	START_DB=$(abspath $(START_DB)) START_DEF=signoff/yildun_btt_start.def START_FROM="$(START_FROM)" \
+	@mkdir -p $(BUILD)/frozen
+	START_DB=$(abspath $(START_DB)) START_DEF=$(BUILD)/frozen/from_database.def START_FROM="$(START_FROM)" \
 	  $(OWN_OPENROAD) scripts/write_start_def.tcl
+	$(PYTHON) scripts/start_table.py table $(BUILD)/frozen/from_database.def $(START_TABLE) "$(START_FROM), its routed database"
+
+# The frozen start as the DEF that sign-off's [frozen] check reads, made from the table
+.PHONY: frozen-start frozen-start-bad
+frozen-start: $(FROZEN_START)
+$(FROZEN_START): $(START_TABLE) scripts/start_table.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/start_table.py def $(START_TABLE) $@
+
+# The table with one unknown line, which the script must refuse
+frozen-start-bad:
+	@mkdir -p $(BUILD)/frozen
+	sed '0,/^row /s/^row /rows /' $(START_TABLE) >$(BUILD)/frozen/bad_table.txt
+	! $(PYTHON) scripts/start_table.py def $(BUILD)/frozen/bad_table.txt $(BUILD)/frozen/bad.def
+	@echo "frozen-start-bad: the unknown line was refused"
 
 # Scan shift through every chain of the placed block
 scan-check: place
@@ -120,7 +137,8 @@ own-checks-bad:
 	@echo "own checks: every bad input was rejected"
 
 # Test command of the README, run by CI
-ci: cases-check
+ci: cases-check $(FROZEN_START)
+	$(MAKE) frozen-start-bad
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
 	scripts/xprop_sim.sh
 	tests/stall_reach/run.sh
@@ -142,7 +160,7 @@ limits:
 # come after it, and run whatever its verdict. The sign-off run has a line of
 # its own, without $(MAKE), so that make -n prints it and records no run.
 .PHONY: scan-check-final scan-check-final-broken power-sources-check views-check ir-map
-signoff: final views
+signoff: final views $(FROZEN_START)
 	@mkdir -p $(BUILD)
 	$(SIGNOFF) run $(CONFIG) --record 2>&1 | tee $(BUILD)/signoff.log
 	$(MAKE) -k own-checks scan-check-final scan-check-final-broken power-sources-check views-check; own=$$?; \

@@ -289,9 +289,9 @@ this means:
 
 * The pins (names, layers, shapes, edges and order) and the outline are
   release 1.1's. Sign-off's ``frozen`` check compares them with
-  ``signoff/yildun_btt_start.def``, which holds release 1.1's die, rows,
-  macros and pins from run r21: 0 changes to pins, pin order and outline in
-  r31.
+  ``signoff/yildun_btt_start.txt``, a table of release 1.1's die, rows,
+  macros and pins from run r21 that ``make frozen-start`` writes out as a
+  DEF: 0 changes to pins, pin order and outline in r31.
 * Every view is rebuilt (``make views``, in ``build/flow/views``): GDS, LEF,
   Liberty, netlist, SPEF and SDC. Replace all of them; no view of release 1.0
   or 1.1 describes the new logic.

@@ -14,7 +14,7 @@ gds = "$layout.gds"
 
 # Release 2.0 is placed and routed anew inside release 1.1's die and pins
 [frozen]
-start = "signoff/yildun_btt_start.def"
+start = "build/frozen/yildun_btt_start.def"
 keep = ["pins", "pin_order", "outline"]
 reason = "the chip holds release 1.1's pins and outline, so release 2.0 must keep every pin's layer, shape and place, the pins' order along each edge, and release 1.1's die and core"
 

@@ -18,9 +18,11 @@ three sequences of release 1.0 and 1.1 that lost tracks within the operating
 conditions now give the true-time result, and `make limits`, in CI, passes all
 eleven limit probes. The RTL is a new freeze, and the block is implemented
 again with the release 1.0 flow at release 1.1's pins and outline, which
-sign-off's `[frozen]` check holds against `signoff/yildun_btt_start.def`
+sign-off's `[frozen]` check holds against the table
+`signoff/yildun_btt_start.txt` of release 1.1's die, rows, macros and pins
 (written from the release 1.1 database of run r21 by
-`scripts/write_start_def.tcl`). Release 2.0 was built in run r31
+`scripts/write_start_def.tcl` and `scripts/start_table.py`), which
+`make frozen-start` turns into `build/frozen/yildun_btt_start.def` for it. Release 2.0 was built in run r31
 (`runs/r31_release_2_0.rst`), one `make signoff` on a clean clone of commit
 8119188 with an empty build, and is **not signed off**: setup misses by
 0.211 ns on ring 3's head wrap count (design review P-13), and the RTL
@@ -149,7 +151,9 @@ SIGNOFF PASS counts as signed off.
 make ci
 ```
 
-It checks the committed test cases against their generator, runs
+It checks the committed test cases against their generator, writes the
+frozen start's DEF from its table (and sees a table with an unknown line
+refused), runs
 `signoff run signoff/yildun_btt.toml --only lock,design,bench,coverage,mutants`,
 the four-state simulation, the stall-reach assertions and the seed-to-track
 figure on designs that must fail them, the proofs of the surviving mutants
@@ -172,7 +176,8 @@ chain. CI (`.ci/run`) calls it.
 | `make signoff` | the whole flow, the views, `signoff run --record` and every own check on the final layout |
 | `make own-checks` | four-state simulation, clock report, utilization and idle power |
 | `make own-checks-bad` | each own check on a bad input, which it must reject |
-| `make start-def START_DB=... START_FROM=...` | write the frozen start, `signoff/yildun_btt_start.def`, from a routed database |
+| `make start-def START_DB=... START_FROM=...` | write the frozen start's table, `signoff/yildun_btt_start.txt`, from a routed database |
+| `make frozen-start` | the DEF that sign-off's `[frozen]` check reads, `build/frozen/yildun_btt_start.def`, from that table (`make frozen-start-bad`: a table with an unknown line, which it must refuse) |
 | `make ir-map` | the sign-off IR drop of both rails as `build/ir_map.png` |
 
 Build results go to `build/`. Each flow stage is redone when the content of
