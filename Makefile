@@ -20,13 +20,13 @@ cases-check:
 	scripts/check_cases.sh
 
 # Bench on the RTL
-bench: $(FROZEN_START)
+bench: frozen-start
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
 
-mutants: $(FROZEN_START)
+mutants: frozen-start
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
 
-coverage: $(FROZEN_START)
+coverage: frozen-start
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage
 
 # Stall-reach assertions and the seed-to-track figure, each also on designs that must fail
@@ -47,7 +47,7 @@ mutant-proofs-bad:
 -include flow/flow.mk
 
 # Checks on the placed database
-early: place $(FROZEN_START)
+early: place frozen-start
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB)
 
 check-floorplan: place
@@ -81,10 +81,10 @@ start-def:
 
 # The frozen start as the DEF that sign-off's [frozen] check reads, made from the table
 .PHONY: frozen-start frozen-start-bad
-frozen-start: $(FROZEN_START)
-$(FROZEN_START): $(START_TABLE) scripts/start_table.py
-	@mkdir -p $(dir $@)
-	$(PYTHON) scripts/start_table.py def $(START_TABLE) $@
+# It takes under a second, so it is written every time rather than judged by file dates.
+frozen-start:
+	@mkdir -p $(dir $(FROZEN_START))
+	$(PYTHON) scripts/start_table.py def $(START_TABLE) $(FROZEN_START)
 
 # The table with one unknown line, which the script must refuse
 frozen-start-bad:
@@ -137,7 +137,7 @@ own-checks-bad:
 	@echo "own checks: every bad input was rejected"
 
 # Test command of the README, run by CI
-ci: cases-check $(FROZEN_START)
+ci: cases-check frozen-start
 	$(MAKE) frozen-start-bad
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
 	scripts/xprop_sim.sh
@@ -160,7 +160,7 @@ limits:
 # come after it, and run whatever its verdict. The sign-off run has a line of
 # its own, without $(MAKE), so that make -n prints it and records no run.
 .PHONY: scan-check-final scan-check-final-broken power-sources-check views-check ir-map
-signoff: final views $(FROZEN_START)
+signoff: final views frozen-start
 	@mkdir -p $(BUILD)
 	$(SIGNOFF) run $(CONFIG) --record 2>&1 | tee $(BUILD)/signoff.log
 	$(MAKE) -k own-checks scan-check-final scan-check-final-broken power-sources-check views-check; own=$$?; \

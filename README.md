@@ -22,7 +22,8 @@ sign-off's `[frozen]` check holds against the table
 `signoff/yildun_btt_start.txt` of release 1.1's die, rows, macros and pins
 (written from the release 1.1 database of run r21 by
 `scripts/write_start_def.tcl` and `scripts/start_table.py`), which
-`make frozen-start` turns into `build/frozen/yildun_btt_start.def` for it. Release 2.0 was built in run r31
+`make frozen-start` turns into `build/frozen/yildun_btt_start.def` for it.
+Release 2.0 was built in run r31
 (`runs/r31_release_2_0.rst`), one `make signoff` on a clean clone of commit
 8119188 with an empty build, and is **not signed off**: setup misses by
 0.211 ns on ring 3's head wrap count (design review P-13), and the RTL
