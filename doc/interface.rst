@@ -120,10 +120,11 @@ than 248 hits later than the seed transferred in that cycle. The hits later
 than the seed being compared wait in the station's window, which takes 4 of
 them, and in its ring, which lowers ready when it holds 252 words, so at most
 255 can wait; a seed is compared 7 cycles after its transfer, which leaves 248
-at the transfer. A seed waits
-for a later hit of each outer station, so while one is quiet ring 2 fills and
-the other station ports are held back (*Yildun-BTT specification*, *Spill
-start*).
+at the transfer, and each cycle that a seed waits longer lowers the figure by
+one, as when seeds that waited in ring 2 for a quiet outer station stay there
+at the full rate. A seed waits for a later hit of each outer station, so while
+one is quiet ring 2 fills and the other station ports are held back
+(*Yildun-BTT specification*, *Spill start*).
 
 ``match_valid`` is low while the core is in reset. Records leave in the order
 of their candidates. A low ``match_ready`` never loses a record, and it stalls
