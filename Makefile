@@ -20,13 +20,13 @@ cases-check:
 	scripts/check_cases.sh
 
 # Bench on the RTL
-bench: frozen-start
+bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
 
-mutants: frozen-start
+mutants:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
 
-coverage: frozen-start
+coverage:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage
 
 # Stall-reach assertions and the seed-to-track figure, each also on designs that must fail

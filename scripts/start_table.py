@@ -192,7 +192,7 @@ def main():
             write_table(read_def(source), target, sys.argv[4] if len(sys.argv) == 5 else source)
         else:
             write_def(read_table(source), target, source)
-    except (Unknown, AttributeError, ValueError) as error:
+    except (Unknown, AttributeError, ValueError, IndexError, KeyError) as error:
         fail("%s: %s" % (source, error))
 
 
