@@ -209,8 +209,9 @@ parasitics, except the mean of ``cfg_clk`` (section *Figures*).
      - 0.095 ns
 
 The latest ``clk`` sinks are ring 3's read-side registers (``u_station3``) and
-the stall register copies, which are clocked about 0.35 ns late on purpose. Port registers stay within 0.358 ns of the mean
-at the slow corner (the port skew of the sign-off check ``clocks``).
+the stall register copies, which are clocked about 0.35 ns late on purpose.
+Port registers stay within 0.358 ns of the mean at the slow corner (the port
+skew of the sign-off check ``clocks``).
 
 To balance the four instances, build your tree so that the four ``clk`` pins
 see the same edge time within your skew budget, and time every chip register
