@@ -164,59 +164,6 @@ puts "$skewed stall copies clocked through $useful_skew_stages buffers"
 estimate_parasitics -placement
 detailed_placement
 
-# Keep the stall copies within the port-skew budget
-# The copies are port registers, held to 0.5 ns of the mean clock arrival, and
-# their leaves can already come late in the tree. Each round takes the last
-# buffer off every chain whose copy stands further after the mean than the
-# budget, until every copy is within it or has no chain left.
-proc skew_chain {copy} {
-  set chain {}
-  set net [[$copy findITerm CLK] getNet]
-  while {1} {
-    set driver [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}]
-    if {[llength $driver] != 1 || ![string match skew_* [[lindex $driver 0] getName]]} break
-    lappend chain [lindex $driver 0]
-    set net [[[lindex $driver 0] findITerm A] getNet]
-  }
-  return $chain
-}
-set copies {}
-foreach inst [$block getInsts] {
-  if {[string match $flop_cell_pattern [[$inst getMaster] getName]] &&
-      [llength [lmap pattern $useful_skew_cells {expr {[string match $pattern [$inst getName]] ? 1 : [continue]}}]]} {
-    lappend copies $inst
-  }
-}
-if {[llength $copies] != $skewed} {
-  error "found [llength $copies] stall copies, where $skewed were given chains"
-}
-for {set round 0} {$round <= $useful_skew_stages} {incr round} {
-  estimate_parasitics -placement
-  set mean [mean_clock_arrival clk slow]
-  set removed 0
-  foreach copy $copies {
-    set chain [skew_chain $copy]
-    set clock_pin [get_pins [$copy getName]/CLK]
-    set arrival [get_property $clock_pin arrival_max_rise]
-    if {![string is double -strict $arrival]} {
-      error "no clock arrival at [get_full_name $clock_pin]"
-    }
-    set after [expr {$arrival - $mean}]
-    puts [format "stall copy %s: %d buffers, clock %.3f ns after the mean of %.3f ns" [$copy getName] [llength $chain] $after $mean]
-    if {![llength $chain] || $after <= $useful_skew_budget} continue
-    set last [lindex $chain 0]
-    set input [[$last findITerm A] getNet]
-    set output [[$last findITerm X] getNet]
-    [$copy findITerm CLK] disconnect
-    [$copy findITerm CLK] connect $input
-    odb::dbInst_destroy $last
-    odb::dbNet_destroy $output
-    incr removed
-  }
-  puts "round $round: $removed chain buffers taken off"
-  if {!$removed} break
-}
-
 # Repair setup in functional mode
 # The repair is bounded, because paths that the RTL leaves too long only cost time.
 set test_controls [get_ports {scan_en scan_mode}]

@@ -46,9 +46,7 @@ set routed [net_pins]
 # Fill goes first, to make room for new buffers. The slew limit is tightened
 # below the library's, so that nets that detour around an SRAM get buffers.
 # Hold is repaired with the test controls free, so that the shift paths between
-# flops are held too. Where the incremental global route stops the hold repair
-# on a net (GRT-0183), as at global route in r35, the repair ends there and the
-# next round takes the hold that is left.
+# flops are held too.
 remove_fillers
 global_route -start_incremental
 set_max_transition $eco_max_slew [current_design]
@@ -60,12 +58,7 @@ if {[remove_buffer_chains]} {
 upsize_violators slow 3
 unset_dont_use $delay_cells
 unset_case_analysis $test_controls
-if {[catch {repair_hold_apart $eco_hold_margin} message]} {
-  if {![string match *GRT-0183* $message]} {
-    error $message
-  }
-  puts "hold repair ended by the incremental global route: $message"
-}
+repair_hold_apart $eco_hold_margin
 set_case_analysis 0 $test_controls
 detailed_placement
 check_placement -verbose

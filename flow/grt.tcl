@@ -49,20 +49,11 @@ report_corners
 
 # Repair on the global routes
 # Setup reads worse here than once extracted, so only slew, capacitance and hold
-# are repaired. The incremental global route inside the hold repair can stop on
-# a net (GRT-0183, heap underflow in its maze route): in r35 it did so after
-# about 200 rounds on a hold miss of 0.035 ns that the repair did not mend. The
-# repair then ends there, the cells are legalized and the changed nets routed,
-# and the repair rounds after routing take the hold that is left.
+# are repaired.
 global_route -start_incremental
 repair_design
 unset_case_analysis $test_controls
-if {[catch {repair_hold_apart $cts_hold_margin} message]} {
-  if {![string match *GRT-0183* $message]} {
-    error $message
-  }
-  puts "hold repair ended by the incremental global route: $message"
-}
+repair_hold_apart $cts_hold_margin
 set_case_analysis 0 $test_controls
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/6_2_congestion_repair.rpt

@@ -95,20 +95,13 @@ set cts_hold_margin 0.05
 set cts_setup_margin 0.3
 # A leaf buffer moves to its registers when it stands further from their middle
 set cts_leaf_move_min 30.0
-# Stall register copies clocked late, through a chain of up to two buffers each
+# Stall register copies clocked late, through a chain of buffers each
 # The copies are port registers, since match_ready reaches their next value, so
 # the chain must keep them within 0.5 ns of the mean clock arrival. Five stages
-# put them 0.86 ns after it in r09. A chain keeps only the buffers that leave
-# its copy within the budget below.
+# put them 0.86 ns after it in r09.
 set useful_skew_cells {u_hold_*}
 set useful_skew_cell sg13g2_buf_1
 set useful_skew_stages 2
-# Latest clock arrival at a copy after the tree, after the mean clock arrival at
-# the slow corner, both estimated from placement. The sign-off limit is 0.5 ns.
-# On commit c5b12ea the tree's estimate put u_hold_match.hold[1] 0.507 ns after
-# the mean (r34) and sign-off 0.722 ns after it, so the budget keeps 0.25 ns for
-# routing, extraction and repair.
-set useful_skew_budget 0.25
 
 # Routing
 # Global-route adjustments by layer, loosest on Metal2
