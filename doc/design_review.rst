@@ -16,6 +16,8 @@ sequences that the mutant proofs of release 1.1 list as their limits gave E-2,
 and a pair of inputs that no block can tell apart gave E-3. Release 2.0 fixes
 E-2 in the RTL and takes the decision that E-3 asks for. Building it gave E-4,
 P-12 and P-13, and its specification was reviewed again (findings V-1 onwards).
+A sign-off of commit c5b12ea, release 2.0's flow on the RTL of P-13's fix,
+gave P-14.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -184,8 +186,13 @@ P-12 and P-13, and its specification was reviewed again (findings V-1 onwards).
    * - P-13
      - In the release runs r30 and r31 every setup miss left after the repair rounds ran from ring 3's head into its wrap count (``u_station3.head_epoch``): the head's time is compared with the next word's, and the compare is the carry into the 16-bit increment, about 36 cells, with the count's gated clock 0.35 ns before the head's. r31 ended its last round at -0.211 ns there, and at -0.065 ns from ring 1's head wrap count through the window's admission into ring 2's prefetch register.
      - serious
-     - Commit 58a9420 forms the increment from the count register alone and selects it by the compare. It does not change the second path. Neither is yet taken through routing and sign-off.
+     - Commit 58a9420 forms the increment from the count register alone and selects it by the compare. It does not change the second path. No run recorded here has taken either through routing; of a sign-off of commit c5b12ea, which holds it, only the port-skew miss of P-14 is known.
      - the bench, coverage, mutant draw, mutant proofs and limit probes on 58a9420, and trial r32 at global route (``runs/r31_release_2_0.rst``)
+   * - P-14
+     - The sign-off of commit c5b12ea failed port skew at 0.723 ns (limit 0.5): ``u_hold_match.hold[1]`` took its clock 2.511 ns after the edge against a mean of 1.789 ns. The tree fed the stall copies' chains (P-8) from leaves already 0.18 to 0.28 ns after the mean, and the two-buffer chains took the copies 0.41 to 0.57 ns after it by the tree's estimate (r34); ``hold[1]`` then moved 0.215 ns further through routing and extraction.
+     - serious
+     - Open: without the chains the copies stood 0.17 to 0.26 ns after the mean at the tree, but global route's hold repair then failed (GRT-0183 in r35, and GRT-0172 in r36 once that error was caught), so the flow keeps the chains and the miss is listed in ``signoff/pending``.
+     - ``runs/r34_r36_port_skew.rst``
    * - V-1
      - Station 1 hits at 0 and station 3 at 0 in cycle 0; station 3 steps to 60,000 and meets seed s1 at 60,000 in cycle 760; station 1 steps to 60,000 by cycle 1,600 without meeting station 2. The conditions fix station 1 against station 2 through station 3, but the rule pairs only station 2 with each outer station, so station 1's first pair places it a wrap late and s1 forms no station-1 triplet.
      - serious

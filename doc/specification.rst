@@ -521,8 +521,9 @@ and holds the block in the next. Each unit region (each ring, the window, the
 selector, each lane and the matcher) has its own copy of the hold signals that
 it uses, loaded from the same next values as the stall register, so that each
 copy drives only its own unit. The copies sit beside the stall decision and
-are clocked about 0.35 ns late, so that the decision's long logic gains time
-and the wire to each unit runs after the copy, where over 2 ns are spare. An
+are clocked late through two buffers (about 0.35 ns after the mean clock
+arrival in release 2.0 as built, r31), so that the decision's long logic gains
+time and the wire to each unit runs after the copy, where over 2 ns are spare. An
 assertion checks in every cycle that every
 copy agrees with the stall register, and assertions in every unit check that
 in a cycle with the unit's hold set no register bank that the hold covers is

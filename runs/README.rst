@@ -339,3 +339,33 @@ of its name.
      - 0 routing violations after round 1
      - not counted
      - not counted
+   * - r34_r36_port_skew (r34)
+     - c5b12ea, clean clone, ``make cts``; the tree rebuilt with 0200ddb's change
+     - the tree
+     - +0.151 after the tree (rebuilt)
+     - 0.000
+     - +0.067 after the tree (rebuilt)
+     - not routed
+     - not routed
+     - not counted
+     - not counted
+   * - r34_r36_port_skew (r35)
+     - 0200ddb, clean clone, ``make signoff``
+     - global route, stopped by GRT-0183 in its hold repair
+     - +0.151 after the tree, -0.564 at global route before repair
+     - -28.318 at global route
+     - -0.255 (fast) at global route before repair
+     - 0 at global route
+     - not routed
+     - not counted
+     - not counted
+   * - r34_r36_port_skew (r36)
+     - 3470702, clean clone, ``make signoff``
+     - global route, stopped by GRT-0172 in antenna repair after GRT-0183
+     - as r35
+     - as r35
+     - as r35
+     - 0 at global route
+     - not routed
+     - not counted
+     - not counted

@@ -29,7 +29,9 @@ Release 2.0 was built in run r31
 0.211 ns on ring 3's head wrap count (design review P-13), and the RTL
 comparison and two slew limits fail (Status). The head of `main`
 carries the RTL fix for that path (commit 58a9420), which has passed every
-functional check but has not been taken through routing and sign-off.
+functional check; no run recorded here has taken it through routing. A
+sign-off of that head (commit c5b12ea) failed port skew at 0.723 ns against
+0.5 on a stall register copy, now a listed miss (Status).
 
 ## Release 2.0 (r31, commit 8119188)
 
@@ -224,7 +226,8 @@ FAIL, with 26 checks passed and `rtl`, `slack`, `clocks` and `electrical`
 failed. Release 2.0 is therefore not signed off. Releases 1.0 and 1.1 stay as
 signed off in runs r15 to r22, buildable from their commits (Earlier
 releases). `signoff/pending` lists the failing items of r31 with their causes,
-and there is no `tool:` row.
+and the port skew of the sign-off of commit c5b12ea, and there is no `tool:`
+row.
 
 Listed misses (failing checks kept in the project):
 
@@ -232,7 +235,8 @@ Listed misses (failing checks kept in the project):
   into its wrap count and on ring 1's head wrap count into ring 2's prefetch
   register (design review P-13). Commit 58a9420 changes the first path; it
   passes the bench, coverage, mutants, mutant proofs and limits, and read
-  better at global route in trial r32, but was not routed.
+  better at global route in trial r32, but no run recorded here has routed
+  it (the sign-off of c5b12ea, below, did; its setup figure is not known here).
 - The netlist does not match the RTL in sign-off's `rtl` check: three register
   groups differ (`u_align.write_valid`, `u_cfg.g_counter[5].step`,
   `u_station3.gen_chain.input_written`), and 403 registers and the SRAMs'
@@ -243,6 +247,13 @@ Listed misses (failing checks kept in the project):
 - One clock pin, `u_candidates.prefetch_data[54]`, has 217.9 ps of slew at the
   typical corner (limit 150), and `u_coef0.u_macro/A_ADDR[4]` 0.6016 ns at the
   slow corner (limit 0.5952), both after the repair rounds.
+- Port skew at the slow corner: the sign-off of commit c5b12ea read 0.723 ns
+  (limit 0.5) on `u_hold_match.hold[1]`, clocked 2.511 ns after the edge
+  against a mean of 1.789 ns. The tree's leaves to the stall copies come 0.18
+  to 0.28 ns after the mean, and each copy's chain of two buffers adds 0.21 to
+  0.32 ns (design review P-14). Without the chains the copies stood 0.17 to
+  0.26 ns after the mean at the tree, but global route then failed in runs
+  r35 and r36, so the flow keeps them (`runs/r34_r36_port_skew.rst`).
 
 - Starting utilization. The outline and pins are release 1.1's, which the chip
   holds, and the netlist starts at 60.22% (r31; 60.04% at 58a9420) of the fixed core, above the waived
