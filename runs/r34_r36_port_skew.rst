@@ -120,9 +120,19 @@ and then antenna repair stopped:
    [ERROR GRT-0172] Invalid index for position (193, 99).
    Error: grt.tcl, 72 GRT-0172
 
-The run ended 3,570 s after the start. The router's state is not sound after
-GRT-0183, so the recovery of 3470702 does not serve, and neither run reached
-detailed routing.
+The run ended 3,570 s after the start. A third scratch copy of the stage, on
+the same tree database, routed every net again with a plain ``global_route``
+after catching the error and ending the incremental route; that stopped too,
+before its first pass:
+
+.. code-block:: text
+
+   [ERROR GRT-0172] Invalid index for position (196, 95).
+
+The router's state in that session is not sound after GRT-0183, so the
+recovery of 3470702 does not serve, and neither run reached detailed routing.
+Whether a new session on a database written after the error would route was
+not tried.
 
 ``runs/r36_cts.png`` is r36's tree database (the same as r35's), drawn by
 OpenROAD's ``save_image`` offscreen. The stall copies sit at about
