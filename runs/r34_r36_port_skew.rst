@@ -38,8 +38,9 @@ estimate and the sign-off of the same commit ``hold[1]`` moved from 0.507 ns
 after the mean (as the tree stage of r34's second build measured it, below)
 to 0.723 ns, 0.215 ns more.
 
-The tree stage was then rebuilt on r34's placement with the change of
-0200ddb at a budget of 0.3 ns. Its first round measured the chains as
+The stages from the floorplan on were then rebuilt in r34's folder with the
+change of 0200ddb at a budget of 0.3 ns (the settings file is an input of
+every stage from the floorplan on). Its first round measured the chains as
 c5b12ea built them, 0.39 to 0.51 ns after a mean of 1.841 ns; it took 11 of
 the 12 chains off whole, left the copies 0.21 to 0.29 ns after the mean, and
 setup after the tree read +0.151 ns.
