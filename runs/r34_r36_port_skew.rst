@@ -137,7 +137,8 @@ not tried.
 
 ``runs/r36_cts.png`` is r36's tree database (the same as r35's), drawn by
 OpenROAD's ``save_image`` offscreen. The stall copies sit at about
-(830 to 935, 150 to 235) um, below ring 3 and left of the middle.
+(830 to 935, 150 to 235) um, just above and left of ``u_coef0``'s top left
+corner, near the bottom of the die.
 
 Outcome
 -------

@@ -30,8 +30,9 @@ Release 2.0 was built in run r31
 comparison and two slew limits fail (Status). The head of `main`
 carries the RTL fix for that path (commit 58a9420), which has passed every
 functional check; no run recorded here has taken it through routing. A
-sign-off of that head (commit c5b12ea) failed port skew at 0.723 ns against
-0.5 on a stall register copy, now a listed miss (Status).
+sign-off of commit c5b12ea, whose RTL and flow the head still has, failed
+port skew at 0.723 ns against 0.5 on a stall register copy, now a listed miss
+(Status).
 
 ## Release 2.0 (r31, commit 8119188)
 
