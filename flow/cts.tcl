@@ -135,34 +135,119 @@ foreach inst [$block getInsts] {
 }
 puts "$leaves leaf buffers moved to their registers"
 
-# Clock the stall register copies late
-# Each copy loads the stall decision, the block's longest logic, and drives its
-# unit with over 3 ns to spare (r07). A chain of buffers on each copy's clock pin
-# moves time from the copy's output to its input. Every copy gets the same chain,
-# so paths from one copy to another, and the loop through the window's copy, keep
-# their slack.
-set skewed 0
-foreach inst [$block getInsts] {
-  if {![string match $flop_cell_pattern [[$inst getMaster] getName]]} continue
-  if {![llength [lmap pattern $useful_skew_cells {expr {[string match $pattern [$inst getName]] ? 1 : [continue]}}]]} continue
-  set clock_pin [get_pins [$inst getName]/CLK]
-  lassign [$inst getLocation] x y
-  for {set stage 0} {$stage < $useful_skew_stages} {incr stage} {
-    insert_buffer -buffer_cell $useful_skew_cell -load_pins $clock_pin -location [list [microns $x] [microns $y]] \
-      -buffer_name skew_${skewed}_$stage -net_name skew_net_${skewed}_$stage
-  }
-  incr skewed
-}
-foreach net [$block getNets] {
-  if {[string match skew_net_* [$net getName]]} {
-    $net setSigType CLOCK
-  }
-}
-puts "$skewed stall copies clocked through $useful_skew_stages buffers"
-
 # Legalize the tree
 estimate_parasitics -placement
 detailed_placement
+
+# Clock the stall register copies late, within the port budget
+# Each copy loads the stall decision, the block's longest logic, and drives its
+# unit with time to spare, so a later clock at a copy moves time from its output
+# to its input. The copies are port registers, because match_ready reaches their
+# next value, and sign-off holds every port register within 0.5 ns of the mean
+# clock arrival, at every corner. The latest is the slow corner, where each copy
+# is measured against the mean, round by round:
+# - a copy within the budget gets one more buffer on its clock pin, beside it,
+#   up to the stages allowed, until a buffer takes it over the budget;
+# - a copy over the budget loses its last buffer, and keeps the rest.
+# The tree's own leaves can bring a copy late already, so each chain follows
+# its copy's measured arrival, not a fixed length. A copy that its leaf alone
+# takes over the budget stops the stage.
+proc stall_copies {} {
+  global flop_cell_pattern useful_skew_cells
+  set copies {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $flop_cell_pattern [[$inst getMaster] getName]] &&
+        [llength [lmap pattern $useful_skew_cells {expr {[string match $pattern [$inst getName]] ? 1 : [continue]}}]]} {
+      lappend copies $inst
+    }
+  }
+  return $copies
+}
+proc net_driver {net} {
+  set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}]
+  if {[llength $drivers] != 1} {
+    error "clock net [$net getName] has [llength $drivers] drivers"
+  }
+  return [lindex $drivers 0]
+}
+# A copy's chain, from the buffer that clocks the copy back to the tree
+proc skew_chain {copy} {
+  set chain {}
+  set net [[$copy findITerm CLK] getNet]
+  while {[string match skew_* [[set driver [net_driver $net]] getName]]} {
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $chain
+}
+proc copy_clock_after_mean {copy mean} {
+  set arrival [get_property [get_pins [$copy getName]/CLK] arrival_max_rise]
+  if {![string is double -strict $arrival]} {
+    error "no clock arrival at [$copy getName]/CLK"
+  }
+  return [expr {$arrival - $mean}]
+}
+set copies [stall_copies]
+if {![llength $copies]} {
+  error "no stall copies match $useful_skew_cells"
+}
+set settled {}
+for {set round 0} {$round <= 2 * $useful_skew_stages + 1} {incr round} {
+  # Measure every copy first, since the changes below leave the estimate stale
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival clk slow]
+  set afters [lmap copy $copies {copy_clock_after_mean $copy $mean}]
+  set longer {}
+  set shorter {}
+  foreach copy $copies after $afters {
+    set name [$copy getName]
+    if {$after > $useful_skew_budget} {
+      if {![llength [skew_chain $copy]]} {
+        error [format "%s stands %.3f ns after the mean clock arrival on its leaf alone, over the budget of %.3f ns" \
+          $name $after $useful_skew_budget]
+      }
+      lappend shorter $copy
+      dict set settled $name 1
+      puts [format "round %d: %s %.3f ns after the mean with %d buffers, one to be taken off" \
+        $round $name $after [llength [skew_chain $copy]]]
+    } elseif {![dict exists $settled $name] && [llength [skew_chain $copy]] < $useful_skew_stages} {
+      lappend longer $copy
+    }
+  }
+  # Give each copy within the budget one more buffer, beside it
+  foreach copy $longer {
+    set name [$copy getName]
+    lassign [$copy getLocation] x y
+    set index [lsearch -exact $copies $copy]
+    set stage [llength [skew_chain $copy]]
+    insert_buffer -buffer_cell $useful_skew_cell -load_pins [get_pins $name/CLK] \
+      -location [list [microns $x] [microns $y]] -buffer_name skew_${index}_$stage -net_name skew_net_${index}_$stage
+    [[$copy findITerm CLK] getNet] setSigType CLOCK
+  }
+  # Take the last buffer off each copy over it, in the database, after the
+  # insertions, which need the timing estimate whole
+  foreach copy $shorter {
+    set clock_pin [$copy findITerm CLK]
+    set last [lindex [skew_chain $copy] 0]
+    set output [$clock_pin getNet]
+    set input [[$last findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $input
+    odb::dbInst_destroy $last
+    odb::dbNet_destroy $output
+  }
+  set changes [expr {[llength $longer] + [llength $shorter]}]
+  puts "round $round: $changes stall copies changed"
+  if {!$changes} break
+  detailed_placement
+}
+if {$changes} {
+  error "the stall copies' chains did not settle in $round rounds"
+}
+foreach copy $copies {
+  puts [format "stall copy %s: %d buffers, clock %.3f ns after the mean of %.3f ns" \
+    [$copy getName] [llength [skew_chain $copy]] [copy_clock_after_mean $copy $mean] $mean]
+}
 
 # Repair setup in functional mode
 # The repair is bounded, because paths that the RTL leaves too long only cost time.

@@ -97,11 +97,15 @@ set cts_setup_margin 0.3
 set cts_leaf_move_min 30.0
 # Stall register copies clocked late, through a chain of buffers each
 # The copies are port registers, since match_ready reaches their next value, so
-# the chain must keep them within 0.5 ns of the mean clock arrival. Five stages
-# put them 0.86 ns after it in r09.
+# each stays within 0.5 ns of the mean clock arrival. A copy's chain takes a
+# buffer only while the copy then stands at most the budget after the mean, at
+# the slow corner with wires estimated from placement, up to the stages below.
 set useful_skew_cells {u_hold_*}
 set useful_skew_cell sg13g2_buf_1
 set useful_skew_stages 2
+# The budget leaves 0.2 ns of the limit for routing, extraction and repair: a
+# copy moved 0.215 ns later between the tree's estimate and sign-off (r34).
+set useful_skew_budget 0.3
 
 # Routing
 # Global-route adjustments by layer, loosest on Metal2
