@@ -11,7 +11,7 @@ read_db $flow_dir/$eco_input.odb
 set ::clock_tree_built 1
 read_constraints $func_sdc
 source $platform_dir/setRC.tcl
-set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # The ECO's new nets have no wire estimate, so the resizer took one-drive
 # buffers for nets of 500 um in r09, and delay cells in r11. Repair here uses
 # stronger buffers, and the delay cells are freed again for hold.

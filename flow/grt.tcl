@@ -7,7 +7,7 @@ read_db $flow_dir/6_1_cts.odb
 set ::clock_tree_built 1
 read_constraints $func_sdc
 source $platform_dir/setRC.tcl
-set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set test_controls [get_ports {scan_en scan_mode}]

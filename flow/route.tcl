@@ -8,7 +8,7 @@ read_db $flow_dir/6_2_grt.odb
 set ::clock_tree_built 1
 read_constraints $func_sdc
 source $platform_dir/setRC.tcl
-set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 
 # Route in detail

@@ -44,6 +44,14 @@ set pin_size 1.0
 # Routing layers
 set signal_layers {Metal2 Metal5}
 set signal_top_layer Metal5
+# Clock nets are routed above Metal2, the most crowded layer. On Metal2 to
+# Metal5 the global router detoured the prefetch registers' gated clock on
+# r37's tree: one net of 8 loads read 0.439 pF and the buffer it feeds 0.618 ns
+# at the fast corner, hold read -0.531 ns on the scan links behind it, and the
+# hold repair stood at -0.290 ns from its 10th iteration on. On Metal3 to
+# Metal5 the same tree read -0.186 ns before the repair, and -0.020 ns after
+# 50 iterations.
+set clock_layers {Metal3 Metal5}
 set supply_pin_layer TopMetal1
 
 # Scan
@@ -103,9 +111,9 @@ set cts_leaf_move_min 30.0
 set useful_skew_cells {u_hold_*}
 set useful_skew_cell sg13g2_buf_1
 set useful_skew_stages 2
-# The budget leaves 0.2 ns of the limit for routing, extraction and repair: a
+# The budget leaves 0.22 ns of the limit for routing, extraction and repair: a
 # copy moved 0.215 ns later between the tree's estimate and sign-off (r34).
-set useful_skew_budget 0.3
+set useful_skew_budget 0.28
 
 # Routing
 # Global-route adjustments by layer, loosest on Metal2
