@@ -58,7 +58,7 @@ if {[remove_buffer_chains]} {
 upsize_violators slow 3
 unset_dont_use $delay_cells
 unset_case_analysis $test_controls
-repair_hold_apart $eco_hold_margin
+repair_hold_apart $eco_hold_margin $eco_hold_buffers
 set_case_analysis 0 $test_controls
 detailed_placement
 check_placement -verbose

@@ -49,11 +49,12 @@ report_corners
 
 # Repair on the global routes
 # Setup reads worse here than once extracted, so only slew, capacitance and hold
-# are repaired.
+# are repaired. Hold is repaired with at most grt_hold_buffers buffers; the
+# repair rounds after routing take what is left.
 global_route -start_incremental
 repair_design
 unset_case_analysis $test_controls
-repair_hold_apart $cts_hold_margin
+repair_hold_apart $cts_hold_margin $grt_hold_buffers
 set_case_analysis 0 $test_controls
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/6_2_congestion_repair.rpt

@@ -118,6 +118,10 @@ set useful_skew_budget 0.28
 # Routing
 # Global-route adjustments by layer, loosest on Metal2
 set grt_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Hold buffers that the repair on the global routes may add. In r38 its useful
+# work ended at about 60, and it then added one a step on an endpoint it could
+# not mend.
+set grt_hold_buffers 100
 set antenna_cell sg13g2_antennanp
 set antenna_rounds 3
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -126,6 +130,8 @@ set route_threads 8
 # Repair after routing
 set eco_setup_margin 0.02
 set eco_hold_margin 0.04
+# Hold buffers that each repair round may add, a bound against the same stall
+set eco_hold_buffers 200
 set eco_slew_margin 10
 set eco_max_slew 0.75
 set eco_cap_margin 10

@@ -295,18 +295,47 @@ proc split_scan_holds {} {
   return $moved
 }
 
+# Repair hold, at most a number of buffers
+# The repair can stand on one endpoint and add a buffer at every iteration
+# without gain: on r38's global routes it stood from its 90th iteration on
+# u_candidates.prefetch_data[74] at -0.037 ns, whose setup had 5.3 ns to spare,
+# and only a bound on the buffers ends it (RSZ-0060). A bound of 0 is none.
+# Returns 1 where the bound ended the repair.
+proc repair_hold_bounded {margin max_buffers} {
+  set options [list -hold -hold_margin $margin -verbose]
+  if {$max_buffers > 0} {
+    set cells [llength [[ord::get_db_block] getInsts]]
+    lappend options -max_buffer_percent [expr {100.0 * $max_buffers / $cells}]
+  }
+  if {[catch {repair_timing {*}$options} message options_caught]} {
+    if {![string match *RSZ-0060* $message]} {
+      return -options $options_caught $message
+    }
+    puts "hold repair ended at its bound of $max_buffers buffers"
+    return 1
+  }
+  return 0
+}
+
 # Repair hold, keeping functional loads off the scan links' delay cells
 # A load that split_scan_holds moves may need a delay of its own: in r28 the
 # move left ring 3's SRAM address 0.125 ns short of hold at global route. Hold
 # is repaired again after each split, which gives such a load a delay cell that
-# drives no scan input. The repair comes last, so no load is left short.
-proc repair_hold_apart {margin} {
-  repair_timing -hold -hold_margin $margin -verbose
+# drives no scan input. Where a repair reaches its bound, the loads are split
+# once more and the hold left is for the next repair to take.
+proc repair_hold_apart {margin {max_buffers 0}} {
+  if {[repair_hold_bounded $margin $max_buffers]} {
+    split_scan_holds
+    return
+  }
   for {set round 1} {$round <= 3} {incr round} {
     if {![split_scan_holds]} {
       return
     }
-    repair_timing -hold -hold_margin $margin -verbose
+    if {[repair_hold_bounded $margin $max_buffers]} {
+      split_scan_holds
+      return
+    }
   }
   puts "scan holds: loads moved in each of 3 rounds, the last repair's delay cells kept as they are"
 }
