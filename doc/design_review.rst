@@ -17,7 +17,7 @@ and a pair of inputs that no block can tell apart gave E-3. Release 2.0 fixes
 E-2 in the RTL and takes the decision that E-3 asks for. Building it gave E-4,
 P-12 and P-13, and its specification was reviewed again (findings V-1 onwards).
 A sign-off of commit c5b12ea, release 2.0's flow on the RTL of P-13's fix,
-gave P-14.
+gave P-14, which run r39 closes.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -141,8 +141,8 @@ gave P-14.
    * - P-8
      - The stall copies sat at their loads, so the stall decision's long logic was followed by a wire across the die, while the copies' outputs had over 3 ns to spare (r07, -0.565 ns).
      - serious
-     - The copies sit at the stall decision, whose last gate moves to its critical input, and are clocked through two buffers. They are port registers, because ``match_ready`` reaches their next value, so the chain is held within the port skew limit of 0.5 ns.
-     - r09 (five stages): the copies passed, but port skew failed at 0.86 ns. r11 (two stages): no stall copy among the misses, port skew 0.32 ns
+     - The copies sit at the stall decision, whose last gate moves to its critical input, and are clocked late. They are port registers, because ``match_ready`` reaches their next value, so each is held within the port skew limit of 0.5 ns: a copy takes up to two buffers after its leaf only while it stands within 0.28 ns of the mean clock arrival by the tree's estimate (P-14).
+     - r09 (five stages): the copies passed, but port skew failed at 0.86 ns. r11 (two stages): no stall copy among the misses, port skew 0.32 ns. r39: see P-14
    * - P-9
      - The flow extracted nominal parasitics and read them into both corners, while the sign-off takes 12% more capacitance at the slow corner and 12% less at the fast one. The flow read -0.237 ns where the sign-off read -0.565 ns, and hold passed in the flow but missed by 9 ps at sign-off.
      - serious
@@ -186,13 +186,13 @@ gave P-14.
    * - P-13
      - In the release runs r30 and r31 every setup miss left after the repair rounds ran from ring 3's head into its wrap count (``u_station3.head_epoch``): the head's time is compared with the next word's, and the compare is the carry into the 16-bit increment, about 36 cells, with the count's gated clock 0.35 ns before the head's. r31 ended its last round at -0.211 ns there, and at -0.065 ns from ring 1's head wrap count through the window's admission into ring 2's prefetch register.
      - serious
-     - Commit 58a9420 forms the increment from the count register alone and selects it by the compare. It does not change the second path. No run recorded here has taken either through routing; of a sign-off of commit c5b12ea, which holds it, only the port-skew miss of P-14 is known.
-     - the bench, coverage, mutant draw, mutant proofs and limit probes on 58a9420, and trial r32 at global route (``runs/r31_release_2_0.rst``)
+     - Commit 58a9420 forms the increment from the count register alone and selects it by the compare. It does not change the second path.
+     - the bench, coverage, mutant draw, mutant proofs and limit probes on 58a9420, and trial r32 at global route (``runs/r31_release_2_0.rst``); r39, the first routed run of 58a9420, has neither path among its 35 setup misses, and misses setup by 0.286 ns elsewhere (README, Status)
    * - P-14
      - The sign-off of commit c5b12ea failed port skew at 0.723 ns (limit 0.5): ``u_hold_match.hold[1]`` took its clock 2.511 ns after the edge against a mean of 1.789 ns. The tree fed the stall copies' chains (P-8) from leaves already 0.18 to 0.28 ns after the mean, and the two-buffer chains took the copies 0.41 to 0.57 ns after it by the tree's estimate (r34); ``hold[1]`` then moved 0.215 ns further through routing and extraction.
      - serious
-     - Open: without the chains the copies stood 0.17 to 0.26 ns after the mean at the tree, but global route's hold repair then failed (GRT-0183 in r35, and GRT-0172 in r36 once that error was caught), so the flow keeps the chains and the miss is listed in ``signoff/pending``.
-     - ``runs/r34_r36_port_skew.rst``
+     - After the tree is legalized, each copy is measured against the mean clock arrival at the slow corner and takes a buffer only while it stays within 0.28 ns of it, which leaves the 0.215 ns that ``hold[1]`` moved; a copy that its leaf alone takes over that stops the stage. Clock nets are routed on Metal3 to Metal5, because on Metal2 the router's detours of the prefetch registers' gated clock left global route's hold repair stalled, and the hold repairs after the tree are bounded by a count of buffers, because the repair could stand on one endpoint and add buffers without end (r35 to r38).
+     - r39: every copy on its leaf alone, 0.167 to 0.261 ns after the mean at the tree; sign-off port skew 0.348 ns at the slow corner, on a register that is not a stall copy (``runs/r37_r39_port_skew.rst``)
    * - V-1
      - Station 1 hits at 0 and station 3 at 0 in cycle 0; station 3 steps to 60,000 and meets seed s1 at 60,000 in cycle 760; station 1 steps to 60,000 by cycle 1,600 without meeting station 2. The conditions fix station 1 against station 2 through station 3, but the rule pairs only station 2 with each outer station, so station 1's first pair places it a wrap late and s1 forms no station-1 triplet.
      - serious

@@ -521,9 +521,13 @@ and holds the block in the next. Each unit region (each ring, the window, the
 selector, each lane and the matcher) has its own copy of the hold signals that
 it uses, loaded from the same next values as the stall register, so that each
 copy drives only its own unit. The copies sit beside the stall decision and
-are clocked late through two buffers (about 0.35 ns after the mean clock
-arrival in release 2.0 as built, r31), so that the decision's long logic gains
-time and the wire to each unit runs after the copy, where over 2 ns are spare. An
+take their clock late, so that the decision's long logic gains time and the
+wire to each unit runs after the copy, where over 2 ns are spare. The copies
+are port registers, so each stays within the port skew limit of 0.5 ns: the
+tree stage gives a copy up to two buffers after its leaf only while it stands
+within 0.28 ns of the mean clock arrival by the tree's estimate. In run r39
+the leaves alone brought the copies 0.167 to 0.261 ns after the mean, and no
+copy took a buffer. An
 assertion checks in every cycle that every
 copy agrees with the stall register, and assertions in every unit check that
 in a cycle with the unit's hold set no register bank that the hold covers is

@@ -369,3 +369,33 @@ of its name.
      - not routed
      - not counted
      - not counted
+   * - r37_r39_port_skew (r37)
+     - 3b9468c, clean clone, ``make signoff``
+     - global route's hold repair, stalled; the folder was lost with the machine
+     - +0.151 after the tree, -0.566 at global route before repair
+     - -28.988 at global route
+     - -0.531 (fast) at global route before repair
+     - 0 at global route
+     - not routed
+     - not counted
+     - not counted
+   * - r37_r39_port_skew (r38)
+     - 4e712e7, clean clone, ``make signoff``
+     - global route's hold repair, stopped after its 140th iteration
+     - +0.151 after the tree, -0.611 at global route before repair
+     - -28.660 at global route
+     - -0.221 (fast) at global route before repair
+     - 0 at global route
+     - not routed
+     - not counted
+     - not counted
+   * - r37_r39_port_skew (r39)
+     - 10664ae, clean clone, one ``make signoff``
+     - GDS, views, full sign-off (FAIL; port skew passes at 0.348 ns), own checks
+     - -0.286 sign-off
+     - -1.895 sign-off
+     - -0.000005 sign-off (fast, one input path)
+     - 0 at global route
+     - 0 (sign-off drc passes)
+     - 51,805 final
+     - 828,954 final

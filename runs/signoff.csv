@@ -6,19 +6,19 @@ yildun_btt,bench_idle_end_ns,14930.4
 yildun_btt,bench_seed_to_track_cycles,8
 yildun_btt,bench_workload_begin_ns,13473.4
 yildun_btt,bench_workload_end_ns,29185.8
-yildun_btt,cell_area_um2,830487
+yildun_btt,cell_area_um2,828954
 yildun_btt,core_area_um2,2.03138e+06
 yildun_btt,die_area_um2,2.09544e+06
-yildun_btt,excepted_endpoints,3722
+yildun_btt,excepted_endpoints,3696
 yildun_btt,exceptions,16
-yildun_btt,hold_slack_ns,0.035389
+yildun_btt,hold_slack_ns,-5e-06
 yildun_btt,max_delays_ns,47.142
 yildun_btt,period_ns,7.142
-yildun_btt,power_mw,99.3981
-yildun_btt,setup_slack_ns,-0.211402
-yildun_btt,synth_cells,86917
-yildun_btt,timed_endpoints,24623
-yildun_btt,wire_length_um,2.80555e+06
+yildun_btt,power_mw,99.6487
+yildun_btt,setup_slack_ns,-0.286378
+yildun_btt,synth_cells,86401
+yildun_btt,timed_endpoints,24610
+yildun_btt,wire_length_um,2.80835e+06
 yildun_btt_eco1,bench_cycles,5811
 yildun_btt_eco1,bench_hit_rate,1
 yildun_btt_eco1,bench_idle_begin_ns,7790.81

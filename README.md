@@ -7,7 +7,7 @@ around each station-2 hit, fits them in two lanes with coefficient tables, and
 matches the accepted tracks in time against downstream candidates. The chip
 carries four instances.
 
-![Routed layout of release 2.0](runs/r31_final.png)
+![Routed layout of the head of main, run r39](runs/r39_final.png)
 
 Release 2.0 compares every outer hit with a seed by its whole distance: each
 station counts the wraps of its 16-bit times, an offset places stations 1 and
@@ -27,14 +27,52 @@ Release 2.0 was built in run r31
 (`runs/r31_release_2_0.rst`), one `make signoff` on a clean clone of commit
 8119188 with an empty build, and is **not signed off**: setup misses by
 0.211 ns on ring 3's head wrap count (design review P-13), and the RTL
-comparison and two slew limits fail (Status). The head of `main`
-carries the RTL fix for that path (commit 58a9420), which has passed every
-functional check; no run recorded here has taken it through routing. A
-sign-off of commit c5b12ea, whose RTL and flow the head still has, failed
-port skew at 0.723 ns against 0.5 on a stall register copy, now a listed miss
-(Status).
+comparison and two slew limits fail (Release 2.0). The head of `main` carries the
+RTL fix for that path (commit 58a9420) and a flow that holds the stall
+register copies within the port skew limit (design review P-14), whose RTL,
+constraints and flow are those of commit 10664ae. It was built in run r39
+(`runs/r37_r39_port_skew.rst`), one `make signoff` on a clean clone of
+10664ae with an empty build, and is **not signed off** either: port skew
+passes at 0.348 ns, but setup misses by 0.286 ns on other paths, one input
+path misses hold by 5e-06 ns, and the RTL comparison and one clock-pin slew
+limit fail (Head of main, Status).
+
+## Head of main (r39, commit 10664ae)
+
+The head of `main` is release 2.0's RTL with the ring-head change of commit
+58a9420, built by a flow that measures each stall register copy's clock
+against the mean at the tree, routes clock nets on Metal3 to Metal5 and
+bounds the hold repairs after the tree by a count of buffers. It is not
+signed off: setup, hold on one input path, the netlist against the RTL and
+one clock pin's slew fail. The figures are r39's.
+
+| target | limit | measured (r39) | source |
+| --- | --- | --- | --- |
+| throughput (`bench_hit_rate`) | 1.0 hit per station per cycle | 1.0 | sign-off `bench`, run `workload` |
+| seed to track (`bench_seed_to_track_cycles`) | at most 10 cycles | 8 | sign-off `bench`, run `workload` |
+| spill start, realignment, stations a wrap apart | as *Time alignment* gives | pass (the `wrap` run's spills) | sign-off `bench`, `gatesim` |
+| the limit probes | every probe passes | pass, 11 of 11 | `make limits`, in CI |
+| setup, slow corner, `func` | WNS at least 0 | **miss**: -0.286 ns, 35 of 11,211 endpoints (TNS -1.895 ns), from the window's compare into lane 1's triplet selection, the alignment unit's epoch and ring 2's head into the window's flags | sign-off `slack` |
+| setup, slow corner, `shift` at 40 ns | WNS at least 0 | +25.246 ns (worst of setup and recovery) | sign-off `slack` |
+| hold, fast corner, both modes | at least 0 | **miss**: -5e-06 ns on one input path (`st2_data[20]`); every register-to-register path holds | sign-off `slack` |
+| clock insertion delay, slow corner | at most 2.7 ns | 1.56 to 2.27 ns, skew 0.71 ns (`cfg_clk` 0.98 to 1.06 ns) | `make clock-report` |
+| port skew | 3% of the period or 500 ps with macros | pass: 0.348 ns at the slow corner, 0.247 typical, 0.207 fast; no stall copy is the worst | sign-off `clocks` |
+| clock-pin slew, typical corner | at most 150 ps | **miss**: 199.68 ps at `u_candidates.prefetch_data[54]`, 2 of 5,381 pins over | sign-off `clocks` |
+| slew, capacitance, fanout, port buffers | none over | none over; every port buffered | sign-off `electrical` |
+| static IR drop | at most 3% per rail | 0.193% (VSS), 0.251% (VDD) | sign-off `ir` |
+| idle standard-cell power | at most 15% of the workload's | 8.70% (5.15 of 59.18 mW, slow corner, extracted; `runs/r39_power_*.txt`) | `make idle-power` |
+| DRC, LVS, antennas | none | pass | sign-off `drc`, `lvs`, `antenna` |
+| equivalence, netlist against RTL, gate-level bench | pass | equivalence and gate-level bench pass; **miss**: netlist against RTL differs at 414 registers and the SRAMs' write enables behind them, cause not yet found | sign-off `equiv`, `rtl`, `gatesim` |
+| pins, pin order, outline of release 1.1 | unchanged | pass: 0 changes | sign-off `frozen` |
+| starting utilization | 53.0% +- 1.0 of the fixed core, waived to 55.0% | **miss**: 60.04% | `make utilization`, `make check-floorplan` |
+| cells | about 31,000 placed | 51,805 final; 42,159 logic cells, buffers and ties aside | `make utilization`, sign-off `size` |
+| coverage | 90% lines and branches | pass: 100% lines, 99.6% branches | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 control | pass: 26 of 30, control 19 of 20 | sign-off `mutants` |
+| hand-off views, scan shift, feed points | read back, every chain | pass: every view read back, the committed feed points match the final grid, a pattern shifts through all eight chains (733, 734, 733, 734, 733, 734, 734 and 246 flops, every register) and fails with a link broken | `make views-check`, `make scan-check-final`, `make power-sources-check` |
 
 ## Release 2.0 (r31, commit 8119188)
+
+![Routed layout of release 2.0](runs/r31_final.png)
 
 Release 2.0 was built in run r31 (`runs/r31_release_2_0.rst`), one `make
 signoff` on a clean clone of commit 8119188 with an empty build. It is not
@@ -185,8 +223,8 @@ chain. CI (`.ci/run`) calls it.
 | `make ir-map` | the sign-off IR drop of both rails as `build/ir_map.png` |
 
 Build results go to `build/`. Each flow stage is redone when the content of
-its inputs changes. The whole `make signoff` takes about 165 minutes on 4
-threads (8 for routing and repair), as run r31 did.
+its inputs changes. The whole `make signoff` takes about 255 minutes on 4
+threads (8 for routing and repair), as run r39 did.
 
 ## Own checks
 
@@ -221,43 +259,47 @@ checked against the model with the run's transfer cycles).
 
 ## Status
 
-Release 2.0 was built in run r31 from a clean clone of commit 8119188 with an
-empty build (`runs/r31_release_2_0.rst`). Its sign-off verdict is SIGNOFF
-FAIL, with 26 checks passed and `rtl`, `slack`, `clocks` and `electrical`
-failed. Release 2.0 is therefore not signed off. Releases 1.0 and 1.1 stay as
-signed off in runs r15 to r22, buildable from their commits (Earlier
-releases). `signoff/pending` lists the failing items of r31 with their causes,
-and the port skew of the sign-off of commit c5b12ea, and there is no `tool:`
-row.
+The head of `main` (commit 10664ae's RTL, constraints and flow) was built in
+run r39 from a clean clone with an empty build (`runs/r37_r39_port_skew.rst`).
+Its sign-off verdict is SIGNOFF FAIL, with 25 checks passed, `slack` and
+`clocks` failed on the misses below and `rtl` open on its listed miss. The
+run read the pending list of its commit, whose rows for the SRAM pin's slew
+and for port skew had nothing under them in r39, so `electrical` and one
+`clocks` item failed on those rows too, and the hold miss was not listed.
+The list now holds r39's misses only: `signoff run --only
+slack,clocks,electrical,rtl` on r39's layout with it read `electrical` PASS
+and the other three OPEN, every failing item listed. The head is therefore
+not signed off. Release 2.0 (r31) is not signed off either (Release 2.0). Releases 1.0 and 1.1 stay as signed
+off in runs r15 to r22, buildable from their commits (Earlier releases).
+`signoff/pending` lists the failing items of r39 with their causes, and there
+is no `tool:` row.
 
-Listed misses (failing checks kept in the project):
+Listed misses (failing checks kept in the project), as r39 reads them:
 
-- Setup at the slow corner misses by 0.211 ns (17 endpoints), on ring 3's head
-  into its wrap count and on ring 1's head wrap count into ring 2's prefetch
-  register (design review P-13). Commit 58a9420 changes the first path; it
-  passes the bench, coverage, mutants, mutant proofs and limits, and read
-  better at global route in trial r32, but no run recorded here has routed
-  it (the sign-off of c5b12ea, below, did; its setup figure is not known here).
-- The netlist does not match the RTL in sign-off's `rtl` check: three register
-  groups differ (`u_align.write_valid`, `u_cfg.g_counter[5].step`,
-  `u_station3.gen_chain.input_written`), and 403 registers and the SRAMs'
-  write enables cannot be matched behind them. `equiv` (final against
-  synthesised netlist) and `gatesim` (every bench run on both netlists) pass.
-  The cause was not found in this run; the check was not run on release 2.0
-  before r31.
-- One clock pin, `u_candidates.prefetch_data[54]`, has 217.9 ps of slew at the
-  typical corner (limit 150), and `u_coef0.u_macro/A_ADDR[4]` 0.6016 ns at the
-  slow corner (limit 0.5952), both after the repair rounds.
-- Port skew at the slow corner: the sign-off of commit c5b12ea read 0.723 ns
-  (limit 0.5) on `u_hold_match.hold[1]`, clocked 2.511 ns after the edge
-  against a mean of 1.789 ns. The tree's leaves to the stall copies come 0.18
-  to 0.28 ns after the mean, and each copy's chain of two buffers adds 0.21 to
-  0.32 ns (design review P-14). Without the chains the copies stood 0.17 to
-  0.26 ns after the mean at the tree, but global route then failed in runs
-  r35 and r36, so the flow keeps them (`runs/r34_r36_port_skew.rst`).
+- Setup at the slow corner misses by 0.286 ns on 35 endpoints (1.895 ns in
+  all). The worst run from the window's `compare_match3[14]` into lane 1's
+  `triplet_time1`, through one-drive gates that take 0.33 to 0.57 ns each
+  after the third repair round (the second round had read -0.211 ns), then
+  from the alignment unit's `write_time` into its `epoch` (-0.150 ns) and from
+  ring 2's head into the window's flags (-0.086 ns). r31's misses, ring 3's
+  head into its wrap count and ring 1's head wrap count into ring 2's prefetch
+  register (design review P-13), are not among them.
+- Hold at the fast corner misses by 5e-06 ns on one endpoint in both modes,
+  the input `st2_data[20]` into `u_station2.mem_write_data[20]`. Sign-off
+  counts the input from a clock arrival of 0.741 ns against the register's
+  0.846 ns; the flow's last repair round read +0.027 ns at the fast corner.
+- The netlist does not match the RTL in sign-off's `rtl` check: 414 of 5,409
+  registers differ, first the three groups that r31 also showed
+  (`u_align.write_valid`, `u_cfg.g_counter[5].step`,
+  `u_station3.gen_chain.input_written`), and the SRAMs' write enables and
+  selects cannot be matched behind them. `equiv` (final against synthesised
+  netlist) and `gatesim` (every bench run on both netlists) pass. The cause
+  is not yet found.
+- Two clock pins, worst `u_candidates.prefetch_data[54]`, have up to 199.68 ps
+  of slew at the typical corner (limit 150) after the repair rounds.
 
 - Starting utilization. The outline and pins are release 1.1's, which the chip
-  holds, and the netlist starts at 60.22% (r31; 60.04% at 58a9420) of the fixed core, above the waived
+  holds, and the netlist starts at 60.04% (r39; 60.22% in r31) of the fixed core, above the waived
   bound of 55.0% (`floorplan_utilization_waived`). `make utilization` and
   `make check-floorplan` fail on it; CI's `check-floorplan-listed` accepts the
   floorplan check's failure only when that is its one failing item. The alignment
@@ -285,10 +327,23 @@ Weaknesses:
   states exact distances only within 2<sup>15</sup> wraps.
 - The distances are exact while a compared seed and hit lie within 2<sup>15</sup>
   wraps after the offset; the counts roll over beyond that.
-- The placed cell count (51,999 in r31) is well above the 31,000 that the
+- The placed cell count (51,805 in r39) is well above the 31,000 that the
   requirements expect (*Yildun-BTT specification*, *Size*).
 - The repair rounds' incremental global route now allows congestion
-  (1202fd2), and the detailed router clears it. In r29 and r31 it left no
-  violation, but a round can take 30 to 40 minutes.
+  (1202fd2), and the detailed router clears it. In r29, r31 and r39 it left
+  no violation, but a round can take 40 to 55 minutes (r39).
+- The hold repair can stand on one endpoint and add a buffer at every
+  iteration without gain (on the global routes of r38 and r39,
+  `u_candidates.prefetch_data[74]`, with 5.3 ns of setup to spare). Why was
+  not found. The bound on its buffers ends it, and the rounds after routing
+  take the hold left: in r39 global route ended at -0.142 ns of hold at the
+  fast corner, and the first round at -0.010 ns.
+- When a repair round routes again after the router refused wires, the
+  global router writes its congestion report into the checkout's root, under
+  a file name made of the stage's Tcl text (seen in r39's third round); `git
+  status` shows it as untracked.
+- The prefetch registers' gated clock has split nets of 8 loads that span
+  0.37 to 0.44 pF on the global routes, whose load buffers took up to 0.366 ns
+  at the fast corner on Metal3 to Metal5 (r37's tree).
 - The equivalence of release 1.0's rewritten compare with the old one was
   proved once with a Yosys SAT miter and is not repeated in CI.
