@@ -81,9 +81,9 @@ changed, read:
 
 The worst path then ran through the same gate's other split net (8 loads,
 0.371 pF), whose load buffer took 0.366 ns, and the hold repair went to
--0.020 ns in 50 iterations. Commit 4e712e7 routes clock nets on Metal3 to Metal5 in
-global route, detailed route and the repair rounds, and sets the budget to
-0.28 ns.
+-0.020 ns in 50 iterations. Commit 4e712e7 routes clock nets on Metal3 to
+Metal5 in global route, detailed route and the repair rounds, and sets the
+budget to 0.28 ns.
 
 r38: 4e712e7, stopped in global route's hold repair
 ----------------------------------------------------
@@ -110,8 +110,8 @@ stopped there, 39 minutes after its start.
 Scratch probes of the repair on r37's tree: with ``-max_passes 5`` it was
 still adding buffers at its 100th iteration, and a probe of the session
 before, with ``-max_iterations 150``, was still running at its 160th;
-``-max_buffer_percent 0.2`` ended it with RSZ-0060 after 102 buffers. Commit 10664ae bounds the hold repair by
-a count of buffers: 100 on the global routes (``grt_hold_buffers``), 200 in
+``-max_buffer_percent 0.2`` ended it with RSZ-0060 after 102 buffers.
+Commit 10664ae bounds the hold repair by a count of buffers: 100 on the global routes (``grt_hold_buffers``), 200 in
 each repair round after routing (``eco_hold_buffers``). RSZ-0060 ends the
 repair; the scan links' functional loads are then split once more, and the
 hold left goes to the next repair. Any other error still stops the stage.
@@ -217,13 +217,10 @@ Port skew before and after, at the slow corner:
 
 No stall copy is among r39's 35 setup misses, so the copies' input paths,
 which the late clock serves, still meet setup, and hold passes on every
-register-to-register path. The other items that r39 fails are listed in
-``signoff/pending`` with its figures and in the README's Status: setup
--0.286 ns on 35 endpoints (worst from the window's ``compare_match3[14]``
-into lane 1's ``triplet_time1[0]``), hold -5e-06 ns on the input
-``st2_data[20]`` into ``u_station2.mem_write_data[20]``, 414 registers that
-differ from the RTL with the SRAMs' write enables behind them, and two clock
-pins at up to 199.68 ps of slew. ``electrical`` failed only on the pending
+register-to-register path. The other items that r39 fails (setup, hold on
+one input path, the RTL comparison and two clock pins' slew) are listed with
+its figures in ``signoff/pending`` and the README's Status. ``electrical``
+failed only on the pending
 rows of r31's SRAM pin slew, which r39 passes (worst 0.5467 ns against
 0.5952), and those rows, with the port-skew row, are gone from the list.
 The same sign-off groups were run again on r39's layout with the new list
@@ -238,8 +235,8 @@ twin, the feed points and every hand-off view. ``make utilization`` failed on
 the listed starting-utilization miss (60.04% of the fixed core), and so
 ``make signoff`` ended with an error, as it must without SIGNOFF PASS.
 
-The whole run took 15,269 s (about 4 h 15 min) from an empty build. ``runs/r39_final.png`` is
-its final layout, drawn by the flow's GDS step.
+The whole run took 15,269 s (about 4 h 15 min) from an empty build.
+``runs/r39_final.png`` is its final layout, drawn by the flow's GDS step.
 
 Outcome
 -------

@@ -27,24 +27,23 @@ Release 2.0 was built in run r31
 (`runs/r31_release_2_0.rst`), one `make signoff` on a clean clone of commit
 8119188 with an empty build, and is **not signed off**: setup misses by
 0.211 ns on ring 3's head wrap count (design review P-13), and the RTL
-comparison and two slew limits fail (Release 2.0). The head of `main` carries the
-RTL fix for that path (commit 58a9420) and a flow that holds the stall
-register copies within the port skew limit (design review P-14), whose RTL,
-constraints and flow are those of commit 10664ae. It was built in run r39
-(`runs/r37_r39_port_skew.rst`), one `make signoff` on a clean clone of
-10664ae with an empty build, and is **not signed off** either: port skew
-passes at 0.348 ns, but setup misses by 0.286 ns on other paths, one input
-path misses hold by 5e-06 ns, and the RTL comparison and one clock-pin slew
-limit fail (Head of main, Status).
+comparison and two slew limits fail (Release 2.0). The head of `main`, whose
+RTL, constraints and flow are those of commit 10664ae, carries the RTL fix for
+that path (commit 58a9420) and holds the stall register copies within the
+port skew limit (design review P-14). It was built in run r39
+(`runs/r37_r39_port_skew.rst`) and is **not signed off** either (Head of
+main, Status).
 
 ## Head of main (r39, commit 10664ae)
 
 The head of `main` is release 2.0's RTL with the ring-head change of commit
 58a9420, built by a flow that measures each stall register copy's clock
 against the mean at the tree, routes clock nets on Metal3 to Metal5 and
-bounds the hold repairs after the tree by a count of buffers. It is not
-signed off: setup, hold on one input path, the netlist against the RTL and
-one clock pin's slew fail. The figures are r39's.
+bounds the hold repairs after the tree by a count of buffers. Run r39 built
+it with one `make signoff` on a clean clone of 10664ae with an empty build.
+Port skew passes; setup, hold on one input path, the netlist against the RTL
+and one clock pin's slew fail, so it is not signed off. The figures are
+r39's.
 
 | target | limit | measured (r39) | source |
 | --- | --- | --- | --- |
@@ -266,13 +265,12 @@ Its sign-off verdict is SIGNOFF FAIL, with 25 checks passed, `slack` and
 run read the pending list of its commit, whose rows for the SRAM pin's slew
 and for port skew had nothing under them in r39, so `electrical` and one
 `clocks` item failed on those rows too, and the hold miss was not listed.
-The list now holds r39's misses only: `signoff run --only
-slack,clocks,electrical,rtl` on r39's layout with it read `electrical` PASS
-and the other three OPEN, every failing item listed. The head is therefore
-not signed off. Release 2.0 (r31) is not signed off either (Release 2.0). Releases 1.0 and 1.1 stay as signed
-off in runs r15 to r22, buildable from their commits (Earlier releases).
-`signoff/pending` lists the failing items of r39 with their causes, and there
-is no `tool:` row.
+`signoff/pending` now lists r39's failing items only, with their causes,
+and has no `tool:` row: `signoff run --only slack,clocks,electrical,rtl` on
+r39's layout with it read `electrical` PASS and the other three OPEN. The
+head is therefore not signed off. Release 2.0 (r31) is not signed off either
+(Release 2.0). Releases 1.0 and 1.1 stay as signed off in runs r15 to r22,
+buildable from their commits (Earlier releases).
 
 Listed misses (failing checks kept in the project), as r39 reads them:
 
